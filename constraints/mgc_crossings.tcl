@@ -1,0 +1,28 @@
+# asynchronous resets
+# rst_n and presetn enter through two-flop synchronizers and trst_n clears the
+# tap directly, so each is bounded to one core period and has no hold check.
+set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
+set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
+
+# core and apb clocks
+if {$sdc_mode ne "shift"} {
+  # The apb request toggle crosses through mgc_sync while address and data are
+  # held, so these paths are bounded to one core period with no hold check.
+  set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+  # acknowledge toggle and held read data on the way back, bounded the same way
+  set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}
+
+# test clock
+# Test mode and bist mode are static while in use and the bist start toggle
+# passes through mgc_sync, so these are bounded to one core period with no hold check.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# bist done and fail bits through the tap's own synchronizers
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+# test mode selecting the apb side resets, a static bit
+set_max_delay 888 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks pclk]

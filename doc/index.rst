@@ -1,0 +1,15 @@
+Multi-get response coalescer
+============================
+
+The coalescer splits batched GET requests into per-key lookups, gathers the
+values that return out of order into banked reassembly memory, and releases
+one ordered response per batch. These documents specify the block and its
+hand-off to chip integration.
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review

@@ -1,0 +1,835 @@
+Multi-get response coalescer specification
+==========================================
+
+Design
+------
+
+The coalescer takes batched GET requests from the packet parser, sends one
+lookup per key to the hash-table banks, gathers the values that return out of
+order into a banked reassembly memory, and sends one response per batch to the
+transmit scheduler, in request order. The NIC carries two, one per port. The
+block is one flat level, ``mgc``, in ASAP7 at 1.125 GHz with thirteen SRAM
+macros. Its size is estimated under Sizes and margins.
+
+A batch of 1 to 16 keys holds one of 32 slots from admission to release. Slots
+are allocated and freed in arrival order, so responses leave in request order.
+Each slot owns 1 KB of reassembly memory, 64 lines of 16 bytes. Values are
+stored in the order in which their first beats are classified, and the
+response carries them in that storage order, packed at byte alignment. The
+response begins with two header beats: the request's own header beat,
+unchanged, and a key table with each key's status, length and position in the
+payload.
+
+Port formats, bit tables, register addresses and the TAP's data registers are
+given in the interface specification. This document gives the function, the
+implementation plan and the derivation of the main sizes and margins.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Unit
+     - Module
+     - Contents
+   * - Request ingress
+     - ``mgc_req_ingress``
+     - stream slave, framing check, request buffer, header write, slot
+       allocation
+   * - Splitter
+     - ``mgc_splitter``
+     - key descriptors onto lookup channels 0 to 3
+   * - Response ingress (4)
+     - ``mgc_rsp_ingress``
+     - input register, 6-entry beat buffer, credit return
+   * - Completion tracker
+     - ``mgc_tracker``
+     - classification, line allocation, key entries in four
+       ``mgc_regfile_128x64``, per-slot done vector, generation, fill pointer,
+       count of held beats, time-out and quarantine
+   * - Gather crossbar
+     - ``mgc_gather_xbar``
+     - 4-to-8 arbitration by target bank
+   * - Write queue (8)
+     - ``mgc_write_queue``
+     - ``WQ_DEPTH`` entries of row, line and slot, bank port control
+   * - Reassembly bank (8)
+     - ``mgc_sram_256x128``
+     - ``fakeram_256x128`` with clock gate and BIST collar
+   * - Slot header store
+     - ``mgc_sram_64x256``
+     - ``fakeram7_64x256`` with clock gate and BIST collar
+   * - Release
+     - ``mgc_release``
+     - two head buffers, header and entry prefetch, bank reads in storage
+       order, egress staging
+   * - Packer
+     - ``mgc_packer``
+     - lane rotation, one byte shifter per lane, egress stream master
+   * - Register block
+     - ``mgc_apb_regs``
+     - APB slave, toggle handshake into ``clk``, configuration, status,
+       counters, interrupt
+   * - TAP
+     - ``mgc_tap``
+     - IEEE 1149.1 controller, instruction register, IDCODE, BYPASS, scan and
+       BIST control
+   * - Memory BIST
+     - ``mgc_mbist``
+     - March C- controller for all thirteen macros
+   * - Wrappers
+     - ``mgc_clock_gate``, ``mgc_sync``, ``mgc_reset_sync``
+     - clock gate with test enable, two-flop synchronizer, reset synchronizer
+
+Normal operation
+----------------
+
+Requests
+~~~~~~~~
+
+A request is one header beat followed by ceil(n/4) key beats of four 128-bit
+key descriptors, where n is the key count in the header. The ingress buffers
+the whole request and checks its framing before it allocates a slot or sends
+any lookup. The header beat is written to the header store at entries 2s (low
+half) and 2s+1 (high half) of the next slot s in order, and a well-formed
+request is then allocated that slot. While no slot is free, or the previous
+request is still being split, the ingress holds ``req_tready`` low at the next
+header beat. Clearing ``CTRL.enable`` has the same effect, and a request
+already under way is still taken to its end.
+
+Lookups
+~~~~~~~
+
+Key k of slot s is sent on lookup channel (k + s) mod 4. Rotating by the slot
+spreads small batches over all four channels (design review, R9). On each
+channel the keys of one slot leave in ascending k, and slots leave in
+allocation order. A lookup beat carries an 11-bit tag, made of the slot's
+2-bit generation, the slot and the key, and the descriptor's low 85 bits. The
+descriptor's upper 43 bits are reserved and never leave the block (design
+review, R10). The hash-table side serves any key on any channel and returns
+each value on the response channel with the number of the lookup channel that
+carried it.
+
+Responses and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+A value returns as a burst of 128-bit beats on one response channel. The first
+beat carries the channel status and the byte length. Bursts never interleave on
+one channel. Each channel is credit based, with no ready signal. The sender
+spends a credit on every beat, and the block returns the credit with a
+one-cycle pulse on ``rspN_credit`` when the beat leaves its buffer, whether the
+beat is stored or dropped. After a core reset the sender holds no credits, and
+the block hands it the full count as pulses once its own reset has ended, so
+that no beat can be sent into a block in reset.
+
+Slots, lines and key entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker classifies each burst on its first beat. A hit of L bytes needs
+ceil(L/16) lines, taken from the slot's fill pointer, which starts at 0 when the
+slot is allocated. Beat b of the burst is written to line fill + b. Line l of
+slot s lies in bank l mod 8 at row 8s + l/8, so the beats of one burst rotate
+over the eight banks.
+
+The key's entry is written once per allocation, either on its first beat or by
+the time-out, to entry register file (k + s) mod 4 at address 4s + k/4. The
+entry is internal and is read only by the release.
+
+.. list-table:: Key entry (64 bits)
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - status
+     - key table status code
+   * - 3
+     - valid
+     - entry written for this allocation
+   * - 10:4
+     - line_base
+     - first line of the value in the slot, 0 to 64
+   * - 17:11
+     - line_count
+     - lines held, 0 to 64
+   * - 33:18
+     - length
+     - value length in bytes
+   * - 63:34
+     - reserved
+     - 0
+
+``line_base`` counts lines and is distinct from the key table's offset, which
+counts bytes of the packed payload.
+
+Storage order
+~~~~~~~~~~~~~
+
+Storage order is the order in which first beats are classified. First beats of
+one slot classified in the same cycle take lines in channel order 0, 1, 2, 3.
+Each channel keeps its own arrival order, while the order between channels
+depends on buffer occupancy and crossbar waits and is free. The key table
+states the order that resulted.
+
+Completion
+~~~~~~~~~~
+
+A key is done when its last beat has been queued for its bank, or when it is
+classified as a miss, an error or a redirect, or when it times out. The beats of
+one key drain from different write queues at different times, so each slot
+counts its beats that are held between classification and their bank write. A
+slot is complete when the done bits of keys 0 to n-1 are all set and that count
+is zero (design review, R1). Completion is sticky until the slot is freed.
+
+Release
+~~~~~~~
+
+The release has two head buffers. While it streams the current slot, it reads
+the next slot's header entries and its n key entries into the other buffer,
+ranks the keys by ``line_base`` and computes each key's offset in the packed
+payload. An entry that the tracker writes for that slot after the prefetch is
+copied in from the tracker's write port. Without the second buffer the next
+slot's entries could only be fetched after the current slot's last read, which
+costs about 6 cycles a batch (design review, R3).
+
+When the head slot completes, the release sends the response:
+
+1. Beat 0, the request's header beat as received.
+2. Beat 1, the key table, one 32-bit record per key.
+3. The payload, read in storage order, four consecutive lines a cycle, with the
+   lines of timed-out keys skipped.
+
+The slot is freed after its last line is read, and its generation is then
+incremented. Bank b always feeds read lane b mod 4, so four consecutive lines
+use four different lanes, and the bank select in front of each lane's staging
+register is a 2-to-1 choice between banks j and j+4. Reading in storage order
+keeps the release at four lines a cycle whatever the value lengths, where
+reading in key order falls to about one key a cycle (design review, R2).
+
+Packer
+~~~~~~
+
+The packer rotates the four lanes into line order, drops the padding at the end
+of each value's last line and packs the values at byte alignment. Each lane has
+its own byte shifter, so up to four values can end in one cycle. The offset of
+a hit in the key table is the number of payload bytes sent before it, that is
+the sum of the lengths of the hits stored before it. It is never the line
+position, and a skipped key shifts no later offset (second review, case 5).
+
+Rates
+~~~~~
+
+The sustained load is 16-key batches with every response channel busy. The
+testbench measures it in the workload run, and the sign-off goals hold the
+figures as follows.
+
+.. list-table:: Rate and latency goals
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run
+     - Goal
+   * - ``resp_beats_per_cycle``
+     - ``+test=workload``
+     - at least 3.0
+   * - ``egress_beats_per_cycle``
+     - ``+test=workload``
+     - at least 0.75
+   * - ``release_latency_cycles``
+     - ``+test=latency``
+     - at most 11
+
+The eight single-port banks offer 32 accesses every four cycles, and the load
+takes 24 of them, 12 writes and 12 reads. A release read has priority at its
+bank and the write waits in its queue. Because the release reads four
+consecutive lines a cycle, each bank is read at most every other cycle while a
+slot streams, so a queued write always finds a free cycle.
+
+Each response costs 2 + ceil(P/64) egress beats for a payload of P bytes, and
+at most one egress beat leaves a cycle. A batch of R response beats can
+therefore sustain at most R / (2 + ceil(P/64)) response beats a cycle, and the
+response rate goal needs R >= 3 (2 + ceil(P/64)). A slot filled to its 64 lines
+needs at most 0.84 egress beats a cycle at 3.0 response beats. Sixteen one-beat
+values of 13 to 16 bytes (R = 16, four payload beats) are held to 2.67 by the
+egress, so batches made mostly of such values cannot meet the goal, and the
+workload's value mix must avoid them.
+
+Special cases
+-------------
+
+Redirect
+~~~~~~~~
+
+A hit that needs more lines than remain in its slot completes as a redirect.
+Its beats are dropped and their credits returned, and the key table gives
+status REDIRECT with the value's length so that the receiver can fetch it
+elsewhere. A value longer than 1 KB always redirects.
+
+Miss and error
+~~~~~~~~~~~~~~
+
+A miss or an error is a single beat. The key is done with no lines and length
+0. Channel status 3 is reserved and is treated as an error.
+
+Zero-length hits and over-long bursts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hit of length 0 takes no lines but still arrives as one beat. A beat whose
+index within its burst is at or beyond the key's line count is dropped, its
+credit is returned, and it is never written. This covers zero-length hits and
+bursts longer than their length field. Without this rule the single beat of a
+zero-length hit in a full slot would land on line 0 of the next slot (second
+review, case 1). The key completes normally when its last beat is dropped.
+
+Time-out and quarantine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The head slot is the oldest slot allocated and not yet freed. While it is
+allocated and not complete, a counter counts ``clk`` cycles, and it restarts
+at 0 whenever the head changes. When the count reaches ``TIMEOUT`` (0 turns
+the time-out off), the tracker stops classification, lets the bursts already
+classified finish their entry writes, and then makes every key of the head slot
+that is not done a TIMEOUT key with length 0. A key whose burst had started
+keeps its lines, which the release skips. Later beats of timed-out keys are
+stray. The time-out frees a port that one lost response would otherwise stop.
+
+Without further care a late response could be taken for the value of a later
+batch. The tag
+has only two generation bits, so slot s has the same generation again after
+four reuses, which at the sustained load is about 2.4 us (second review,
+case 2). A slot freed after a time-out is therefore quarantined and not
+allocated again until ``QUARANTINE`` cycles have passed. One timer serves all
+quarantined slots. It restarts each time a timed-out slot is freed and lifts
+every quarantine when it expires. Because allocation is in order, the ingress
+waits while the next slot is quarantined. The protection holds only if every
+response arrives within ``QUARANTINE`` cycles of its lookup and no lookup of a
+slot leaves after the slot has timed out. Both are conditions on the hash-table
+side, given in the integration notes.
+
+Stray beats
+~~~~~~~~~~~
+
+A first beat is stray, and is dropped with its credit returned, when its tag
+names a slot that is not allocated, a generation other than the slot's, a key
+at or beyond n, or a key whose first beat was already taken (a done key
+included), or when it arrives on a channel other than (k + s) mod 4. The rest
+of a burst whose first beat was stray is dropped too. Every stray beat is counted and sets the stray
+interrupt bit. Together with the time-out and the framing check this keeps one
+lost, late or corrupt response from stopping the port (design review, R7).
+
+Malformed requests
+~~~~~~~~~~~~~~~~~~
+
+A request is malformed when n is 0 or above 16, when ``tlast`` comes before
+the last key beat (the header beat included), or when the last key beat lacks
+``tlast``. A malformed request is dropped whole. No slot is allocated and no
+lookup is sent, and every beat up to and including the next ``tlast`` is
+consumed. The request is counted once and sets the malformed interrupt bit.
+
+Registers and interrupt
+-----------------------
+
+The registers sit on APB with a 12-bit byte address and 32-bit data. They live
+in the ``clk`` domain and are reset by ``rst_n`` only. Every access crosses
+into ``clk`` and back through a toggle handshake. Addresses, reset values and
+fields are in the interface specification.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Purpose
+   * - ``ID``
+     - fixed block identifier
+   * - ``CTRL``
+     - enable for new requests
+   * - ``TIMEOUT``
+     - head-slot time-out in ``clk`` cycles
+   * - ``QUARANTINE``
+     - hold time of a timed-out slot after it is freed
+   * - ``STATUS``
+     - slots in use and quarantine state
+   * - ``IRQ_STATUS``, ``IRQ_ENABLE``
+     - interrupt causes (write 1 to clear) and their enables
+   * - ``REQUEST_COUNT``, ``RESPONSE_COUNT``, ``MALFORMED_COUNT``,
+       ``STRAY_COUNT``, ``TIMEOUT_COUNT``, ``REDIRECT_COUNT``
+     - event counters, cleared by any write
+
+The interrupt causes are a malformed request, a stray beat, a time-out and a
+redirect. ``irq`` is the OR of the causes that are enabled. It is formed in
+``clk``, passed through a synchronizer into ``pclk`` and driven from a
+``pclk`` flop. It is a level and stays high until the causes are cleared or
+disabled.
+
+Resets
+------
+
+The block has three resets, all active low and asserted asynchronously at
+their ports.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Reset
+     - Synchronized into
+     - Clears
+   * - ``rst_n``
+     - ``clk`` and ``pclk``, two flops each
+     - all core logic, slots, generations, credits, registers, counters, BIST
+       results
+   * - ``presetn``
+     - ``pclk`` and ``clk``, two flops each
+     - the APB interface
+   * - ``trst_n``
+     - none
+     - the TAP controller, instruction register, test mode and BIST mode
+
+Every flop of the core and of the APB interface takes its domain's
+synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The synchronizers have no asynchronous clear and sample
+assertion as well as release. An asynchronous assertion fed into the D logic of
+two handshake flops could clear them in different cycles through skew, which
+the other side reads as a new request and which repeats the last APB write
+(second review, case 4). The synchronizers are not scanned, and in test mode
+each synchronized reset is replaced by its port.
+
+The APB handshake flops on the ``pclk`` side are cleared while either
+``presetn`` or the ``pclk`` copy of ``rst_n`` is asserted, and those on the
+``clk`` side while either ``rst_n`` or the ``clk`` copy of ``presetn`` is
+asserted. A reset of one side alone therefore clears both sides and cannot
+leave the toggles out of step (design review, R6).
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset frees every slot, sets every generation to 0, drops every response
+in flight and clears the credit counts, registers, counters and BIST results.
+A response on the egress stream is cut off without ``tlast``. The hash-table
+banks, the packet parser and the transmit scheduler take the same ``rst_n``.
+The banks restart their credit counts at 0, and the parser and the scheduler
+abandon partial packets and restart at a packet boundary. Without that, a
+parser that kept a key beat valid across the reset would have it taken as a
+header, and the scheduler would join a cut response to the next one (second
+review, case 3). An APB access made while the core is in reset ends with
+``pslverr`` and has no effect.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset clears the APB interface and both sides of the handshake. The
+core registers, counters and traffic are unchanged. An access in flight is
+abandoned, and a write in it is performed at most once.
+
+TAP reset alone
+~~~~~~~~~~~~~~~
+
+A TAP reset clears the TAP controller, the instruction register (to IDCODE),
+test mode and BIST mode asynchronously, without ``tck``, because at power-up
+``trst_n`` may be held low with ``tck`` stopped (design review, R5). Clearing
+BIST mode stops a running BIST. The TAP flops have an asynchronous clear and
+are not scanned.
+
+Resets together
+~~~~~~~~~~~~~~~
+
+Any overlap of ``rst_n`` and ``presetn`` clears the union of what each clears,
+and they may be released in either order. ``trst_n`` is independent of both.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last until every flop it clears has seen it, on both sides of
+every crossing it touches, before either side is released. The slowest such
+flops for ``rst_n`` and ``presetn`` are the ``pclk`` side of the APB handshake.
+A reset that asserts too close to a ``pclk`` edge for the first synchronizer
+flop is first sampled at the next edge, so the handshake flops clear by the
+fourth ``pclk`` edge after the port falls, within 40 ns. The ``clk`` side of the same
+handshake releases no earlier than two ``clk`` periods after the port rises. A
+pulse of 40 ns with both clocks running therefore clears both sides before
+either releases, and the minimum length in the interface specification adds one
+``pclk`` period of margin. In ``clk`` the same pulse lasts more than 40 cycles,
+far more than the single edge that the synchronous reset of the core pipelines
+and credit counters needs. The response channels' credit handshake is cleared
+at both ends because the banks take the same ``rst_n``. ``trst_n`` acts through
+the asynchronous clear of the TAP flops alone. The kit's Liberty asks well
+under 1 ns of pulse width on the clear pin of ``DFFASRHQNx1_ASAP7_75t_R`` at
+the slow corner, so its minimum length leaves ample room for the slew of the
+``trst_n`` net.
+
+Test
+----
+
+Scan
+~~~~
+
+Every ``clk`` and ``pclk`` flop is scanned except the reset synchronizers. The
+TAP's flops run on ``tck`` with an asynchronous clear and are not scanned. Scan
+flops are muxed-D ``SDFHx1`` cells, which have only a QN output, so chains
+invert between stages. The chains are balanced within 2%, and their count and
+length are derived under Sizes and margins. A lockup latch
+(``DLLx1``) is placed wherever a chain passes between ``clk`` and ``pclk``
+flops. Chains are stitched after global placement by the project's own script,
+first zone by zone and then as a shortest tour over the flop positions
+(L. Skaltsonis, Design and Implementation of Scan Chains in an Integrated
+Circuit, MSc thesis, University of Ioannina, 2024, sections 3.4.2 and 4.3).
+Clock gates are ``ICGx*`` cells inside ``mgc_clock_gate`` with their test
+enable driven by ``scan_en``. The TAP instruction SCAN sets test mode, which
+replaces every synchronized reset by its port.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST controller runs March C- with solid data words on every macro:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). The eight
+banks run in parallel, then the four entry register files and the header
+store in parallel. Each macro wrapper holds its collar, which muxes the
+macro's inputs between the function and the controller and compares read data
+at the macro, so that only one mismatch wire per macro returns to the
+controller. The TAP's MBIST instruction sets BIST mode and toggles the start
+bit. The start toggle reaches ``clk`` one synchronizer stage after the mode,
+and the controller's copy of it is not reset by ``rst_n``, so a core reset
+while the TAP still holds MBIST never restarts the test. The done and fail
+bits are sticky until the next start and are cleared by ``rst_n``. Traffic must
+be stopped while BIST runs, and a core reset is needed afterwards.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
+instructions IDCODE, BYPASS, SCAN, MBIST and MBIST_STATUS. ``tdo`` changes on
+the falling edge of ``tck`` and is driven at all times. Opcodes and data
+registers are in the interface specification.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``clk``
+     - 888 ps (1.125 GHz), 10 ns in scan shift
+     - everything but the APB interface and the TAP
+   * - ``pclk``
+     - 10 ns
+     - APB slave and its side of the register handshake
+   * - ``tck``
+     - 40 ns
+     - TAP controller and its registers
+
+The three clocks are asynchronous to each other. Every crossing goes through
+``mgc_sync``. An APB access is a toggle handshake into ``clk`` with address and
+data held, and read data and the acknowledge return the same way. The interrupt
+is a level synchronized into ``pclk``. The TAP's test mode and BIST mode bits
+are static while in use, the BIST start toggle is synchronized into ``clk``,
+and the BIST done and fail bits into ``tck``. Every crossing and asynchronous
+input is bounded with ``set_max_delay 0.888 -ignore_clock_latency`` and a hold
+false path, so that held data always settles before the synchronized toggle
+that qualifies it.
+
+In scan shift the tester drives ``clk`` and ``pclk`` in phase at 10 ns and they
+are timed as synchronous clocks. ``tck`` stays idle, so the TAP keeps the SCAN
+instruction.
+
+.. list-table:: Timing modes
+   :header-rows: 1
+   :widths: 12 12 18 10 48
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``tck``
+     - Case analysis
+   * - ``func``
+     - 888 ps
+     - 10 ns
+     - 40 ns
+     - test mode 0, ``scan_en`` 0, BIST mode 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns, in phase
+     - 40 ns
+     - test mode 1, ``scan_en`` 1
+   * - ``capture``
+     - 888 ps
+     - 10 ns
+     - 40 ns
+     - test mode 1, ``scan_en`` 0
+   * - ``bist``
+     - 888 ps
+     - 10 ns
+     - 40 ns
+     - BIST mode 1, ``scan_en`` 0
+
+Setup is signed off at SS (0.63 V, 100 C) with maximum RC, and hold at FF with
+minimum RC and at SS. Uncertainty is 25 ps for setup and 8 ps for hold. Cells
+and nets carry 5% OCV derates, and the SRAMs 10%, because their only view is
+typical. Timing figures through the SRAMs are estimates for that reason. SLVT
+cells may be at most 35% of all cells, and LVT is unrestricted. Signals route
+on M1 to M7, and M8 and M9 carry power only. Port budgets are listed in the
+interface specification.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect ratio 1.6:1 with west and east the long
+edges, at 53% utilization (instance area, macros included, over the core less
+the keep-out). The core size derived from the size estimate is given under
+Sizes and margins. The outline is fixed at RTL freeze from the measured area,
+and the regions below scale with it. Coordinates are in um from the southwest
+corner of the core.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - Keep-out
+     - x 141 to 171, y 243 to 273
+     - nothing: no rows, cells or M1 to M4 shapes, supply rails included
+   * - South band
+     - y 0 to 30
+     - APB interface, TAP, BIST controller, reset synchronizers, test pins
+   * - West strip
+     - x 0 to 50
+     - request ingress, splitter input, header store, the four entry register
+       files, release, packer, egress register
+   * - Bank array
+     - x 50 to 150, y 35 to 225
+     - four lane pairs in two rows of two
+   * - East strip
+     - x 150 to 171, y 30 to 243
+     - response ingress, credit return, crossbar inputs, lookup output
+       registers
+   * - North band
+     - x 50 to 141, y 225 to 273
+     - slot table and the splitter's path toward the east
+
+The keep-out is the 30 x 30 um square at the northeast corner reserved for the
+NIC's process monitor. It holds no cells and no routing below M5. Wiring on M5
+and above may cross it.
+
+A lane pair is bank j (mirrored, pins east), a channel of about 14 um, and bank
+j+4 (pins west). The channel holds both banks' write queues, lane j's 2-to-1
+select and staging register, and room for the hold buffers that the banks'
+inputs need. A pair is about 47 um wide with the bank sizes given under Sizes
+and margins, so two rows of two pairs fit the bank array. Banks keep
+orientation R0 or MY and are never rotated, because their pins are on M4. The
+header store and the entry
+register files face the release logic in the west strip. The splitter's path
+from the west edge to the east edge crosses the north band over the bank array
+on M5 to M7, with a pipeline register in the north band if placement needs it.
+
+Pins follow the data flow. The request stream (upper half), the egress stream
+(lower half) and ``clk`` and ``rst_n`` (between them) are on the west edge. The
+lookup and response channels are on the east edge below the keep-out. The APB
+pins are on the west half of the south edge, and the TAP and scan pins on its
+east half. Pin counts, spans and layers are listed in the integration notes.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 straps over the core and over every macro
+(down to the macros' M4 supply pins), M6 and M7 straps at a pitch that leaves
+most signal tracks free, and dense M8 and M9 straps for power only. The rails
+stop at the keep-out. Bumps sit on a 50 um grid from (25, 25) um of the die's
+southwest corner, VDD and VSS in a checkerboard, and each feeds the M9 straps
+under its 20 um pad. These feed points are the drop analysis' sources.
+
+The drop limit and each macro's required power at the workload are derived
+under Sizes and margins. The kit's macro Liberty already charges 1.345 pJ for
+every clock edge, 3.0 mW a bank and 6.1 mW an entry register file with free
+clocks, and the sign-off analysis adds ``power.macro_mw`` on top of it. Each
+macro wrapper therefore gates the macro clock with its access enable, and
+``power.macro_mw`` for each macro is its required power less its Liberty power
+on the workload, taken from the sign-off power check's
+``power/instances.tsv``. ``scripts/check_macro_power.py`` checks that every
+macro's total in the drop analysis reaches its required power (design review,
+R8).
+
+The power at the workload is estimated at about 60 mW, half of it in the
+macros, with the bank array the hot spot at about 2.3 W/mm2 (estimates). Power
+and drop are fixed at RTL freeze from the measured layout.
+
+Sizes and margins
+-----------------
+
+Nothing in this section has been measured. Every figure is a derivation, and a
+figure that rests on the size estimate or on the SRAMs' typical-only views is
+an estimate. The cell count, area, outline, timing, power and drop are fixed at
+RTL freeze from the measured layout.
+
+.. list-table:: Size estimate
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Flops
+     - Cells
+   * - Request ingress and splitter
+     - 1,900
+     - 5,000
+   * - Response ingress (6 credits)
+     - 4,200
+     - 7,500
+   * - Crossbar and write queues (``WQ_DEPTH`` 3)
+     - 3,500
+     - 9,000
+   * - Tracker and slot table
+     - 1,500
+     - 5,500
+   * - Release and packer
+     - 4,500
+     - 20,000
+   * - Register block
+     - 700
+     - 2,500
+   * - BIST, collars and TAP
+     - 500
+     - 5,000
+   * - Total
+     - 16,800
+     - 54,500
+
+Outline
+~~~~~~~
+
+The cells are estimated at 10,300 um2. The macros take 13,916 um2 by their LEF
+sizes: eight banks of 16.72 x 84 um, four register files of 8.36 x 33.6 um and
+the header store at 33.25 x 46.8 um. At 53% the 24,216 um2 of instances need
+45,690 um2 of core outside the keep-out, or 46,590 um2 with its 900 um2. At
+1.6:1 that is 170.6 x 273.0 um, rounded to 171 x 273 um (estimate), which gives
+52.9% utilization.
+
+Credits
+~~~~~~~
+
+The credit loop is the credit register, up to three cycles in the hash-table
+bank, the input register and the buffer's dequeue, 6 cycles in all. Six credits
+sustain one beat a cycle on each channel, against the 0.75 that the rate goal
+needs, and 4 credits would give only 0.67 (design review, R4). A beat that waits
+at the crossbar stops its buffer's dequeue for that cycle, so a channel
+sustains 1/(1 + w) beats a cycle for a mean wait of w cycles a beat. That is 0.9
+when one beat in eight waits a cycle, and the goal holds up to one wait in
+three beats.
+
+Write queue depth
+~~~~~~~~~~~~~~~~~
+
+``WQ_DEPTH`` is planned at 3, and 2 to 4 are accepted. An entry holds a row
+(8 bits), a line (128 bits) and a slot (5 bits), so each unit of depth costs
+141 flops a queue and 1,128 flops over the eight queues. The statement of work
+expects the sustained response rate to fall to about two beats a cycle at a
+depth of 2, below the 3.0 goal, so 3 is the smallest depth that can meet the
+rates. The count at the first synthesis sets the final depth.
+
+Scan chains
+~~~~~~~~~~~
+
+32 chains of at most 640 flops hold 20,480 flops. The estimate of 16,800
+flops gives about 525 a chain, so the flop count can grow by about 20% before a
+chain passes 640. One load takes at most 640 shift cycles, 6.4 us at 10 ns.
+
+BIST length
+~~~~~~~~~~~
+
+March C- takes 10 operations a word. The banks (256 words) take 2,560 cycles
+and the register files (128 words) with the header store (64 words) in
+parallel take 1,280 more, about 3,840 cycles plus the controller's pipeline,
+against the 50,000 allowed.
+
+Drop budget
+~~~~~~~~~~~
+
+The statement of work allows 3% static drop per rail at 1.25 times the power
+of the sustained workload, with 4 mW for each 256x128 bank and 1.5 mW for each
+other macro at that load. Static drop is linear in the load current, so the
+limit at the workload's own power is 3% / 1.25 = 2.4%. The macros must be
+charged at least 4 mW / 1.25 = 3.2 mW a bank and 1.5 mW / 1.25 = 1.2 mW for
+each other macro there, 31.6 mW for all thirteen. The whole limit is the
+block's share, from the bumps down (integration notes, Power and drop budget).
+
+Release latency
+~~~~~~~~~~~~~~~
+
+The latency goal under Rates counts from a batch's last response beat to its
+first egress beat without contention. The pipeline spends 8 cycles of it, one
+in each stage, and the other 3 are margin for a register that timing closure
+may add on the path.
+
+.. list-table:: Release latency budget
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - response input register
+     - 1
+   * - beat buffer
+     - 1
+   * - classify register
+     - 1
+   * - crossbar and write queue
+     - 1
+   * - bank write
+     - 1
+   * - completion (held count reaches zero)
+     - 1
+   * - release start, header beat from the head buffer
+     - 1
+   * - egress register
+     - 1
+   * - Total
+     - 8
+
+Departures from the plan
+------------------------
+
+The design departs from the architecture plan (Multi-get response coalescer:
+architecture) where the plan could not work as written or left a hazard open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Departure
+     - Reason
+   * - The response has two header beats, the stored request header unchanged
+       and then the key table.
+     - The key table alone fills a 512-bit beat (16 records of 32 bits), so one
+       beat cannot also hold the request context. The cost is one egress beat
+       a response (see Rates).
+   * - After a core reset the sender holds no credits, and the block returns
+       them as six pulses once its reset has ended.
+     - No beat can then be sent into a block that is still in reset, and both
+       ends agree on the count whatever their reset timing.
+   * - The reset synchronizers sample assertion as well as release.
+     - An asynchronous assertion into synchronously reset handshake flops can
+       replay an APB write (second review, case 4).
+   * - The ingress buffers a whole request and checks its framing before a
+       slot is allocated or any lookup leaves.
+     - A malformed request is then dropped whole, with no lookups and no slot
+       to recover.
+   * - A slot freed after a time-out is quarantined.
+     - A late response could otherwise match a reused slot and generation
+       (second review, case 2).
+   * - The key table's offset is the byte position in the packed payload, and
+       the tracker's field is named ``line_base``.
+     - The plan used one name for both, which allowed two readings (second
+       review, case 5).
+   * - The packet parser and the transmit scheduler reset with ``rst_n`` and
+       restart at a packet boundary.
+     - A core reset in mid-packet would otherwise leave both streams out of
+       step (second review, case 3).
+   * - A beat beyond its key's allocated lines is dropped and never written.
+     - A zero-length hit or an over-long burst would otherwise overwrite
+       another key's or the next slot's line (second review, case 1).

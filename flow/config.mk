@@ -1,0 +1,48 @@
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = mgc
+export DESIGN_NICKNAME = mgc
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES = $(REPO_DIR)/rtl/mgc_pkg.sv $(filter-out %/mgc_pkg.sv,$(sort $(wildcard $(REPO_DIR)/rtl/*.sv)))
+export SDC_FILE ?= $(REPO_DIR)/constraints/flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# sram macros
+MACROS = fakeram_256x128 fakeregfile_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners and threshold voltages
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# floorplan
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_SYNTH_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

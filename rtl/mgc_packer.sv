@@ -1,0 +1,214 @@
+module mgc_packer (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic group_valid,
+  input  logic group_high,
+  input  logic [3:0][4:0] group_bytes,
+  input  logic [3:0][5:0] group_position,
+  input  logic [5:0] group_fill,
+  input  logic group_wrap,
+  input  logic group_emit,
+  input  logic group_last,
+  input  logic [6:0] group_keep,
+
+  input  logic [127:0] bank_rdata [8],
+
+  input  logic beat_valid,
+  input  logic [511:0] beat_data,
+  input  logic beat_last,
+
+  output logic [511:0] egr_tdata,
+  output logic [63:0] egr_tkeep,
+  output logic egr_tlast,
+  output logic egr_tvalid,
+  input  logic egr_tready
+);
+
+  localparam int QUEUE_DEPTH = 3;
+
+  function automatic logic [63:0] below(input logic [6:0] count);
+    logic [63:0] mask;
+    for (int position = 0; position < 64; position++)
+      mask[position] = 7'(position) < count;
+    return mask;
+  endfunction
+
+  function automatic logic [511:0] rotate_bytes(input logic [511:0] data, input logic [5:0] amount);
+    logic [511:0] value;
+    value = data;
+    for (int stage = 0; stage < 6; stage++)
+      if (amount[stage])
+        value = (value << (8 << stage)) | (value >> (512 - (8 << stage)));
+    return value;
+  endfunction
+
+  // group at the bank access
+  logic stage_valid;
+  logic stage_high;
+  logic [3:0][4:0] stage_bytes;
+  logic [3:0][5:0] stage_position;
+  logic [5:0] stage_fill;
+  logic stage_wrap;
+  logic stage_emit;
+  logic stage_last;
+  logic [6:0] stage_keep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= group_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_high <= group_high;
+    stage_bytes <= group_bytes;
+    stage_position <= group_position;
+    stage_fill <= group_fill;
+    stage_wrap <= group_wrap;
+    stage_emit <= group_emit;
+    stage_last <= group_last;
+    stage_keep <= group_keep;
+  end
+
+  // lane staging
+  // Captured every cycle so that only the 2:1 bank select lies between the macro and the flop.
+  logic [127:0] lane [4];
+  logic pack_valid;
+  logic [3:0][4:0] pack_bytes;
+  logic [3:0][5:0] pack_position;
+  logic [5:0] pack_fill;
+  logic pack_wrap;
+  logic pack_emit;
+  logic pack_last;
+  logic [6:0] pack_keep;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++)
+      lane[index] <= stage_high ? bank_rdata[index + 4] : bank_rdata[index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pack_valid <= 1'b0;
+    else
+      pack_valid <= stage_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    pack_bytes <= stage_bytes;
+    pack_position <= stage_position;
+    pack_fill <= stage_fill;
+    pack_wrap <= stage_wrap;
+    pack_emit <= stage_emit;
+    pack_last <= stage_last;
+    pack_keep <= stage_keep;
+  end
+
+  // lane shifters and merge
+  logic [511:0] merged;
+  logic [511:0] residual;
+  logic [511:0] packed_beat;
+  logic [511:0] residual_next;
+  logic [63:0] old_bytes;
+
+  always_comb begin
+    logic [63:0] byte_mask;
+    logic [511:0] lane_data;
+    merged = '0;
+    for (int index = 0; index < 4; index++) begin
+      byte_mask = below({2'b00, pack_bytes[index]});
+      lane_data = '0;
+      for (int position = 0; position < 16; position++)
+        lane_data[8 * position +: 8] = byte_mask[position] ? lane[index][8 * position +: 8] : 8'h00;
+      merged = merged | rotate_bytes(lane_data, pack_position[index]);
+    end
+  end
+
+  // Bytes below the fill come from the residual, the rest from the new lanes. After a wrap the
+  // merged vector also carries the start of the next beat in its low bytes, so it becomes the residual.
+  assign old_bytes = below({1'b0, pack_fill});
+
+  always_comb begin
+    for (int position = 0; position < 64; position++) begin
+      packed_beat[8 * position +: 8] = old_bytes[position] ? residual[8 * position +: 8] : merged[8 * position +: 8];
+      residual_next[8 * position +: 8] = (old_bytes[position] && !pack_wrap) ? residual[8 * position +: 8]
+                                                                             : merged[8 * position +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pack_valid)
+      residual <= residual_next;
+  end
+
+  // beat into the output queue
+  logic push;
+  logic [511:0] push_data;
+  logic [6:0] push_keep;
+  logic push_last;
+
+  assign push = (pack_valid && pack_emit) || beat_valid;
+  assign push_data = beat_valid ? beat_data : packed_beat;
+  assign push_keep = beat_valid ? 7'd64 : pack_keep;
+  assign push_last = beat_valid ? beat_last : pack_last;
+
+  // output queue
+  logic [511:0] queue_data [QUEUE_DEPTH];
+  logic [6:0] queue_keep [QUEUE_DEPTH];
+  logic queue_last [QUEUE_DEPTH];
+  logic [1:0] queue_read;
+  logic [1:0] queue_write;
+  logic [1:0] queue_count;
+  logic output_load;
+  logic queue_pop;
+  logic queue_push;
+
+  assign output_load = !egr_tvalid || egr_tready;
+  assign queue_pop = output_load && (queue_count != 2'd0);
+  assign queue_push = push && !(output_load && (queue_count == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_data[queue_write] <= push_data;
+      queue_keep[queue_write] <= push_keep;
+      queue_last[queue_write] <= push_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
+      queue_count <= 2'd0;
+    end else begin
+      if (queue_push)
+        queue_write <= (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 2'd1;
+      if (queue_pop)
+        queue_read <= (queue_read == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_read + 2'd1;
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end
+  end
+
+  // egress register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egr_tvalid <= 1'b0;
+      egr_tlast <= 1'b0;
+      egr_tkeep <= '0;
+    end else if (output_load) begin
+      egr_tvalid <= queue_pop || push;
+      if (queue_pop || push) begin
+        egr_tlast <= queue_pop ? queue_last[queue_read] : push_last;
+        egr_tkeep <= below(queue_pop ? queue_keep[queue_read] : push_keep);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load && (queue_pop || push))
+      egr_tdata <= queue_pop ? queue_data[queue_read] : push_data;
+  end
+
+endmodule

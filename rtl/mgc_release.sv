@@ -1,0 +1,759 @@
+module mgc_release
+  import mgc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [31:0] slot_valid,
+  input  logic [31:0] slot_complete,
+  output logic free_valid,
+  output logic [4:0] free_slot,
+
+  output logic [3:0] rf_rd_en,
+  output logic [6:0] rf_rd_addr [4],
+  input  logic [63:0] rf_rd_data [4],
+  input  logic [3:0] rf_wr_en,
+  input  logic [6:0] rf_wr_addr [4],
+  input  logic [63:0] rf_wr_data [4],
+
+  output logic [7:0] bank_rd_en,
+  output logic [7:0] bank_rd_row [8],
+  input  logic [127:0] bank_rdata [8],
+
+  input  logic hdr_wr_en,
+  input  logic [5:0] hdr_wr_addr,
+  input  logic [255:0] hdr_wr_data,
+  output logic hdr_ce,
+  output logic hdr_we,
+  output logic [5:0] hdr_addr,
+  output logic [255:0] hdr_wdata,
+  input  logic [255:0] hdr_rdata,
+
+  output logic [511:0] egr_tdata,
+  output logic [63:0] egr_tkeep,
+  output logic egr_tlast,
+  output logic egr_tvalid,
+  input  logic egr_tready,
+
+  output logic ev_response
+);
+
+  // Output queue of three beats plus the egress register. The loop from issue to the credit
+  // coming back is four cycles, so four beats of room keep one beat a cycle.
+  localparam logic [2:0] BEAT_ROOM = 3'd4;
+
+  // The offset engine takes two rows of keys a pass. Offsets are read two cycles after the key
+  // table is issued, so the table may go once both passes have seen the last change.
+  localparam logic [1:0] SETTLED = 2'd2;
+
+  typedef struct packed {
+    logic [2:0] status;
+    logic [6:0] base;
+    logic [6:0] last_line;
+    logic lines;
+    logic [15:0] length;
+  } entry_t;
+
+  typedef enum logic [1:0] {
+    STEP_HEADER,
+    STEP_TABLE,
+    STEP_LINES
+  } step_t;
+
+  function automatic entry_t entry_decode(input logic [33:0] word);
+    entry_t value;
+    logic [6:0] count;
+    count = word[ENTRY_COUNT_LSB +: 7];
+    value.status = word[ENTRY_VALID_BIT] ? word[ENTRY_STATUS_LSB +: 3] : ST_NONE;
+    value.base = word[ENTRY_BASE_LSB +: 7];
+    value.last_line = word[ENTRY_BASE_LSB +: 7] + count - 7'd1;
+    value.lines = count != 7'd0;
+    value.length = word[ENTRY_LENGTH_LSB +: 16];
+    return value;
+  endfunction
+
+  // key held at position 4 * row + file of the slot's buffer
+  function automatic logic [3:0] position_key(input int position, input logic [1:0] slot_low);
+    logic [1:0] file;
+    logic [1:0] row;
+    file = 2'(position);
+    row = 2'(position >> 2);
+    return {row, file - slot_low};
+  endfunction
+
+  function automatic logic [21:0] carry_save(input logic [10:0] first, input logic [10:0] second,
+                                             input logic [10:0] third);
+    logic [10:0] sum;
+    logic [10:0] carry;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // 16 terms to two rows in six levels of full adders
+  function automatic logic [21:0] compress16(input logic [15:0][10:0] term);
+    logic [10:0] level1 [11];
+    logic [10:0] level2 [8];
+    logic [10:0] level3 [6];
+    logic [10:0] level4 [4];
+    logic [10:0] level5 [3];
+    for (int group = 0; group < 5; group++)
+      {level1[2 * group + 1], level1[2 * group]} = carry_save(term[3 * group], term[3 * group + 1], term[3 * group + 2]);
+    level1[10] = term[15];
+    for (int group = 0; group < 3; group++)
+      {level2[2 * group + 1], level2[2 * group]} = carry_save(level1[3 * group], level1[3 * group + 1], level1[3 * group + 2]);
+    level2[6] = level1[9];
+    level2[7] = level1[10];
+    for (int group = 0; group < 2; group++)
+      {level3[2 * group + 1], level3[2 * group]} = carry_save(level2[3 * group], level2[3 * group + 1], level2[3 * group + 2]);
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int group = 0; group < 2; group++)
+      {level4[2 * group + 1], level4[2 * group]} = carry_save(level3[3 * group], level3[3 * group + 1], level3[3 * group + 2]);
+    {level5[1], level5[0]} = carry_save(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    return carry_save(level5[0], level5[1], level5[2]);
+  endfunction
+
+  // byte count of each lane of line group g, and whether no value line lies beyond it
+  task automatic group_lanes(input logic [15:0][6:0] first_line, input logic [15:0][6:0] final_line,
+                             input logic [15:0][3:0] final_bytes, input logic [15:0] owner, input logic [3:0] group,
+                             output logic [3:0][4:0] lane_bytes, output logic last);
+    logic [3:0] covered;
+    logic [3:0] ending;
+    logic [3:0] tail [4];
+    logic beyond;
+    logic after_first;
+    logic before_last;
+    logic [6:0] base;
+    logic [6:0] last_line;
+    covered = '0;
+    ending = '0;
+    beyond = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      tail[lane] = '0;
+    for (int position = 0; position < 16; position++) begin
+      base = first_line[position];
+      last_line = final_line[position];
+      for (int lane = 0; lane < 4; lane++) begin
+        after_first = (base[6:2] < {1'b0, group}) || ((base[6:2] == {1'b0, group}) && (base[1:0] <= 2'(lane)));
+        before_last = (last_line[6:2] > {1'b0, group})
+                      || ((last_line[6:2] == {1'b0, group}) && (last_line[1:0] >= 2'(lane)));
+        if (owner[position] && after_first && before_last)
+          covered[lane] = 1'b1;
+        if (owner[position] && (last_line == {1'b0, group, 2'(lane)})) begin
+          ending[lane] = 1'b1;
+          tail[lane] = tail[lane] | final_bytes[position];
+        end
+      end
+      if (owner[position] && (last_line[6:2] > {1'b0, group}))
+        beyond = 1'b1;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!covered[lane])
+        lane_bytes[lane] = 5'd0;
+      else if (ending[lane] && (tail[lane] != 4'd0))
+        lane_bytes[lane] = {1'b0, tail[lane]};
+      else
+        lane_bytes[lane] = 5'd16;
+    end
+    last = !beyond;
+  endtask
+
+  // head pointer and buffer slots
+  // Buffer b always holds slots of parity b, so the head's buffer is head[0]. Each buffer keeps
+  // its own slot number to keep the head increment out of the snoop and key mask paths.
+  logic [4:0] head;
+  logic current;
+  logic [4:0] buffer_slot [2];
+  logic advance;
+  logic issue_header;
+  logic issue_table;
+  logic issue_lines;
+
+  assign current = head[0];
+
+  // head buffers
+  logic [2:0] entry_status [2][16];
+  logic [6:0] entry_base [2][16];
+  logic [6:0] entry_last [2][16];
+  logic entry_lines [2][16];
+  logic [15:0] entry_length [2][16];
+  logic [255:0] header [2][2];
+  logic [15:0] entry_snooped [2];
+  logic [1:0] header_snooped [2];
+  logic [1:0] loaded;
+  logic [1:0] ready;
+  logic [7:0] key_count [2];
+
+  assign key_count[0] = header[0][0][7:0];
+  assign key_count[1] = header[1][0][7:0];
+
+  // fetch engine
+  logic fetch_active;
+  logic fetch_finish;
+  logic fetch_buffer;
+  logic [4:0] fetch_slot;
+  logic [2:0] fetch_row;
+  logic [1:0] header_need;
+  logic [1:0] fetch_start;
+  logic header_read;
+  logic header_half;
+  logic entry_read;
+  logic entry_return;
+  logic entry_return_buffer;
+  logic [1:0] entry_return_row;
+  logic header_return;
+  logic header_return_buffer;
+  logic header_return_half;
+  logic [1:0] buffer_busy;
+
+  logic [2:0] fetch_row_next;
+  logic [1:0] header_need_next;
+
+  // A buffer is refilled in the cycle its slot leaves the head, for the slot two ahead, to give
+  // the fetch and the offset engine a whole response of time.
+  logic [4:0] fetch_target [2];
+  logic [1:0] fetch_free;
+  logic next_current;
+
+  assign next_current = advance ? !current : current;
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (current != 1'(buffer))
+        fetch_target[buffer] = head + 5'd1;
+      else if (advance)
+        fetch_target[buffer] = head + 5'd2;
+      else
+        fetch_target[buffer] = head;
+      fetch_free[buffer] = (!loaded[buffer] || (advance && (current == 1'(buffer))))
+                           && slot_valid[fetch_target[buffer]] && !buffer_busy[buffer];
+    end
+  end
+
+  always_comb begin
+    fetch_start = 2'b00;
+    if (!fetch_active && !fetch_finish) begin
+      if (fetch_free[next_current])
+        fetch_start[next_current] = 1'b1;
+      else if (fetch_free[!next_current])
+        fetch_start[!next_current] = 1'b1;
+    end
+  end
+
+  assign entry_read = fetch_active && !fetch_row[2];
+  assign header_read = fetch_active && (header_need != 2'b00) && !hdr_wr_en;
+  assign header_half = !header_need[0];
+
+  always_comb begin
+    fetch_row_next = fetch_row + 3'(entry_read);
+    header_need_next = header_need;
+    if (header_read)
+      header_need_next[header_half] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_active <= 1'b0;
+      fetch_finish <= 1'b0;
+      entry_return <= 1'b0;
+      header_return <= 1'b0;
+    end else begin
+      if (fetch_start != 2'b00)
+        fetch_active <= 1'b1;
+      else if (fetch_active && fetch_row_next[2] && (header_need_next == 2'b00))
+        fetch_active <= 1'b0;
+      fetch_finish <= fetch_active && fetch_row_next[2] && (header_need_next == 2'b00);
+      entry_return <= entry_read;
+      header_return <= header_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_start != 2'b00) begin
+      fetch_buffer <= fetch_start[1];
+      fetch_slot <= fetch_target[fetch_start[1]];
+      fetch_row <= 3'd0;
+      header_need <= 2'b11;
+    end else begin
+      fetch_row <= fetch_row_next;
+      header_need <= header_need_next;
+    end
+    for (int buffer = 0; buffer < 2; buffer++)
+      if (fetch_start[buffer])
+        buffer_slot[buffer] <= fetch_target[buffer];
+    entry_return_buffer <= fetch_buffer;
+    entry_return_row <= fetch_row[1:0];
+    header_return_buffer <= fetch_buffer;
+    header_return_half <= header_half;
+  end
+
+  assign rf_rd_en = {4{entry_read}};
+  always_comb begin
+    for (int file = 0; file < 4; file++)
+      rf_rd_addr[file] = {fetch_slot, fetch_row[1:0]};
+  end
+
+  // Writes from the ingress always reach the header store in their own cycle, and the read waits.
+  assign hdr_ce = hdr_wr_en || header_read;
+  assign hdr_we = hdr_wr_en;
+  assign hdr_addr = hdr_wr_en ? hdr_wr_addr : {fetch_slot, header_half};
+  assign hdr_wdata = hdr_wr_data;
+
+  // buffer writes
+  // A snooped write always wins over read data, because the read may have been issued before
+  // the write reached the register file.
+  logic [15:0] entry_snoop [2];
+  logic [15:0] entry_fill [2];
+  logic [1:0] header_snoop [2];
+  logic [1:0] header_fill [2];
+  logic [1:0] buffer_change;
+  entry_t snoop_value [4];
+  entry_t return_value [4];
+
+  always_comb begin
+    for (int file = 0; file < 4; file++) begin
+      snoop_value[file] = entry_decode(rf_wr_data[file][33:0]);
+      return_value[file] = entry_decode(rf_rd_data[file][33:0]);
+    end
+  end
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int position = 0; position < 16; position++) begin
+        entry_snoop[buffer][position] = loaded[buffer] && rf_wr_en[position % 4]
+                                        && (rf_wr_addr[position % 4] == {buffer_slot[buffer], 2'(position / 4)});
+        entry_fill[buffer][position] = entry_return && (entry_return_buffer == 1'(buffer))
+                                       && (entry_return_row == 2'(position / 4))
+                                       && !entry_snooped[buffer][position] && !entry_snoop[buffer][position];
+      end
+      for (int half = 0; half < 2; half++) begin
+        header_snoop[buffer][half] = loaded[buffer] && hdr_wr_en && (hdr_wr_addr == {buffer_slot[buffer], 1'(half)});
+        header_fill[buffer][half] = header_return && (header_return_buffer == 1'(buffer))
+                                    && (header_return_half == 1'(half))
+                                    && !header_snooped[buffer][half] && !header_snoop[buffer][half];
+      end
+      buffer_change[buffer] = fetch_start[buffer] || (entry_snoop[buffer] != 16'd0) || (entry_fill[buffer] != 16'd0)
+                              || (header_snoop[buffer] != 2'd0) || (header_fill[buffer] != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_t written;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int position = 0; position < 16; position++) begin
+        written = entry_snoop[buffer][position] ? snoop_value[position % 4] : return_value[position % 4];
+        if (entry_snoop[buffer][position] || entry_fill[buffer][position]) begin
+          entry_status[buffer][position] <= written.status;
+          entry_base[buffer][position] <= written.base;
+          entry_last[buffer][position] <= written.last_line;
+          entry_lines[buffer][position] <= written.lines;
+          entry_length[buffer][position] <= written.length;
+        end
+      end
+      for (int half = 0; half < 2; half++) begin
+        if (header_snoop[buffer][half])
+          header[buffer][half] <= hdr_wr_data;
+        else if (header_fill[buffer][half])
+          header[buffer][half] <= hdr_rdata;
+      end
+      if (fetch_start[buffer]) begin
+        entry_snooped[buffer] <= '0;
+        header_snooped[buffer] <= '0;
+      end else begin
+        entry_snooped[buffer] <= entry_snooped[buffer] | entry_snoop[buffer];
+        header_snooped[buffer] <= header_snooped[buffer] | header_snoop[buffer];
+      end
+    end
+  end
+
+  // key masks
+  logic [15:0] hit [2];
+  logic [15:0] valued [2];
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int position = 0; position < 16; position++) begin
+        hit[buffer][position] = (entry_status[buffer][position] == ST_HIT)
+                                && ({4'd0, position_key(position, buffer_slot[buffer][1:0])} < key_count[buffer]);
+        valued[buffer][position] = hit[buffer][position] && entry_lines[buffer][position];
+      end
+    end
+  end
+
+  // offset engine
+  // Offset of a hit key is the sum of the lengths of hit keys with a smaller line base. Each cycle
+  // eight keys are compared, summed and added, and the two halves are visited in turn.
+  logic [10:0] offset [2][16];
+  logic [1:0] settle [2];
+  logic [1:0] offset_valid;
+  logic engine_buffer;
+  logic engine_pass;
+  logic compare_valid;
+  logic compare_buffer;
+  logic compare_pass;
+  logic [15:0] compare_less [8];
+  logic sum_valid;
+  logic sum_buffer;
+  logic sum_pass;
+  logic [21:0] sum_rows [8];
+  logic head_complete;
+
+  assign head_complete = slot_complete[head];
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++)
+      offset_valid[buffer] = ready[buffer] && (settle[buffer] == SETTLED);
+  end
+
+  assign engine_buffer = (offset_valid[current] && head_complete) ? !current : current;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_pass <= 1'b0;
+      compare_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      for (int buffer = 0; buffer < 2; buffer++)
+        settle[buffer] <= 2'd0;
+    end else begin
+      engine_pass <= !engine_pass;
+      compare_valid <= loaded[engine_buffer];
+      sum_valid <= compare_valid;
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (buffer_change[buffer] || !loaded[buffer])
+          settle[buffer] <= 2'd0;
+        else if (engine_buffer == 1'(buffer))
+          settle[buffer] <= (settle[buffer] == SETTLED) ? SETTLED : settle[buffer] + 2'd1;
+        else if (settle[buffer] != SETTLED)
+          settle[buffer] <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_buffer <= engine_buffer;
+    compare_pass <= engine_pass;
+    for (int target = 0; target < 8; target++)
+      for (int position = 0; position < 16; position++)
+        compare_less[target][position] <= hit[engine_buffer][position]
+                                          && (entry_base[engine_buffer][position] < entry_base[engine_buffer][{engine_pass, 3'(target)}]);
+  end
+
+  always_ff @(posedge clk) begin
+    logic [15:0][10:0] term;
+    sum_buffer <= compare_buffer;
+    sum_pass <= compare_pass;
+    for (int target = 0; target < 8; target++) begin
+      for (int position = 0; position < 16; position++)
+        term[position] = compare_less[target][position] ? entry_length[compare_buffer][position][10:0] : 11'd0;
+      sum_rows[target] <= compress16(term);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid)
+      for (int target = 0; target < 8; target++)
+        offset[sum_buffer][{sum_pass, 3'(target)}] <= sum_rows[target][21:11] + sum_rows[target][10:0];
+  end
+
+  // line groups of the head slot
+  // Group g holds lines 4g to 4g+3, which sit in banks 0 to 3 for even g and 4 to 7 for odd g,
+  // at row 8s + g/2. Lane i of a group is line 4g+i.
+  logic lines_run;
+  logic lines_done;
+  logic [3:0] lines_group;
+  logic first_valid;
+  logic [3:0] first_group;
+  logic [3:0][4:0] first_bytes;
+  logic first_last;
+  logic first_move;
+  logic second_valid;
+  logic [3:0] second_group;
+  logic [3:0][4:0] second_bytes;
+  logic [3:0][6:0] second_prefix;
+  logic [6:0] second_total;
+  logic second_last;
+  logic payload_empty;
+  step_t step;
+
+  assign payload_empty = valued[current] == 16'd0;
+  assign lines_run = ready[current] && head_complete && !payload_empty && !lines_done;
+  assign first_move = first_valid && (!second_valid || issue_lines);
+
+  logic [3:0][4:0] group_bytes;
+  logic group_last;
+  logic [3:0][4:0] opening_bytes;
+  logic opening_last;
+  logic opening_run;
+  logic first_load;
+
+  // At an advance the first group of the next slot is loaded at once, so that it can go out
+  // with that slot's key table.
+  assign opening_run = ready[!current] && slot_complete[head + 5'd1] && (valued[!current] != 16'd0);
+  assign first_load = advance ? opening_run : (lines_run && (!first_valid || first_move));
+
+  logic [15:0][6:0] first_line [2];
+  logic [15:0][6:0] final_line [2];
+  logic [15:0][3:0] final_bytes [2];
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int position = 0; position < 16; position++) begin
+        first_line[buffer][position] = entry_base[buffer][position];
+        final_line[buffer][position] = entry_last[buffer][position];
+        final_bytes[buffer][position] = entry_length[buffer][position][3:0];
+      end
+    end
+  end
+
+  always_comb begin
+    group_lanes(first_line[current], final_line[current], final_bytes[current], valued[current], lines_group,
+                group_bytes, group_last);
+    group_lanes(first_line[!current], final_line[!current], final_bytes[!current], valued[!current], 4'd0,
+                opening_bytes, opening_last);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lines_group <= 4'd0;
+      lines_done <= 1'b0;
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else if (advance) begin
+      lines_group <= {3'd0, opening_run};
+      lines_done <= opening_run && opening_last;
+      first_valid <= opening_run;
+      second_valid <= 1'b0;
+    end else begin
+      if (first_load) begin
+        first_valid <= 1'b1;
+        lines_group <= lines_group + 4'd1;
+        lines_done <= group_last;
+      end else if (first_move) begin
+        first_valid <= 1'b0;
+      end
+      if (first_move)
+        second_valid <= 1'b1;
+      else if (issue_lines)
+        second_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_load) begin
+      first_group <= advance ? 4'd0 : lines_group;
+      first_bytes <= advance ? opening_bytes : group_bytes;
+      first_last <= advance ? opening_last : group_last;
+    end
+    if (first_move) begin
+      second_group <= first_group;
+      second_bytes <= first_bytes;
+      second_last <= first_last;
+      second_prefix[0] <= 7'd0;
+      second_prefix[1] <= 7'(first_bytes[0]);
+      second_prefix[2] <= 7'(first_bytes[0]) + 7'(first_bytes[1]);
+      second_prefix[3] <= 7'(first_bytes[0]) + 7'(first_bytes[1]) + 7'(first_bytes[2]);
+      second_total <= (7'(first_bytes[0]) + 7'(first_bytes[1])) + (7'(first_bytes[2]) + 7'(first_bytes[3]));
+    end
+  end
+
+  // issue
+  logic [2:0] credit;
+  logic room;
+  logic [5:0] pack_fill;
+  logic flush_pending;
+  logic [5:0] flush_fill;
+  logic [6:0] fill_sum;
+  logic wrap;
+  logic lines_emit;
+  logic issue_flush;
+  logic issue_beat;
+  logic beat_sent;
+
+  assign room = credit != BEAT_ROOM;
+  assign fill_sum = {1'b0, pack_fill} + second_total;
+  assign wrap = fill_sum[6];
+  assign lines_emit = wrap || second_last;
+
+  assign issue_flush = flush_pending && room;
+  assign issue_header = !flush_pending && (step == STEP_HEADER) && ready[current] && head_complete && room;
+  assign issue_table = !flush_pending && (step == STEP_TABLE) && offset_valid[current] && room;
+  // A group that closes no beat can go out together with the key table.
+  assign issue_lines = !flush_pending && second_valid
+                       && (((step == STEP_LINES) && (!lines_emit || room)) || (issue_table && !lines_emit));
+  assign issue_beat = issue_flush || issue_header || issue_table || (issue_lines && lines_emit);
+  assign advance = (issue_table && payload_empty) || (issue_lines && second_last);
+  assign beat_sent = egr_tvalid && egr_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 5'd0;
+      loaded <= 2'b00;
+      ready <= 2'b00;
+      step <= STEP_HEADER;
+      credit <= 3'd0;
+      pack_fill <= 6'd0;
+      flush_pending <= 1'b0;
+      flush_fill <= 6'd0;
+      free_valid <= 1'b0;
+      free_slot <= 5'd0;
+      ev_response <= 1'b0;
+    end else begin
+      credit <= credit + 3'(issue_beat) - 3'(beat_sent);
+      ev_response <= beat_sent && egr_tlast;
+      free_valid <= advance;
+      if (advance)
+        free_slot <= head;
+
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (fetch_start[buffer])
+          loaded[buffer] <= 1'b1;
+        else if (advance && (current == 1'(buffer)))
+          loaded[buffer] <= 1'b0;
+        if (fetch_finish && (fetch_buffer == 1'(buffer)))
+          ready[buffer] <= 1'b1;
+        else if (advance && (current == 1'(buffer)))
+          ready[buffer] <= 1'b0;
+      end
+
+      if (advance) begin
+        head <= head + 5'd1;
+        step <= STEP_HEADER;
+      end else if (issue_header) begin
+        step <= STEP_TABLE;
+      end else if (issue_table) begin
+        step <= STEP_LINES;
+      end
+
+      if (issue_lines)
+        pack_fill <= second_last ? 6'd0 : fill_sum[5:0];
+
+      if (issue_flush)
+        flush_pending <= 1'b0;
+      else if (issue_lines && second_last && wrap && (fill_sum[5:0] != 6'd0)) begin
+        flush_pending <= 1'b1;
+        flush_fill <= fill_sum[5:0];
+      end
+    end
+  end
+
+  // bank reads
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_rd_en[bank] = issue_lines && (second_bytes[bank % 4] != 5'd0) && (second_group[0] == 1'(bank / 4));
+      bank_rd_row[bank] = {head, second_group[3:1]};
+    end
+  end
+
+  // group to the packer
+  logic group_issue;
+  logic [3:0][4:0] issue_bytes;
+  logic [3:0][5:0] issue_position;
+  logic [5:0] issue_fill;
+  logic issue_last;
+  logic [6:0] issue_keep;
+
+  assign group_issue = issue_lines || issue_flush;
+  assign issue_fill = issue_flush ? flush_fill : pack_fill;
+  assign issue_last = issue_flush || (second_last && !(wrap && (fill_sum[5:0] != 6'd0)));
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      issue_bytes[lane] = issue_flush ? 5'd0 : second_bytes[lane];
+      issue_position[lane] = pack_fill + 6'(second_prefix[lane]);
+    end
+    if (issue_flush)
+      issue_keep = {1'b0, flush_fill};
+    else if (wrap)
+      issue_keep = 7'd64;
+    else
+      issue_keep = fill_sum;
+  end
+
+  // header and key table beats, two cycles behind their issue like the packer's groups
+  logic table_stage_valid;
+  logic table_stage_table;
+  logic table_stage_buffer;
+  logic table_stage_last;
+  logic [1:0] table_stage_slot;
+  logic table_beat_valid;
+  logic table_beat_table;
+  logic table_beat_buffer;
+  logic table_beat_last;
+  logic [1:0] table_beat_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_stage_valid <= 1'b0;
+      table_beat_valid <= 1'b0;
+    end else begin
+      table_stage_valid <= issue_header || issue_table;
+      table_beat_valid <= table_stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_stage_table <= issue_table;
+    table_stage_buffer <= current;
+    table_stage_last <= issue_table && payload_empty;
+    table_stage_slot <= head[1:0];
+    table_beat_table <= table_stage_table;
+    table_beat_buffer <= table_stage_buffer;
+    table_beat_last <= table_stage_last;
+    table_beat_slot <= table_stage_slot;
+  end
+
+  // A buffer is refilled only after its header and key table beats have been formed.
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++)
+      buffer_busy[buffer] = ((issue_header || issue_table) && (current == 1'(buffer)))
+                            || (table_stage_valid && (table_stage_buffer == 1'(buffer)))
+                            || (table_beat_valid && (table_beat_buffer == 1'(buffer)));
+  end
+
+  logic [511:0] key_table;
+  logic [511:0] beat_data;
+
+  always_comb begin
+    logic [3:0] position;
+    logic [2:0] status;
+    key_table = '0;
+    for (int key = 0; key < 16; key++) begin
+      position = {2'(key / 4), 2'(key % 4) + table_beat_slot};
+      status = (8'(key) < key_count[table_beat_buffer]) ? entry_status[table_beat_buffer][position] : ST_NONE;
+      key_table[32 * key +: 3] = status;
+      if (status == ST_HIT)
+        key_table[32 * key + 4 +: 11] = offset[table_beat_buffer][position];
+      if ((status == ST_HIT) || (status == ST_REDIRECT))
+        key_table[32 * key + 16 +: 16] = entry_length[table_beat_buffer][position];
+    end
+  end
+
+  assign beat_data = table_beat_table ? key_table
+                                      : {header[table_beat_buffer][1], header[table_beat_buffer][0]};
+
+  mgc_packer u_packer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .group_valid(group_issue),
+    .group_high(second_group[0]),
+    .group_bytes(issue_bytes),
+    .group_position(issue_position),
+    .group_fill(issue_fill),
+    .group_wrap(wrap && !issue_flush),
+    .group_emit(issue_flush || lines_emit),
+    .group_last(issue_last),
+    .group_keep(issue_keep),
+    .bank_rdata(bank_rdata),
+    .beat_valid(table_beat_valid),
+    .beat_data(beat_data),
+    .beat_last(table_beat_last),
+    .egr_tdata(egr_tdata),
+    .egr_tkeep(egr_tkeep),
+    .egr_tlast(egr_tlast),
+    .egr_tvalid(egr_tvalid),
+    .egr_tready(egr_tready)
+  );
+
+endmodule

@@ -23,18 +23,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mgc_tb",
-    "files": ["model/mgc_ref_pkg.sv", "tb/mgc_tb.sv"],
+    "files": [
+      "model/mgc_ref_pkg.sv",
+      "tb/mgc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,14 +75,30 @@
       "+test=resets",
       "+test=apb",
       "+test=bist",
+      "+test=bist +mem_fault_hdr +mem_fault_rf",
       "+test=model"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mgc_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_resp_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_resp_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

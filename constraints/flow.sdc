@@ -2,7 +2,7 @@ set sdc_mode flow
 set clk_period 888
 
 # The flow reads this file once as a copy in its results folder, so it finds
-# the shared parts through MGC_CONSTRAINTS when the flow's configuration sets it.
+# the common files through MGC_CONSTRAINTS when the flow's configuration sets it.
 if {[info exists ::env(MGC_CONSTRAINTS)]} {
   set constraints_dir $::env(MGC_CONSTRAINTS)
 } else {

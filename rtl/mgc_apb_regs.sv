@@ -79,8 +79,14 @@ module mgc_apb_regs (
   logic        handshake_rst_n_c;
   logic        request_toggle_c;
   logic        request_seen_c;
+  logic        ack_stage_c;
   logic        ack_toggle_c;
   logic        new_request;
+  logic        access_c;
+  logic [11:0] addr_c;
+  logic        write_c;
+  logic [31:0] wdata_c;
+  logic [3:0]  strb_c;
   logic [31:0] read_data_c;
   logic        error_c;
 
@@ -212,20 +218,35 @@ module mgc_apb_regs (
   always_ff @(posedge clk) begin
     if (!handshake_rst_n_c) begin
       request_seen_c <= 1'b0;
+      access_c <= 1'b0;
+      ack_stage_c <= 1'b0;
       ack_toggle_c <= 1'b0;
     end else begin
       request_seen_c <= request_toggle_c;
-      ack_toggle_c <= request_seen_c;
+      access_c <= new_request;
+      ack_stage_c <= request_seen_c;
+      ack_toggle_c <= ack_stage_c;
     end
   end
 
   assign new_request = (request_toggle_c != request_seen_c);
 
+  // The held access is copied into clk flops first, so the decode and the
+  // counter clears never start from a pclk flop within the crossing bound.
+  always_ff @(posedge clk) begin
+    if (new_request) begin
+      addr_c <= held_addr;
+      write_c <= held_write;
+      wdata_c <= held_wdata;
+      strb_c <= held_strb;
+    end
+  end
+
   // address decode
   always_comb begin
     mapped = 1'b1;
     read_value = '0;
-    case (held_addr)
+    case (addr_c)
       ADDR_ID:              read_value = ID_VALUE;
       ADDR_CTRL:            read_value = {31'b0, enable_reg};
       ADDR_TIMEOUT:         read_value = {12'b0, timeout_reg};
@@ -243,11 +264,11 @@ module mgc_apb_regs (
     endcase
   end
 
-  assign write_strobe = new_request && held_write && mapped;
+  assign write_strobe = access_c && write_c && mapped;
 
   always_ff @(posedge clk) begin
-    if (new_request) begin
-      read_data_c <= (held_write || !mapped) ? 32'b0 : read_value;
+    if (access_c) begin
+      read_data_c <= (write_c || !mapped) ? 32'b0 : read_value;
       error_c <= !mapped;
     end
   end
@@ -276,10 +297,10 @@ module mgc_apb_regs (
   end
 
   // configuration
-  assign ctrl_merged = 1'(merge_bytes({31'b0, enable_reg}, held_wdata, held_strb));
-  assign timeout_merged = 20'(merge_bytes({12'b0, timeout_reg}, held_wdata, held_strb));
-  assign quarantine_merged = 20'(merge_bytes({12'b0, quarantine_reg}, held_wdata, held_strb));
-  assign irq_enable_merged = 4'(merge_bytes({28'b0, irq_enable}, held_wdata, held_strb));
+  assign ctrl_merged = 1'(merge_bytes({31'b0, enable_reg}, wdata_c, strb_c));
+  assign timeout_merged = 20'(merge_bytes({12'b0, timeout_reg}, wdata_c, strb_c));
+  assign quarantine_merged = 20'(merge_bytes({12'b0, quarantine_reg}, wdata_c, strb_c));
+  assign irq_enable_merged = 4'(merge_bytes({28'b0, irq_enable}, wdata_c, strb_c));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,16 +309,16 @@ module mgc_apb_regs (
       quarantine_reg <= QUARANTINE_RESET;
       irq_enable <= '0;
     end else if (write_strobe) begin
-      if (held_addr == ADDR_CTRL) begin
+      if (addr_c == ADDR_CTRL) begin
         enable_reg <= ctrl_merged;
       end
-      if (held_addr == ADDR_TIMEOUT) begin
+      if (addr_c == ADDR_TIMEOUT) begin
         timeout_reg <= timeout_merged;
       end
-      if (held_addr == ADDR_QUARANTINE) begin
+      if (addr_c == ADDR_QUARANTINE) begin
         quarantine_reg <= quarantine_merged;
       end
-      if (held_addr == ADDR_IRQ_ENABLE) begin
+      if (addr_c == ADDR_IRQ_ENABLE) begin
         irq_enable <= irq_enable_merged;
       end
     end
@@ -308,7 +329,7 @@ module mgc_apb_regs (
   assign cfg_quarantine = quarantine_reg;
 
   // An event in the cycle of a clearing write still sets its bit.
-  assign irq_clear = (write_strobe && held_addr == ADDR_IRQ_STATUS) ? held_wdata[3:0] : 4'b0;
+  assign irq_clear = (write_strobe && addr_c == ADDR_IRQ_STATUS) ? wdata_c[3:0] : 4'b0;
   assign irq_set = {redirect_events != 4'b0, timeout_event, stray_events != 4'b0, malformed_event};
 
   always_ff @(posedge clk) begin
@@ -320,12 +341,12 @@ module mgc_apb_regs (
   end
 
   // A write clears a counter and the events of that cycle still count.
-  assign clear_request = write_strobe && (held_addr == ADDR_REQUEST_COUNT);
-  assign clear_response = write_strobe && (held_addr == ADDR_RESPONSE_COUNT);
-  assign clear_malformed = write_strobe && (held_addr == ADDR_MALFORMED_COUNT);
-  assign clear_stray = write_strobe && (held_addr == ADDR_STRAY_COUNT);
-  assign clear_timeout = write_strobe && (held_addr == ADDR_TIMEOUT_COUNT);
-  assign clear_redirect = write_strobe && (held_addr == ADDR_REDIRECT_COUNT);
+  assign clear_request = write_strobe && (addr_c == ADDR_REQUEST_COUNT);
+  assign clear_response = write_strobe && (addr_c == ADDR_RESPONSE_COUNT);
+  assign clear_malformed = write_strobe && (addr_c == ADDR_MALFORMED_COUNT);
+  assign clear_stray = write_strobe && (addr_c == ADDR_STRAY_COUNT);
+  assign clear_timeout = write_strobe && (addr_c == ADDR_TIMEOUT_COUNT);
+  assign clear_redirect = write_strobe && (addr_c == ADDR_REDIRECT_COUNT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -7,7 +7,6 @@ package mgc_ref_pkg;
   localparam int CREDITS = 6;
 
   // key table status
-  localparam bit [2:0] KEY_NONE = 3'd0;
   localparam bit [2:0] KEY_HIT = 3'd1;
   localparam bit [2:0] KEY_MISS = 3'd2;
   localparam bit [2:0] KEY_ERROR = 3'd3;
@@ -96,10 +95,6 @@ package mgc_ref_pkg;
     return (length + 15) / 16;
   endfunction
 
-  function automatic bit [10:0] make_tag(int unsigned tag_generation, int unsigned tag_slot, int unsigned tag_key);
-    return {2'(tag_generation), 5'(tag_slot), 4'(tag_key)};
-  endfunction
-
   class ref_key;
     int unsigned index;
     int unsigned channel;
@@ -146,7 +141,6 @@ package mgc_ref_pkg;
     bit [511:0] header;
     ref_key key [KEYS];
     longint unsigned accept_cycle;
-    int unsigned redirects;
 
     function new(int unsigned serial, int unsigned slot, int unsigned generation, bit [511:0] header,
                  bit [127:0] descriptor [KEYS]);
@@ -155,7 +149,6 @@ package mgc_ref_pkg;
       this.generation = generation;
       this.header = header;
       keys = int'(header[7:0]);
-      redirects = 0;
       accept_cycle = 0;
       for (int k = 0; k < KEYS; k++) begin
         bit [10:0] tag;
@@ -219,7 +212,7 @@ package mgc_ref_pkg;
       issues.push_back(text);
     endfunction
 
-    // A core reset frees every slot and restarts the generations, so the model forgets all traffic.
+    // a core reset frees every slot and restarts the generations, so the model forgets all traffic.
     function void core_reset();
       in_packet = 0;
       broken = 0;
@@ -355,7 +348,7 @@ package mgc_ref_pkg;
 
     // egress response
 
-    function ref_batch response(bit [511:0] beat [$], bit [63:0] keep [$], longint unsigned cycle);
+    function ref_batch response(bit [511:0] beat [$], bit [63:0] keep [$]);
       ref_batch batch;
       string where;
       bit [2:0] status [KEYS];
@@ -410,7 +403,6 @@ package mgc_ref_pkg;
           timed_out = 1;
         if (status[k] == KEY_REDIRECT && batch.key[k].is_hit()) begin
           redirects++;
-          batch.redirects++;
           irq_events[3] = 1;
         end
         if (status[k] == KEY_HIT && batch.key[k].is_hit() && length[k] == batch.key[k].length())
@@ -545,7 +537,7 @@ package mgc_ref_pkg;
       endcase
     endfunction
 
-    // values on one channel are stored in the order they were sent. Across channels the order is free.
+    // values on one channel are stored in the order they were sent, and across channels in any order
     function void check_channel_order(ref_batch batch, bit placed [KEYS], int unsigned offset [KEYS],
                                       int unsigned length [KEYS], string where);
       for (int a = 0; a < batch.keys; a++) begin
@@ -570,8 +562,8 @@ package mgc_ref_pkg;
       end
     endfunction
 
-    // A redirect is right only if the placed values could have left too few lines for the value.
-    // values sent later on the redirected key's own channel were placed after it, so they do not count.
+    // a redirect is right only if the placed values could have left too few lines for the value.
+    // Values sent later on the redirected key's own channel were placed after it, so they do not count.
     function void check_redirects(ref_batch batch, bit [2:0] status [KEYS], bit placed [KEYS], string where);
       for (int r = 0; r < batch.keys; r++) begin
         int unsigned most_filled;

@@ -175,6 +175,7 @@ module mgc
   mgc_req_ingress u_req_ingress (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .cfg_enable  (cfg_enable),
     .req_tdata   (req_tdata),
     .req_tkeep   (req_tkeep),
@@ -207,6 +208,7 @@ module mgc
   mgc_splitter u_splitter (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .batch_valid (batch_valid),
     .batch_done  (batch_done),
     .batch_slot  (batch_slot),
@@ -263,6 +265,7 @@ module mgc
     mgc_rsp_ingress u_rsp_ingress (
       .clk         (clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .rsp_data    (rsp_data[channel]),
       .rsp_tag     (rsp_tag[channel]),
       .rsp_first   (rsp_first[channel]),
@@ -302,6 +305,7 @@ module mgc
   mgc_tracker u_tracker (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cfg_timeout       (cfg_timeout),
     .cfg_quarantine    (cfg_quarantine),
     .alloc_ready       (alloc_ready),
@@ -402,6 +406,7 @@ module mgc
     ) u_write_queue (
       .clk        (clk),
       .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
       .push_valid (push_valid[bank]),
       .push_ready (push_ready[bank]),
       .push_row   (push_row[bank]),
@@ -492,6 +497,7 @@ module mgc
   mgc_release u_release (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .slot_valid    (slot_valid),
     .slot_complete (slot_complete),
     .free_valid    (free_valid),

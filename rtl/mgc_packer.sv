@@ -1,6 +1,7 @@
 module mgc_packer (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic group_valid,
   input  logic group_high,
@@ -73,7 +74,7 @@ module mgc_packer (
   end
 
   // lane staging
-  // Captured every cycle so that only the 2:1 bank select lies between the macro and the flop.
+  // Only the 2:1 bank select lies between the macro and these flops.
   logic [127:0] lane [4];
   logic pack_valid;
   logic [3:0][4:0] pack_bytes;
@@ -84,9 +85,22 @@ module mgc_packer (
   logic pack_last;
   logic [6:0] pack_keep;
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++)
-      lane[index] <= stage_high ? bank_rdata[index + 4] : bank_rdata[index];
+  for (genvar index = 0; index < 4; index++) begin : gen_lane
+    logic lane_clk;
+    logic [127:0] stored;
+
+    mgc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (stage_valid),
+      .scan_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      stored <= stage_high ? bank_rdata[index + 4] : bank_rdata[index];
+    end
+
+    assign lane[index] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -138,9 +152,22 @@ module mgc_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pack_valid)
-      residual <= residual_next;
+  for (genvar part = 0; part < 2; part++) begin : gen_residual
+    logic residual_clk;
+    logic [255:0] stored;
+
+    mgc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (pack_valid),
+      .scan_en (scan_en),
+      .gclk    (residual_clk)
+    );
+
+    always_ff @(posedge residual_clk) begin
+      stored <= residual_next[256 * part +: 256];
+    end
+
+    assign residual[256 * part +: 256] = stored;
   end
 
   // beat into the output queue
@@ -169,12 +196,35 @@ module mgc_packer (
   assign queue_pop = output_load && (queue_count != 2'd0);
   assign queue_push = push && !(output_load && (queue_count == 2'd0));
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_write] <= push_data;
-      queue_keep[queue_write] <= push_keep;
-      queue_last[queue_write] <= push_last;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : gen_queue
+    logic [6:0] stored_keep;
+    logic stored_last;
+
+    for (genvar part = 0; part < 2; part++) begin : gen_part
+      logic queue_clk;
+      logic [255:0] stored;
+
+      mgc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (queue_push && (queue_write == 2'(entry))),
+        .scan_en (scan_en),
+        .gclk    (queue_clk)
+      );
+
+      always_ff @(posedge queue_clk) begin
+        stored <= push_data[256 * part +: 256];
+      end
+
+      assign queue_data[entry][256 * part +: 256] = stored;
     end
+
+    always_ff @(posedge gen_part[0].queue_clk) begin
+      stored_keep <= push_keep;
+      stored_last <= push_last;
+    end
+
+    assign queue_keep[entry] = stored_keep;
+    assign queue_last[entry] = stored_last;
   end
 
   always_ff @(posedge clk) begin
@@ -206,9 +256,26 @@ module mgc_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load && (queue_pop || push))
-      egr_tdata <= queue_pop ? queue_data[queue_read] : push_data;
+  logic output_write;
+
+  assign output_write = output_load && (queue_pop || push);
+
+  for (genvar part = 0; part < 2; part++) begin : gen_output
+    logic output_clk;
+    logic [255:0] stored;
+
+    mgc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (output_write),
+      .scan_en (scan_en),
+      .gclk    (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      stored <= queue_pop ? queue_data[queue_read][256 * part +: 256] : push_data[256 * part +: 256];
+    end
+
+    assign egr_tdata[256 * part +: 256] = stored;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module mgc_release
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [31:0] slot_valid,
   input  logic [31:0] slot_complete,
@@ -174,83 +175,101 @@ module mgc_release
   assign current = head[0];
 
   // head buffers
-  logic [2:0] entry_status [2][16];
-  logic [6:0] entry_base [2][16];
-  logic [6:0] entry_last [2][16];
-  logic entry_lines [2][16];
-  logic [15:0] entry_length [2][16];
-  logic [255:0] header [2][2];
+  // Each buffer keeps only the key count of its slot's header. The full header is held once, for
+  // the head slot, in the header register below.
+  entry_t entry [2][16];
+  logic [4:0] key_count [2];
   logic [15:0] entry_snooped [2];
-  logic [1:0] header_snooped [2];
   logic [1:0] loaded;
   logic [1:0] ready;
-  logic [7:0] key_count [2];
-
-  assign key_count[0] = header[0][0][7:0];
-  assign key_count[1] = header[1][0][7:0];
 
   // fetch engine
   logic fetch_active;
   logic fetch_finish;
   logic fetch_buffer;
+  logic finish_buffer;
+  logic fetch_ending;
   logic [4:0] fetch_slot;
   logic [2:0] fetch_row;
-  logic [1:0] header_need;
+  logic count_need;
   logic [1:0] fetch_start;
-  logic header_read;
-  logic header_half;
+  logic count_read;
   logic entry_read;
   logic entry_return;
   logic entry_return_buffer;
   logic [1:0] entry_return_row;
-  logic header_return;
-  logic header_return_buffer;
-  logic header_return_half;
-  logic [1:0] buffer_busy;
+  logic count_return;
+  logic count_return_buffer;
 
   logic [2:0] fetch_row_next;
-  logic [1:0] header_need_next;
+  logic count_need_next;
+  logic fetch_done;
 
-  // A buffer is refilled in the cycle its slot leaves the head, for the slot two ahead, to give
-  // the fetch and the offset engine a whole response of time.
+  // The head buffer is refilled for the slot two ahead once its last line group and its key table
+  // have been issued, about a cycle before the head advances. Refill data lands two cycles after
+  // the start at the earliest, after the key table beat has been formed.
   logic [4:0] fetch_target [2];
   logic [1:0] fetch_free;
-  logic next_current;
-
-  assign next_current = advance ? !current : current;
+  logic [1:0] holds_head;
+  logic head_drained;
 
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
-      if (current != 1'(buffer))
+      holds_head[buffer] = loaded[buffer] && (buffer_slot[buffer] == head);
+      if (current != 1'(buffer)) begin
         fetch_target[buffer] = head + 5'd1;
-      else if (advance)
-        fetch_target[buffer] = head + 5'd2;
-      else
+        fetch_free[buffer] = !loaded[buffer] && slot_valid[fetch_target[buffer]];
+      end else if (!loaded[buffer]) begin
         fetch_target[buffer] = head;
-      fetch_free[buffer] = (!loaded[buffer] || (advance && (current == 1'(buffer))))
-                           && slot_valid[fetch_target[buffer]] && !buffer_busy[buffer];
+        fetch_free[buffer] = slot_valid[head];
+      end else begin
+        fetch_target[buffer] = head + 5'd2;
+        fetch_free[buffer] = holds_head[buffer] && head_drained && slot_valid[fetch_target[buffer]];
+      end
     end
   end
 
+  // A new fetch may start in the cycle of the last entry read, once the key count has been read.
+  assign fetch_ending = fetch_active && (fetch_row == 3'd3) && !count_need;
+
+  // head slot first, then the next slot, then the refill of the head buffer
   always_comb begin
     fetch_start = 2'b00;
-    if (!fetch_active && !fetch_finish) begin
-      if (fetch_free[next_current])
-        fetch_start[next_current] = 1'b1;
-      else if (fetch_free[!next_current])
-        fetch_start[!next_current] = 1'b1;
+    if (!fetch_active || fetch_ending) begin
+      if (fetch_free[current] && !loaded[current])
+        fetch_start[current] = 1'b1;
+      else if (fetch_free[!current])
+        fetch_start[!current] = 1'b1;
+      else if (fetch_free[current])
+        fetch_start[current] = 1'b1;
     end
   end
 
+  // header register
+  logic [255:0] header [2];
+  logic [4:0] header_slot;
+  logic [1:0] header_asked;
+  logic header_read;
+  logic header_half;
+  logic header_return;
+  logic header_return_half;
+  logic header_ready;
+  logic header_sent;
+
+  assign header_read = (header_asked != 2'b11) && slot_valid[header_slot] && !hdr_wr_en;
+  assign header_half = header_asked[0];
+  // Both halves have been read or written once the asked bits are set. The last read lands a
+  // cycle later, still before the header beat is formed two cycles after its issue.
+  assign header_ready = (header_asked == 2'b11) && (header_slot == head);
+
+  // The header register waits for a free cycle of the store, and the key count read waits for both.
   assign entry_read = fetch_active && !fetch_row[2];
-  assign header_read = fetch_active && (header_need != 2'b00) && !hdr_wr_en;
-  assign header_half = !header_need[0];
+  assign count_read = fetch_active && count_need && !hdr_wr_en && !header_read;
 
   always_comb begin
     fetch_row_next = fetch_row + 3'(entry_read);
-    header_need_next = header_need;
-    if (header_read)
-      header_need_next[header_half] = 1'b0;
+    count_need_next = count_need && !count_read;
+    fetch_done = fetch_active && fetch_row_next[2] && !count_need_next;
   end
 
   always_ff @(posedge clk) begin
@@ -258,14 +277,16 @@ module mgc_release
       fetch_active <= 1'b0;
       fetch_finish <= 1'b0;
       entry_return <= 1'b0;
+      count_return <= 1'b0;
       header_return <= 1'b0;
     end else begin
       if (fetch_start != 2'b00)
         fetch_active <= 1'b1;
-      else if (fetch_active && fetch_row_next[2] && (header_need_next == 2'b00))
+      else if (fetch_done)
         fetch_active <= 1'b0;
-      fetch_finish <= fetch_active && fetch_row_next[2] && (header_need_next == 2'b00);
+      fetch_finish <= fetch_done;
       entry_return <= entry_read;
+      count_return <= count_read;
       header_return <= header_read;
     end
   end
@@ -275,17 +296,18 @@ module mgc_release
       fetch_buffer <= fetch_start[1];
       fetch_slot <= fetch_target[fetch_start[1]];
       fetch_row <= 3'd0;
-      header_need <= 2'b11;
+      count_need <= 1'b1;
     end else begin
       fetch_row <= fetch_row_next;
-      header_need <= header_need_next;
+      count_need <= count_need_next;
     end
     for (int buffer = 0; buffer < 2; buffer++)
       if (fetch_start[buffer])
         buffer_slot[buffer] <= fetch_target[buffer];
+    finish_buffer <= fetch_buffer;
     entry_return_buffer <= fetch_buffer;
     entry_return_row <= fetch_row[1:0];
-    header_return_buffer <= fetch_buffer;
+    count_return_buffer <= fetch_buffer;
     header_return_half <= header_half;
   end
 
@@ -295,19 +317,74 @@ module mgc_release
       rf_rd_addr[file] = {fetch_slot, fetch_row[1:0]};
   end
 
-  // Writes from the ingress always reach the header store in their own cycle, and the read waits.
-  assign hdr_ce = hdr_wr_en || header_read;
+  // Writes from the ingress always reach the header store in their own cycle, and the reads wait.
+  assign hdr_ce = hdr_wr_en || header_read || count_read;
   assign hdr_we = hdr_wr_en;
-  assign hdr_addr = hdr_wr_en ? hdr_wr_addr : {fetch_slot, header_half};
   assign hdr_wdata = hdr_wr_data;
+
+  always_comb begin
+    if (hdr_wr_en)
+      hdr_addr = hdr_wr_addr;
+    else if (header_read)
+      hdr_addr = {header_slot, header_half};
+    else
+      hdr_addr = {fetch_slot, 1'b0};
+  end
+
+  // header register control
+  // The register moves on to the next slot in the cycle after the header beat is issued. Reads
+  // and snooped writes for that slot land no earlier than the end of the cycle in which the beat
+  // is formed. A write to the header store for that slot can only come from its new allocation,
+  // so it is taken whenever it arrives.
+  logic [1:0] header_snoop;
+  logic [1:0] header_fill;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      header_snoop[half] = hdr_wr_en && (hdr_wr_addr == {header_slot, 1'(half)});
+      header_fill[half] = header_return && (header_return_half == 1'(half)) && !header_snoop[half];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_slot <= 5'd0;
+      header_asked <= 2'b00;
+    end else if (header_sent) begin
+      header_slot <= header_slot + 5'd1;
+      header_asked <= 2'b00;
+    end else begin
+      header_asked <= header_asked | header_snoop;
+      if (header_read)
+        header_asked[header_half] <= 1'b1;
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : gen_header
+    logic header_clk;
+    logic [255:0] stored;
+
+    mgc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (header_snoop[half] || header_fill[half]),
+      .scan_en (scan_en),
+      .gclk    (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      stored <= header_snoop[half] ? hdr_wr_data : hdr_rdata;
+    end
+
+    assign header[half] = stored;
+  end
 
   // buffer writes
   // A snooped write always wins over read data, because the read may have been issued before
   // the write reached the register file.
   logic [15:0] entry_snoop [2];
   logic [15:0] entry_fill [2];
-  logic [1:0] header_snoop [2];
-  logic [1:0] header_fill [2];
+  logic [1:0] count_snoop;
+  logic [1:0] count_fill;
   logic [1:0] buffer_change;
   entry_t snoop_value [4];
   entry_t return_value [4];
@@ -328,43 +405,43 @@ module mgc_release
                                        && (entry_return_row == 2'(position / 4))
                                        && !entry_snooped[buffer][position] && !entry_snoop[buffer][position];
       end
-      for (int half = 0; half < 2; half++) begin
-        header_snoop[buffer][half] = loaded[buffer] && hdr_wr_en && (hdr_wr_addr == {buffer_slot[buffer], 1'(half)});
-        header_fill[buffer][half] = header_return && (header_return_buffer == 1'(buffer))
-                                    && (header_return_half == 1'(half))
-                                    && !header_snooped[buffer][half] && !header_snoop[buffer][half];
-      end
+      count_snoop[buffer] = loaded[buffer] && hdr_wr_en && (hdr_wr_addr == {buffer_slot[buffer], 1'b0});
+      count_fill[buffer] = count_return && (count_return_buffer == 1'(buffer)) && !count_snoop[buffer];
       buffer_change[buffer] = fetch_start[buffer] || (entry_snoop[buffer] != 16'd0) || (entry_fill[buffer] != 16'd0)
-                              || (header_snoop[buffer] != 2'd0) || (header_fill[buffer] != 2'd0);
+                              || count_snoop[buffer] || count_fill[buffer];
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_t written;
     for (int buffer = 0; buffer < 2; buffer++) begin
-      for (int position = 0; position < 16; position++) begin
-        written = entry_snoop[buffer][position] ? snoop_value[position % 4] : return_value[position % 4];
-        if (entry_snoop[buffer][position] || entry_fill[buffer][position]) begin
-          entry_status[buffer][position] <= written.status;
-          entry_base[buffer][position] <= written.base;
-          entry_last[buffer][position] <= written.last_line;
-          entry_lines[buffer][position] <= written.lines;
-          entry_length[buffer][position] <= written.length;
-        end
-      end
-      for (int half = 0; half < 2; half++) begin
-        if (header_snoop[buffer][half])
-          header[buffer][half] <= hdr_wr_data;
-        else if (header_fill[buffer][half])
-          header[buffer][half] <= hdr_rdata;
-      end
-      if (fetch_start[buffer]) begin
+      if (count_snoop[buffer])
+        key_count[buffer] <= hdr_wr_data[4:0];
+      else if (count_fill[buffer])
+        key_count[buffer] <= hdr_rdata[4:0];
+      if (fetch_start[buffer])
         entry_snooped[buffer] <= '0;
-        header_snooped[buffer] <= '0;
-      end else begin
+      else
         entry_snooped[buffer] <= entry_snooped[buffer] | entry_snoop[buffer];
-        header_snooped[buffer] <= header_snooped[buffer] | header_snoop[buffer];
+    end
+  end
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : gen_buffer
+    for (genvar position = 0; position < 16; position++) begin : gen_entry
+      logic entry_clk;
+      entry_t stored;
+
+      mgc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (entry_snoop[buffer][position] || entry_fill[buffer][position]),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= entry_snoop[buffer][position] ? snoop_value[position % 4] : return_value[position % 4];
       end
+
+      assign entry[buffer][position] = stored;
     end
   end
 
@@ -375,9 +452,9 @@ module mgc_release
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
       for (int position = 0; position < 16; position++) begin
-        hit[buffer][position] = (entry_status[buffer][position] == ST_HIT)
-                                && ({4'd0, position_key(position, buffer_slot[buffer][1:0])} < key_count[buffer]);
-        valued[buffer][position] = hit[buffer][position] && entry_lines[buffer][position];
+        hit[buffer][position] = (entry[buffer][position].status == ST_HIT)
+                                && ({1'b0, position_key(position, buffer_slot[buffer][1:0])} < key_count[buffer]);
+        valued[buffer][position] = hit[buffer][position] && entry[buffer][position].lines;
       end
     end
   end
@@ -407,7 +484,9 @@ module mgc_release
       offset_valid[buffer] = ready[buffer] && (settle[buffer] == SETTLED);
   end
 
-  assign engine_buffer = (offset_valid[current] && head_complete) ? !current : current;
+  // The engine leaves the head buffer while it is settled or being refilled. A later entry write
+  // clears the settle count, which brings the engine back.
+  assign engine_buffer = (offset_valid[current] || !ready[current]) ? !current : current;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -437,7 +516,7 @@ module mgc_release
     for (int target = 0; target < 8; target++)
       for (int position = 0; position < 16; position++)
         compare_less[target][position] <= hit[engine_buffer][position]
-                                          && (entry_base[engine_buffer][position] < entry_base[engine_buffer][{engine_pass, 3'(target)}]);
+                                          && (entry[engine_buffer][position].base < entry[engine_buffer][{engine_pass, 3'(target)}].base);
   end
 
   always_ff @(posedge clk) begin
@@ -446,15 +525,32 @@ module mgc_release
     sum_pass <= compare_pass;
     for (int target = 0; target < 8; target++) begin
       for (int position = 0; position < 16; position++)
-        term[position] = compare_less[target][position] ? entry_length[compare_buffer][position][10:0] : 11'd0;
+        term[position] = compare_less[target][position] ? entry[compare_buffer][position].length[10:0] : 11'd0;
       sum_rows[target] <= compress16(term);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid)
-      for (int target = 0; target < 8; target++)
-        offset[sum_buffer][{sum_pass, 3'(target)}] <= sum_rows[target][21:11] + sum_rows[target][10:0];
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : gen_offset
+    for (genvar pass = 0; pass < 2; pass++) begin : gen_pass
+      logic offset_clk;
+      logic [10:0] stored [8];
+
+      mgc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (sum_valid && (sum_buffer == 1'(buffer)) && (sum_pass == 1'(pass))),
+        .scan_en (scan_en),
+        .gclk    (offset_clk)
+      );
+
+      always_ff @(posedge offset_clk) begin
+        for (int target = 0; target < 8; target++)
+          stored[target] <= sum_rows[target][21:11] + sum_rows[target][10:0];
+      end
+
+      for (genvar target = 0; target < 8; target++) begin : gen_target
+        assign offset[buffer][pass * 8 + target] = stored[target];
+      end
+    end
   end
 
   // line groups of the head slot
@@ -472,13 +568,15 @@ module mgc_release
   logic [3:0] second_group;
   logic [3:0][4:0] second_bytes;
   logic [3:0][6:0] second_prefix;
-  logic [6:0] second_total;
+  logic [6:0] second_sum;
   logic second_last;
   logic payload_empty;
+  logic table_empty;
   step_t step;
 
   assign payload_empty = valued[current] == 16'd0;
   assign lines_run = ready[current] && head_complete && !payload_empty && !lines_done;
+  assign head_drained = (step == STEP_LINES) && lines_done;
   assign first_move = first_valid && (!second_valid || issue_lines);
 
   logic [3:0][4:0] group_bytes;
@@ -487,6 +585,10 @@ module mgc_release
   logic opening_last;
   logic opening_run;
   logic first_load;
+  logic [6:0] first_total;
+  logic [6:0] sum_after_issue;
+  logic [6:0] sum_after_wait;
+  logic [6:0] move_sum;
 
   // At an advance the first group of the next slot is loaded at once, so that it can go out
   // with that slot's key table.
@@ -500,9 +602,9 @@ module mgc_release
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
       for (int position = 0; position < 16; position++) begin
-        first_line[buffer][position] = entry_base[buffer][position];
-        final_line[buffer][position] = entry_last[buffer][position];
-        final_bytes[buffer][position] = entry_length[buffer][position][3:0];
+        first_line[buffer][position] = entry[buffer][position].base;
+        final_line[buffer][position] = entry[buffer][position].last_line;
+        final_bytes[buffer][position] = entry[buffer][position].length[3:0];
       end
     end
   end
@@ -540,6 +642,12 @@ module mgc_release
     end
   end
 
+  // The key table goes out only after two cycles without a buffer change, so the empty flag can
+  // come from a flop and stay out of the advance path.
+  always_ff @(posedge clk) begin
+    table_empty <= payload_empty;
+  end
+
   always_ff @(posedge clk) begin
     if (first_load) begin
       first_group <= advance ? 4'd0 : lines_group;
@@ -554,7 +662,7 @@ module mgc_release
       second_prefix[1] <= 7'(first_bytes[0]);
       second_prefix[2] <= 7'(first_bytes[0]) + 7'(first_bytes[1]);
       second_prefix[3] <= 7'(first_bytes[0]) + 7'(first_bytes[1]) + 7'(first_bytes[2]);
-      second_total <= (7'(first_bytes[0]) + 7'(first_bytes[1])) + (7'(first_bytes[2]) + 7'(first_bytes[3]));
+      second_sum <= move_sum;
     end
   end
 
@@ -564,7 +672,6 @@ module mgc_release
   logic [5:0] pack_fill;
   logic flush_pending;
   logic [5:0] flush_fill;
-  logic [6:0] fill_sum;
   logic wrap;
   logic lines_emit;
   logic issue_flush;
@@ -572,18 +679,18 @@ module mgc_release
   logic beat_sent;
 
   assign room = credit != BEAT_ROOM;
-  assign fill_sum = {1'b0, pack_fill} + second_total;
-  assign wrap = fill_sum[6];
+  assign wrap = second_sum[6];
   assign lines_emit = wrap || second_last;
 
   assign issue_flush = flush_pending && room;
-  assign issue_header = !flush_pending && (step == STEP_HEADER) && ready[current] && head_complete && room;
+  assign issue_header = !flush_pending && (step == STEP_HEADER) && ready[current] && header_ready && head_complete
+                        && room;
   assign issue_table = !flush_pending && (step == STEP_TABLE) && offset_valid[current] && room;
   // A group that closes no beat can go out together with the key table.
   assign issue_lines = !flush_pending && second_valid
                        && (((step == STEP_LINES) && (!lines_emit || room)) || (issue_table && !lines_emit));
   assign issue_beat = issue_flush || issue_header || issue_table || (issue_lines && lines_emit);
-  assign advance = (issue_table && payload_empty) || (issue_lines && second_last);
+  assign advance = (issue_table && table_empty) || (issue_lines && second_last);
   assign beat_sent = egr_tvalid && egr_tready;
 
   always_ff @(posedge clk) begin
@@ -607,14 +714,15 @@ module mgc_release
         free_slot <= head;
 
       for (int buffer = 0; buffer < 2; buffer++) begin
-        if (fetch_start[buffer])
+        if (fetch_start[buffer]) begin
           loaded[buffer] <= 1'b1;
-        else if (advance && (current == 1'(buffer)))
-          loaded[buffer] <= 1'b0;
-        if (fetch_finish && (fetch_buffer == 1'(buffer)))
-          ready[buffer] <= 1'b1;
-        else if (advance && (current == 1'(buffer)))
           ready[buffer] <= 1'b0;
+        end else if (fetch_finish && (finish_buffer == 1'(buffer))) begin
+          ready[buffer] <= 1'b1;
+        end else if (advance && (current == 1'(buffer)) && holds_head[buffer]) begin
+          loaded[buffer] <= 1'b0;
+          ready[buffer] <= 1'b0;
+        end
       end
 
       if (advance) begin
@@ -627,15 +735,30 @@ module mgc_release
       end
 
       if (issue_lines)
-        pack_fill <= second_last ? 6'd0 : fill_sum[5:0];
+        pack_fill <= second_last ? 6'd0 : second_sum[5:0];
 
       if (issue_flush)
         flush_pending <= 1'b0;
-      else if (issue_lines && second_last && wrap && (fill_sum[5:0] != 6'd0)) begin
+      else if (issue_lines && second_last && wrap && (second_sum[5:0] != 6'd0)) begin
         flush_pending <= 1'b1;
-        flush_fill <= fill_sum[5:0];
+        flush_fill <= second_sum[5:0];
       end
     end
+  end
+
+  // fill sum of the group entering the second stage
+  // The three cases are added in parallel and picked by the issue, to keep the adder out of the
+  // issue path.
+  always_comb begin
+    first_total = (7'(first_bytes[0]) + 7'(first_bytes[1])) + (7'(first_bytes[2]) + 7'(first_bytes[3]));
+    sum_after_issue = {1'b0, second_sum[5:0]} + first_total;
+    sum_after_wait = {1'b0, pack_fill} + first_total;
+    if (!issue_lines)
+      move_sum = sum_after_wait;
+    else if (second_last)
+      move_sum = first_total;
+    else
+      move_sum = sum_after_issue;
   end
 
   // bank reads
@@ -656,7 +779,7 @@ module mgc_release
 
   assign group_issue = issue_lines || issue_flush;
   assign issue_fill = issue_flush ? flush_fill : pack_fill;
-  assign issue_last = issue_flush || (second_last && !(wrap && (fill_sum[5:0] != 6'd0)));
+  assign issue_last = issue_flush || (second_last && !(wrap && (second_sum[5:0] != 6'd0)));
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -668,7 +791,7 @@ module mgc_release
     else if (wrap)
       issue_keep = 7'd64;
     else
-      issue_keep = fill_sum;
+      issue_keep = second_sum;
   end
 
   // header and key table beats, two cycles behind their issue like the packer's groups
@@ -696,7 +819,7 @@ module mgc_release
   always_ff @(posedge clk) begin
     table_stage_table <= issue_table;
     table_stage_buffer <= current;
-    table_stage_last <= issue_table && payload_empty;
+    table_stage_last <= issue_table && table_empty;
     table_stage_slot <= head[1:0];
     table_beat_table <= table_stage_table;
     table_beat_buffer <= table_stage_buffer;
@@ -704,13 +827,7 @@ module mgc_release
     table_beat_slot <= table_stage_slot;
   end
 
-  // A buffer is refilled only after its header and key table beats have been formed.
-  always_comb begin
-    for (int buffer = 0; buffer < 2; buffer++)
-      buffer_busy[buffer] = ((issue_header || issue_table) && (current == 1'(buffer)))
-                            || (table_stage_valid && (table_stage_buffer == 1'(buffer)))
-                            || (table_beat_valid && (table_beat_buffer == 1'(buffer)));
-  end
+  assign header_sent = table_stage_valid && !table_stage_table;
 
   logic [511:0] key_table;
   logic [511:0] beat_data;
@@ -721,21 +838,21 @@ module mgc_release
     key_table = '0;
     for (int key = 0; key < 16; key++) begin
       position = {2'(key / 4), 2'(key % 4) + table_beat_slot};
-      status = (8'(key) < key_count[table_beat_buffer]) ? entry_status[table_beat_buffer][position] : ST_NONE;
+      status = (5'(key) < key_count[table_beat_buffer]) ? entry[table_beat_buffer][position].status : ST_NONE;
       key_table[32 * key +: 3] = status;
       if (status == ST_HIT)
         key_table[32 * key + 4 +: 11] = offset[table_beat_buffer][position];
       if ((status == ST_HIT) || (status == ST_REDIRECT))
-        key_table[32 * key + 16 +: 16] = entry_length[table_beat_buffer][position];
+        key_table[32 * key + 16 +: 16] = entry[table_beat_buffer][position].length;
     end
   end
 
-  assign beat_data = table_beat_table ? key_table
-                                      : {header[table_beat_buffer][1], header[table_beat_buffer][0]};
+  assign beat_data = table_beat_table ? key_table : {header[1], header[0]};
 
   mgc_packer u_packer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .group_valid(group_issue),
     .group_high(second_group[0]),
     .group_bytes(issue_bytes),

@@ -77,17 +77,17 @@ module mgc_tracker
   logic [6:0] burst_beat [4];
 
   // classify register
-  logic [3:0]   class_valid;
-  logic [3:0]   class_first;
-  logic [3:0]   class_last;
-  kind_t [3:0]  class_kind;
-  logic [3:0][4:0] class_slot;
-  logic [3:0][3:0] class_key;
-  logic [3:0][6:0] class_lines;
-  logic [3:0][15:0] class_length;
-  logic [3:0][6:0] class_beat;
-  logic [3:0][127:0] class_data;
-  logic [6:0]   class_fill [4];
+  logic [3:0]          class_valid;
+  logic [3:0]          class_first;
+  logic [3:0]          class_last;
+  kind_t [3:0]         class_kind;
+  logic [3:0][4:0]     class_slot;
+  logic [3:0][3:0]     class_key;
+  logic [3:0][6:0]     class_lines;
+  logic [3:0][15:0]    class_length;
+  logic [3:0][6:0]     class_beat;
+  logic [3:0][127:0]   class_data;
+  logic [6:0]          class_fill [4];
 
   // allocate stage, one burst per channel
   logic [6:0] line_base [4];
@@ -95,10 +95,10 @@ module mgc_tracker
   logic [3:0] line_write;
 
   // beat register and skid register toward the crossbar
-  logic [3:0]   skid_valid;
-  logic [3:0][2:0] skid_bank;
-  logic [3:0][7:0] skid_row;
-  logic [3:0][127:0] skid_data;
+  logic [3:0]          skid_valid;
+  logic [3:0][2:0]     skid_bank;
+  logic [3:0][7:0]     skid_row;
+  logic [3:0][127:0]   skid_data;
 
   // table updates one cycle after the allocate stage
   logic [3:0] update_write;
@@ -133,7 +133,7 @@ module mgc_tracker
   assign quarantine_active = |quarantined;
 
   // classify
-  logic [3:0] class_take;
+  logic [3:0]          class_take;
   logic [3:0] first_accept;
   logic [3:0] stray;
   logic [6:0] head_lines [4];
@@ -581,7 +581,7 @@ module mgc_tracker
   // The sequence stops the classify stage and drains the allocate stage first, so that no entry
   // of the slot can be written after its time-out entries.
   logic head_waiting;
-  logic class_empty;
+  logic                class_empty;
 
   assign head_waiting = allocated[head_ptr] && !slot_complete[head_ptr] && !timed_out[head_ptr];
   assign class_empty = (class_valid == 4'd0) && (update_done == 4'd0);

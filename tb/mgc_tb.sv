@@ -329,7 +329,7 @@ module mgc_tb;
         egress_beats++;
         if (egr_tlast) begin
           ref_batch batch;
-          batch = model.response(egress_data, egress_keep, cycle);
+          batch = model.response(egress_data, egress_keep);
           if (batch != null && latency_watch) begin
             longint unsigned last_beat;
             int unsigned latency;
@@ -557,7 +557,6 @@ module mgc_tb;
 
   bit apb_select;
   bit apb_enable;
-  int unsigned apb_last_wait;
 
   assign psel = apb_select & presetn;
   assign penable = apb_enable & presetn;
@@ -592,8 +591,7 @@ module mgc_tb;
       return value($urandom_range(100, 1), CHANNEL_HIT, group);
     endfunction
 
-    function void push_raw(bit [511:0] header, bit [127:0] descriptors [$], int unsigned key_beats,
-                                     int last_at);
+    function void push_raw(bit [511:0] header, bit [127:0] descriptors [$], int unsigned key_beats, int last_at);
       request_data.push_back(header);
       request_last.push_back(last_at == 0);
       for (int j = 0; j < key_beats; j++) begin
@@ -635,11 +633,12 @@ module mgc_tb;
       push_batch(descriptors);
     endfunction
 
-    function void queue_stray(int unsigned generation, int unsigned slot, int unsigned key,
-                                        int unsigned length);
+    function void queue_stray(int unsigned generation, int unsigned slot, int unsigned key, int unsigned length);
       int unsigned c;
+      bit [10:0] tag;
       c = (key + slot) % CHANNELS;
-      stray_tag[c].push_back(make_tag(generation, slot, key));
+      tag = {2'(generation), 5'(slot), 4'(key)};
+      stray_tag[c].push_back(tag);
       stray_length[c].push_back(length);
     endfunction
 
@@ -681,9 +680,10 @@ module mgc_tb;
       push_raw(header, none, 0, 0);
     endfunction
 
-    task apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
-                              input bit [3:0] strobe, output bit [31:0] read_data, output bit error,
-                              output bit aborted);
+    // apb transfers
+
+    task apb_access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                    output bit [31:0] read_data, output bit error, output bit aborted);
       int unsigned waited;
       @(posedge pclk);
       apb_select <= 1'b1;
@@ -716,7 +716,6 @@ module mgc_tb;
           break;
         end
       end
-      apb_last_wait = waited;
       apb_select <= 1'b0;
       apb_enable <= 1'b0;
     endtask
@@ -754,6 +753,8 @@ module mgc_tb;
       check_register(REG_REDIRECT_COUNT, 32'(model.redirects), "REDIRECT_COUNT");
     endtask
 
+    // tap driver
+
     task tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
       @(negedge tck);
       tms = tms_value;
@@ -762,42 +763,46 @@ module mgc_tb;
       tdo_value = tdo;
     endtask
 
+    // tdo is driven low outside the shift states
+    task tap_move(input bit tms_value);
+      bit seen;
+      tap_step(tms_value, 1'b0, seen);
+      if (seen)
+        fail("tap: tdo high outside Shift-IR and Shift-DR");
+    endtask
+
     // trst_n leaves the controller in Test-Logic-Reset, and one step with tms low moves it on
     task tap_idle();
-      bit ignored;
-      tap_step(1'b0, 1'b0, ignored);
+      tap_move(1'b0);
     endtask
 
     task tap_reset();
-      bit ignored;
       repeat (5)
-        tap_step(1'b1, 1'b0, ignored);
-      tap_step(1'b0, 1'b0, ignored);
+        tap_move(1'b1);
+      tap_move(1'b0);
     endtask
 
     // from and back to Run-Test/Idle
     task tap_shift_ir(input bit [3:0] instruction, output bit [3:0] captured);
-      bit ignored;
-      tap_step(1'b1, 1'b0, ignored);
-      tap_step(1'b1, 1'b0, ignored);
-      tap_step(1'b0, 1'b0, ignored);
-      tap_step(1'b0, 1'b0, ignored);
+      tap_move(1'b1);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
       for (int i = 0; i < 4; i++)
         tap_step(i == 3, instruction[i], captured[i]);
-      tap_step(1'b1, 1'b0, ignored);
-      tap_step(1'b0, 1'b0, ignored);
+      tap_move(1'b1);
+      tap_move(1'b0);
     endtask
 
     task tap_shift_dr(input int unsigned width, input bit [63:0] data_in, output bit [63:0] data_out);
-      bit ignored;
       data_out = '0;
-      tap_step(1'b1, 1'b0, ignored);
-      tap_step(1'b0, 1'b0, ignored);
-      tap_step(1'b0, 1'b0, ignored);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
       for (int i = 0; i < width; i++)
         tap_step(i == width - 1, data_in[i], data_out[i]);
-      tap_step(1'b1, 1'b0, ignored);
-      tap_step(1'b0, 1'b0, ignored);
+      tap_move(1'b1);
+      tap_move(1'b0);
     endtask
 
     task tap_instruction(input bit [3:0] instruction);
@@ -813,6 +818,8 @@ module mgc_tb;
       if (data[31:0] != IDCODE_VALUE)
         fail($sformatf("tap %s: IDCODE %08h, expected %08h", when, data[31:0], IDCODE_VALUE));
     endtask
+
+    // waits on traffic
 
     task wait_quiet(input string what, input int unsigned limit = 20000);
       longint unsigned start;
@@ -853,9 +860,9 @@ module mgc_tb;
       end
     endtask
 
-    task set_traffic(input int unsigned ready_percent, input int unsigned egress_percent,
-                               input int unsigned send, input int unsigned delay_low, input int unsigned delay_high,
-                               input int unsigned credit_turnaround, input int unsigned idle_percent);
+    task set_traffic(input int unsigned ready_percent, input int unsigned egress_percent, input int unsigned send,
+                     input int unsigned delay_low, input int unsigned delay_high, input int unsigned credit_turnaround,
+                     input int unsigned idle_percent);
       lookup_ready_percent = ready_percent;
       egress_ready_percent = egress_percent;
       send_percent = send;
@@ -878,6 +885,8 @@ module mgc_tb;
       presetn = 1'b1;
     endtask
 
+    // test sequences
+
     task wait_completed(input longint unsigned responses, input string what, input int unsigned limit = 20000);
       longint unsigned start;
       start = cycle;
@@ -890,9 +899,8 @@ module mgc_tb;
       end
     endtask
 
-    task measure_rates(input int unsigned batches, input int unsigned window_start,
-                                 input int unsigned window_end, input string what, output real response_rate,
-                                 output real egress_rate);
+    task measure_rates(input int unsigned window_start, input int unsigned window_end, input string what,
+                       output real response_rate, output real egress_rate);
       longint unsigned base;
       longint unsigned start_cycle;
       longint unsigned start_response;
@@ -921,7 +929,7 @@ module mgc_tb;
       // the window closes well before that.
       for (int b = 0; b < 96; b++)
         push_full_batch();
-      measure_rates(96, 16, 56, "workload", response_rate, egress_rate);
+      measure_rates(16, 56, "workload", response_rate, egress_rate);
       $display("FIGURE resp_beats_per_cycle %0.3f", response_rate);
       $display("FIGURE egress_beats_per_cycle %0.3f", egress_rate);
       check_counters();
@@ -982,7 +990,7 @@ module mgc_tb;
           descriptors.push_back(value(12));
         push_batch(descriptors);
       end
-      measure_rates(96, 16, 56, "12-byte values", response_rate, egress_rate);
+      measure_rates(16, 56, "12-byte values", response_rate, egress_rate);
 
       for (int b = 0; b < 96; b++) begin
         bit [127:0] descriptors [$];
@@ -990,7 +998,7 @@ module mgc_tb;
           descriptors.push_back(value_lines(k % 2 == 0 ? 3 : 5));
         push_batch(descriptors);
       end
-      measure_rates(96, 16, 56, "3-line and 5-line values", response_rate, egress_rate);
+      measure_rates(16, 56, "3-line and 5-line values", response_rate, egress_rate);
 
       for (int shape = 0; shape < 3; shape++) begin
         egress_ready_percent = 0;
@@ -1269,7 +1277,6 @@ module mgc_tb;
 
     task test_apb();
       bit [31:0] data;
-      bit [31:0] expected;
       bit error;
       bit aborted;
       bit [11:0] writable [4];
@@ -1486,6 +1493,11 @@ module mgc_tb;
       // function after a core reset, in six slots clear of the fault addresses
       pulse_core_reset(60.0);
       repeat (8) @(posedge clk);
+      tap_instruction(IR_MBIST_STATUS);
+      tap_shift_dr(14, 64'd0, data);
+      if (data[13:0] != '0)
+        fail($sformatf("bist: status %014b after a core reset, 0 expected", data[13:0]));
+      tap_instruction(IR_IDCODE);
       set_traffic(90, 90, 100, 0, 6, 3, 0);
       for (int b = 0; b < 6; b++)
         push_random_batch($urandom_range(16, 1));
@@ -1718,9 +1730,9 @@ module mgc_tb;
     cycle = 0;
     watchdog_limit = 200000;
     tck_running = 0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    trst_n = 1'b0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    trst_n = 1'b1;
     tms = 1'b1;
     tdi = 1'b0;
     scan_en = 1'b0;
@@ -1780,7 +1792,12 @@ module mgc_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
 
-    // all three resets from power-on; the resets run uses their minimum lengths
+    // all three resets from power-on, and the resets run uses their minimum lengths
+    // The resets fall after time 0 because a flop with an asynchronous clear only sees the edge.
+    #0.2;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
     if (test_name == "resets") begin
       fork
         #10.0 trst_n = 1'b1;
@@ -1794,7 +1811,7 @@ module mgc_tb;
         #100.0 rst_n = 1'b1;
       join
     end
-    repeat (8) @(posedge clk);
+    repeat (4) @(posedge pclk);
 
     case (test_name)
       "workload": run.test_workload();

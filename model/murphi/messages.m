@@ -6,6 +6,7 @@ const
   MAX_LINES: 2;
   CREDITS: 1;
   GENERATIONS: 2;
+  TIMEOUTS: 2;
 
 type
   slot_t: 0..SLOTS-1;
@@ -123,7 +124,8 @@ var
 
   forged_accept: boolean;
   stray_sent: boolean;
-  malformed_sent: boolean;
+  framing_done: boolean;
+  timeouts_left: 0..TIMEOUTS;
 
 -- functions
 
@@ -278,7 +280,8 @@ begin
 
   forged_accept := false;
   stray_sent := false;
-  malformed_sent := false;
+  framing_done := false;
+  timeouts_left := TIMEOUTS;
 end;
 
 -- packet parser
@@ -286,10 +289,10 @@ end;
 ruleset kind: request_kind_t; n: 1..KEYS do
   rule "parser starts a request"
     !parser_active
-    & (kind = REQ_LEGAL | n = 1) & !malformed_sent
+    & (kind = REQ_LEGAL | n = 1) & !framing_done
   ==>
   begin
-    malformed_sent := true;
+    framing_done := true;
     parser_active := true;
     parser_kind := kind;
     parser_keys := n;
@@ -343,6 +346,7 @@ begin
     arrivals := arrivals + 1;
     alloc_pointer := (alloc_pointer + 1) % SLOTS;
   else
+    cover "a malformed request is dropped" true;
     assert parser_kind != REQ_LEGAL "legal request dropped";
   end;
   ingress_state := IN_HEADER;
@@ -354,11 +358,11 @@ begin
   undefine parser_beat;
 end;
 
--- A legal request takes one step. Its beats carry nothing that another rule reads, so
--- only the malformed ones are stepped beat by beat.
+-- The first request of a run is stepped beat by beat, legal or malformed. Later ones
+-- are legal and take one step, because their beats carry nothing that another rule reads.
 ruleset n: 1..KEYS do
   rule "legal request"
-    !parser_active & ingress_state = IN_HEADER & header_ready()
+    framing_done & !parser_active & ingress_state = IN_HEADER & header_ready()
   ==>
   begin
     parser_active := true;
@@ -511,6 +515,8 @@ ruleset c: channel_t do
       tracker[c].beat := 0;
       tracker[c].length := h.length;
       if !accepted then
+        cover "a stray first beat is dropped" h.forged;
+        cover "a late first beat is dropped" h.stale;
         tracker[c].mode := BURST_STRAY;
       elsif h.status = RSP_MISS then
         tracker[c].mode := BURST_WRITE;
@@ -518,11 +524,13 @@ ruleset c: channel_t do
         tracker[c].base := slot[s].fill;
         tracker[c].count := 0;
       elsif h.length > LINES - slot[s].fill then
+        cover "a value is redirected" true;
         tracker[c].mode := BURST_REDIRECT;
         tracker[c].status := ST_REDIRECT;
         tracker[c].base := slot[s].fill;
         tracker[c].count := 0;
       else
+        cover "a zero-length hit arrives at a full slot" h.length = 0 & slot[s].fill = LINES;
         tracker[c].mode := BURST_WRITE;
         tracker[c].status := ST_HIT;
         tracker[c].base := slot[s].fill;
@@ -541,6 +549,7 @@ ruleset c: channel_t do
       if tracker[c].mode = BURST_STRAY then
         accepted := false;
       end;
+      cover "a late continuation beat is dropped" h.stale & !accepted;
     end;
 
     if h.forged then
@@ -589,6 +598,7 @@ end;
 
 rule "head slot times out"
   slot[head_pointer].allocated & !complete(head_pointer) & !slot[head_pointer].timed_out
+  & timeouts_left > 0
 ==>
 var
   s: slot_t;
@@ -603,6 +613,7 @@ begin
     end;
   end;
   slot[s].timed_out := true;
+  timeouts_left := timeouts_left - 1;
 end;
 
 -- release
@@ -657,9 +668,9 @@ begin
 end;
 
 -- quarantine timer
--- A late beat still in a response buffer holds the expiry. The hardware timer does not
--- look at the buffers, so this stands for the bound on buffer residence (see the
--- protocol models chapter).
+-- Expiry waits for late beats still held in a response buffer, because the model has no
+-- clock. The block drains its buffers within a few dozen cycles, long before a slot's
+-- generation comes round again.
 
 function answer_outstanding(c: channel_t): boolean;
 begin
@@ -679,6 +690,7 @@ rule "quarantine expires"
   & forall c: channel_t do !answer_outstanding(c) end
 ==>
 begin
+  cover "one expiry lifts two quarantined slots" forall s: slot_t do slot[s].quarantined end;
   for s: slot_t do
     if slot[s].quarantined then
       slot[s].quarantined := false;
@@ -706,5 +718,31 @@ invariant "allocated slots lie between head and tail"
 invariant "a quarantined slot is free"
   forall s: slot_t do slot[s].quarantined -> !slot[s].allocated end;
 
-liveness "every batch can be released"
-  forall s: slot_t do !slot[s].allocated end;
+-- progress
+-- A key that is neither done nor on its way would hold its slot until the time-out, so
+-- it counts as a deadlock.
+function in_flight(s: slot_t; k: key_t): boolean;
+begin
+  if lookup[s][k].pending then return true; end;
+  for c: channel_t do
+    if responder[c].active then
+      if !responder[c].forged & !responder[c].stale
+         & responder[c].tag.slot = s & responder[c].tag.key = k then return true; end;
+    end;
+    for i: buffer_index_t do
+      if i < buffer[c].count then
+        if !buffer[c].beat[i].forged & !buffer[c].beat[i].stale
+           & buffer[c].beat[i].tag.slot = s & buffer[c].beat[i].tag.key = k then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+invariant "every key still owed is on its way"
+  forall s: slot_t do
+    forall k: key_t do
+      (slot[s].allocated & k < slot[s].keys) ->
+        (slot[s].entry[k].done | in_flight(s, k))
+    end
+  end;

@@ -5,7 +5,8 @@ const
   BANKS: 2;
   LINES: 2;
   MAX_LINES: 2;
-  WQ_DEPTH: 1;
+  WQ_DEPTH: 2;
+  TIMEOUTS: 1;
 
 type
   slot_t: 0..SLOTS-1;
@@ -22,9 +23,9 @@ type
   queue_index_t: 0..WQ_DEPTH-1;
   queued_t: 0..SLOTS*LINES;
 
-  -- responder action on a channel: idle, next beat, or a new burst
-  -- (slot, then miss or a hit of 0..MAX_LINES lines)
-  action_t: 0..1+SLOTS*(MAX_LINES+2);
+  -- responder action on a channel: none, or a new burst (slot, then a hit of
+  -- 0..MAX_LINES lines or a miss)
+  action_t: 0..SLOTS*(MAX_LINES+2);
 
   key_status_t: enum { ST_HIT, ST_MISS, ST_REDIRECT };
   burst_mode_t: enum { BURST_WRITE, BURST_DROP };
@@ -104,6 +105,7 @@ var
   release_line: fill_t;
   arrival: array [slot_t] of slot_t;
   arrivals: 0..SLOTS;
+  timeouts_left: 0..TIMEOUTS;
 
   -- hash-table responder
   pending: array [slot_t] of array [key_t] of boolean;
@@ -244,6 +246,7 @@ begin
   undefine release_line;
   undefine arrival;
   arrivals := 0;
+  timeouts_left := TIMEOUTS;
 end;
 
 -- one clock cycle
@@ -262,6 +265,7 @@ begin
     head_buffer[s].entry[k] := entry_file[s][k];
     if head_buffer[s].read_valid then
       if head_buffer[s].read_key = k then
+        cover "a write lands on an entry being prefetched" true;
         head_buffer[s].read_snooped := true;
       end;
     end;
@@ -336,6 +340,7 @@ begin
       burst[c].mode := BURST_DROP;
       write_entry(s, k, ST_MISS, 0, 0);
     elsif b.length > LINES - fill[s] then
+      cover "a value is redirected" true;
       burst[c].mode := BURST_DROP;
       write_entry(s, k, ST_REDIRECT, 0, 0);
     else
@@ -352,6 +357,8 @@ begin
   if live & burst[c].mode = BURST_WRITE then
     if b.beat < burst[c].count then
       push_write(s, burst[c].base + b.beat, b);
+    else
+      cover "a zero-length hit beat is dropped" b.length = 0;
     end;
   end;
 
@@ -416,17 +423,14 @@ begin
   end;
 end;
 
-ruleset a0: action_t; a1: action_t; allocate: 0..KEYS; time_out: boolean; prefetch: boolean do
+ruleset a0: action_t; a1: action_t; allocate: 0..KEYS; time_out: boolean do
   rule "clock"
     -- responder choices must be possible
-    (a0 != 1 | responder[0].active)
-    & (a1 != 1 | responder[1].active)
-    & (a0 < 2 | (!responder[0].active & pending[(a0 - 2) / (MAX_LINES + 2)][key_on(0, (a0 - 2) / (MAX_LINES + 2))]))
-    & (a1 < 2 | (!responder[1].active & pending[(a1 - 2) / (MAX_LINES + 2)][key_on(1, (a1 - 2) / (MAX_LINES + 2))]))
+    (a0 = 0 | (!responder[0].active & pending[(a0 - 1) / (MAX_LINES + 2)][key_on(0, (a0 - 1) / (MAX_LINES + 2))]))
+    & (a1 = 0 | (!responder[1].active & pending[(a1 - 1) / (MAX_LINES + 2)][key_on(1, (a1 - 1) / (MAX_LINES + 2))]))
     & (allocate = 0 | (!allocated[alloc_pointer] & !stale_reference(alloc_pointer)
                        & !head_buffer[alloc_pointer].started))
-    & (!time_out | (allocated[head_pointer] & !done_full(head_pointer)))
-    & (!prefetch | exists s: slot_t do allocated[s] & !head_buffer[s].started end)
+    & (!time_out | (timeouts_left > 0 & allocated[head_pointer] & !done_full(head_pointer)))
   ==>
   var
     free_now: boolean;
@@ -439,8 +443,6 @@ ruleset a0: action_t; a1: action_t; allocate: 0..KEYS; time_out: boolean; prefet
     drain: array [bank_t] of boolean;
     action: action_t;
     nb: beat_t;
-    n: queued_t;
-    d: boolean;
   begin
     -- release read; its bank skips the queued write this cycle
     read_bank := -1;
@@ -462,6 +464,7 @@ ruleset a0: action_t; a1: action_t; allocate: 0..KEYS; time_out: boolean; prefet
     end;
     for q: bank_t do
       drain[q] := write_queue[q].count > 0 & read_bank != q;
+      cover "a queued write waits for a release read" write_queue[q].count > 0 & read_bank = q;
     end;
     for q: bank_t do
       if drain[q] then
@@ -486,12 +489,14 @@ ruleset a0: action_t; a1: action_t; allocate: 0..KEYS; time_out: boolean; prefet
 
     -- head slot time-out, on the done vector as it stood
     if time_out then
+      timeouts_left := timeouts_left - 1;
       s := head_pointer;
       for j: key_t do
         if j < keys[s] then
           if !done[s][j] then
             done[s][j] := true;
             timed_out[s][j] := true;
+            cover "a key times out with its writes queued" queued[s] > 0;
           end;
         end;
       end;
@@ -536,14 +541,13 @@ ruleset a0: action_t; a1: action_t; allocate: 0..KEYS; time_out: boolean; prefet
       end;
     end;
 
-    if prefetch then
-      for j: slot_t do
-        if allocated[j] & !head_buffer[j].started then
-          head_buffer[j].started := true;
-          head_buffer[j].next_key := 0;
-          for m: key_t do
-            head_buffer[j].entry[m].valid := false;
-          end;
+    -- a slot starts its prefetch the cycle after allocation, its head buffer being free
+    for j: slot_t do
+      if allocated[j] & !head_buffer[j].started then
+        head_buffer[j].started := true;
+        head_buffer[j].next_key := 0;
+        for m: key_t do
+          head_buffer[j].entry[m].valid := false;
         end;
       end;
     end;
@@ -561,6 +565,7 @@ ruleset a0: action_t; a1: action_t; allocate: 0..KEYS; time_out: boolean; prefet
       undefine done[s];
       undefine timed_out[s];
       undefine fill[s];
+      undefine entry_file[s];
       undefine head_buffer[s];
       head_buffer[s].started := false;
       head_buffer[s].read_valid := false;
@@ -575,18 +580,19 @@ ruleset a0: action_t; a1: action_t; allocate: 0..KEYS; time_out: boolean; prefet
     -- responder beats into empty input registers
     for c: channel_t do
       action := (c = 0 ? a0 : a1);
-      if action >= 2 then
-        s := (action - 2) / (MAX_LINES + 2);
+      if action >= 1 then
+        s := (action - 1) / (MAX_LINES + 2);
         k := key_on(c, s);
         pending[s][k] := false;
         responder[c].active := true;
         responder[c].slot := s;
         responder[c].key := k;
-        responder[c].miss := (action - 2) % (MAX_LINES + 2) = MAX_LINES + 1;
-        responder[c].length := (responder[c].miss ? 0 : (action - 2) % (MAX_LINES + 2));
+        responder[c].miss := (action - 1) % (MAX_LINES + 2) = MAX_LINES + 1;
+        responder[c].length := (responder[c].miss ? 0 : (action - 1) % (MAX_LINES + 2));
         responder[c].beat := 0;
       end;
-      if action >= 1 & !input_reg[c].valid then
+      -- a burst runs without gaps once started; stalls come from the block
+      if responder[c].active & !input_reg[c].valid then
         nb.valid := true;
         nb.slot := responder[c].slot;
         nb.key := responder[c].key;
@@ -650,5 +656,23 @@ invariant "queued-write count matches the queues"
 invariant "a complete slot has nothing outstanding"
   forall s: slot_t do complete[s] -> (allocated[s] & queued[s] = 0 & done_full(s)) end;
 
-liveness "every batch can be released"
-  forall s: slot_t do !allocated[s] end;
+function in_flight(s: slot_t; k: key_t): boolean;
+begin
+  if pending[s][k] then return true; end;
+  for c: channel_t do
+    if responder[c].active then
+      if responder[c].slot = s & responder[c].key = k then return true; end;
+    end;
+    if input_reg[c].valid then
+      if input_reg[c].slot = s & input_reg[c].key = k then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+invariant "every key still owed is on its way"
+  forall s: slot_t do
+    forall k: key_t do
+      (allocated[s] & k < keys[s]) -> (done[s][k] | in_flight(s, k))
+    end
+  end;

@@ -3,14 +3,18 @@ Design review
 
 The architecture plan was reviewed before design work by reviewers who had no
 part in it, working concrete cases through it. Findings R1 to R11 come from
-that review, and cases S1 to S5 from a second review of the plan. Each row
-gives the failing case, its severity, the fix and the bench run or sign-off
-check that covers it. Bench runs are written as their plusargs. No run has been
-made yet, so every result is pending.
+that review, cases S1 to S5 from a second review of the plan, and M1 and M2
+from the protocol models. Each row gives the failing case, its severity, the
+fix and the bench run or sign-off check that covers it. Bench runs are written
+as their plusargs.
+
+Results are from the sign-off bench check at commit bf9d2b9, which passed all
+16 items, and from the mutant check on the same commit. A covering check that
+has not been run is marked so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 20 10
+   :widths: 5 25 8 24 16 22
 
    * - ID
      - Failing case
@@ -26,7 +30,8 @@ made yet, so every result is pending.
      - Done is set when the last beat is queued, each slot counts its beats
        not yet written, and a slot completes only when both allow it.
      - ``+test=bankq``, sign-off mutants
-     - pending
+     - passed (bench, commit bf9d2b9). Mutants passed, and no survivor touches
+       the held count.
    * - R2
      - Reading values in key order puts successive keys on clashing lanes, so
        16 keys of 12 bytes reach 0.94 response beats a cycle and a 3-line and
@@ -35,7 +40,9 @@ made yet, so every result is pending.
      - The release reads in storage order, four lines a cycle, the key table
        gives each offset, and the packer has a byte shifter per lane.
      - ``+test=short``, ``+test=workload``, sign-off goals
-     - pending
+     - passed (bench, commit bf9d2b9): workload 3.502 response and 0.909 egress
+       beats a cycle, 3-line and 5-line mix 3.474 and 0.898, 12-byte values
+       1.602 and 0.501. Sign-off goals check not run yet.
    * - R3
      - With one head buffer the next slot's 16 entries are fetched after the
        current slot's last read, which adds 6 cycles a batch (2.91 response and
@@ -44,7 +51,8 @@ made yet, so every result is pending.
      - Two head buffers, the next slot fetched and ranked while the current
        one streams.
      - ``+test=workload``, ``+test=short``
-     - pending
+     - passed (bench, commit bf9d2b9): no idle egress cycle between
+       back-to-back 16-key responses
    * - R4
      - A 6-cycle credit loop with 4 credits gives 0.67 beats a cycle per
        channel, below the rate goal.
@@ -52,7 +60,7 @@ made yet, so every result is pending.
      - Six credits and a 6-entry buffer per channel, the loop counted through
        the dequeue.
      - ``+test=workload`` with a 3-cycle credit turnaround
-     - pending
+     - passed (bench, commit bf9d2b9): 3.502 response beats a cycle
    * - R5
      - At power-up ``trst_n`` is low with ``tck`` stopped, so synchronously
        reset TAP flops keep random values and the block can start in test or
@@ -61,7 +69,8 @@ made yet, so every result is pending.
      - The TAP controller, instruction register and mode bits clear
        asynchronously from ``trst_n`` and are not scanned.
      - four-state reset simulation (Icarus), ``+test=resets``
-     - pending
+     - ``+test=resets`` passed (bench, commit bf9d2b9). Four-state simulation
+       not run yet.
    * - R6
      - A write during a core reset flips the APB toggle, ends with ``pslverr``
        and is then performed after the reset, leaving every later access one
@@ -72,7 +81,7 @@ made yet, so every result is pending.
        own synchronizer, and accesses during a core reset end with
        ``pslverr``.
      - ``+test=resets``
-     - pending
+     - passed (bench, commit bf9d2b9)
    * - R7
      - A 16-key header with ``tlast`` on the second key beat, an unanswered
        lookup or a key count above 16 leaves a slot that never completes, and
@@ -82,7 +91,7 @@ made yet, so every result is pending.
        generation in the tag, and stray beats dropped with their credits
        returned.
      - ``+test=errors``
-     - pending
+     - passed (bench, commit bf9d2b9)
    * - R8
      - The kit's macro Liberty already charges 1.345 pJ a clock edge, so adding
        the required macro power on top runs the drop analysis at about 110 mW
@@ -91,9 +100,9 @@ made yet, so every result is pending.
      - Macro clocks gated with the access enable, ``power.macro_mw`` set to
        each macro's figure less its Liberty power on the workload, and a
        script that checks every macro's total.
-     - ``scripts/check_macro_power.py`` on the sign-off power run, sign-off
-       power and ir
-     - pending
+     - the project's macro power check on the sign-off power run, sign-off
+       power and IR
+     - not run yet
    * - R9
      - With key k on channel k mod 4, batches of 5 keys put 2 keys in 5 on
        channel 0 and hold the block to about 2 beats a cycle.
@@ -101,14 +110,14 @@ made yet, so every result is pending.
      - Key k of slot s on channel (k + s) mod 4, its entry in the register file
        of that number.
      - ``+test=small``
-     - pending
+     - passed (bench, commit bf9d2b9): every channel carried 51 lookups
    * - R10
      - The 11-bit tag leaves 85 bits of the 96-bit lookup beat, so a
        descriptor that used all 128 bits would lose 43.
      - minor
      - Descriptor bits 84:0 are sent and the rest are reserved.
      - ``+test=small``
-     - pending
+     - passed (bench, commit bf9d2b9)
    * - R11
      - The 6-beat credit buffers alone need 4 x 6 x 157 flops, and the release
        and packer about 4,500, so the first size table was low.
@@ -116,7 +125,7 @@ made yet, so every result is pending.
      - Size table and core size raised (specification, Sizes and margins), to
        be replaced by the first synthesis.
      - sign-off size at the first synthesis, outline at RTL freeze
-     - pending
+     - not run yet
    * - S1
      - A zero-length hit in a slot whose 64 lines are full takes 0 lines, but
        its single beat still goes to a bank and lands on line 0 of the next
@@ -125,7 +134,7 @@ made yet, so every result is pending.
      - A beat beyond its key's allocated lines is dropped with its credit
        returned and never written, and the key completes normally.
      - ``+test=errors``
-     - pending
+     - passed (bench, commit bf9d2b9)
    * - S2
      - A response delayed past its key's time-out arrives after the slot has
        been reused with the same 2-bit generation and is stored as the new
@@ -134,7 +143,8 @@ made yet, so every result is pending.
      - Timed-out slots are quarantined for ``QUARANTINE`` cycles, and the
        hash-table side answers within that time or never.
      - ``+test=errors``
-     - pending
+     - passed (bench, commit bf9d2b9): slot reused 1,115 cycles after it was
+       taken, against 1,100 required
    * - S3
      - A core reset in mid-request lets an unreset parser's next key beat be
        taken as a header, and a cut response is joined to the next one on
@@ -143,7 +153,7 @@ made yet, so every result is pending.
      - The packet parser and transmit scheduler reset with ``rst_n`` and
        restart at a packet boundary.
      - ``+test=resets``
-     - pending
+     - passed (bench, commit bf9d2b9)
    * - S4
      - ``presetn`` asserted close to a ``clk`` edge clears the core-side
        request toggle and its copy in different cycles, which repeats the last
@@ -152,7 +162,8 @@ made yet, so every result is pending.
      - Reset synchronizers sample assertion as well as release, and the
        minimum lengths let both sides clear before either releases.
      - ``+test=resets``, sign-off crossings
-     - pending
+     - ``+test=resets`` passed (bench, commit bf9d2b9). Sign-off crossings not
+       run yet.
    * - S5
      - The plan's offset could mean the tracker's line position or the byte
        position in the packed payload, which differ whenever a length is not a
@@ -161,4 +172,54 @@ made yet, so every result is pending.
      - The key table's offset is the packed byte position, and the tracker's
        field is named ``line_base``.
      - ``+test=short``, ``+test=errors``
-     - pending
+     - passed (bench, commit bf9d2b9)
+   * - M1
+     - With the quarantine lifted on its timer alone, a beat waits unclassified
+       in a response buffer across four frees of its slot, until the slot's
+       generation comes round, and is stored as a later batch's value.
+     - none in the design
+     - Cannot occur with 6 credits and 32 slots, because a beat leaves its
+       buffer within a few dozen cycles and the generation comes round only
+       after at least 96 further allocations. The specification states that
+       bound and the quarantine expiry rule (one timer, lifted
+       ``QUARANTINE`` cycles after the last freeing of a timed-out slot).
+     - ``+test=model`` (late beat after the quarantine)
+     - not run yet: the ``+test=model`` run of commit bf9d2b9 does not yet
+       contain this case
+   * - M2
+     - A prefetch read issued before the tracker writes the same entry
+       returns after the write and overwrites the snooped value in the head
+       buffer.
+     - serious
+     - The snooped write wins over read data returning in the same or the
+       next cycle, and a slot's prefetch starts only after it is allocated.
+     - ``+test=model`` (prefetch read against an entry write)
+     - not run yet: the ``+test=model`` run of commit bf9d2b9 does not yet
+       contain this case
+
+Mutants
+-------
+
+The mutant check at commit bf9d2b9 passed with five survivors, which the bench
+does not yet detect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Mutation
+   * - ``mgc_sync`` in the TAP
+     - MBIST_STATUS bit 8 (bank 7 fail) stuck at 0 in its ``tck``
+       synchronizer
+   * - ``mgc_tracker``, time-out
+     - one done bit (entry address 108) read as 0 when the time-out looks for
+       keys that are not done
+   * - ``mgc_tracker``, time-out
+     - the end-of-sequence condition inverted where the done bits of the
+       timed-out slot are set
+   * - ``mgc_tracker``, beat register
+     - reset of the beat and skid valid flags stuck inactive
+   * - ``mgc_release``, bank reads
+     - bank read enable stuck on for a lane of the issued group that carries
+       no bytes

@@ -13,3 +13,4 @@ hand-off to chip integration.
    interface
    integration
    design_review
+   protocol_models

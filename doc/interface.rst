@@ -305,10 +305,12 @@ last reset never exceed the beats received plus six, and that they equal it
 once the channel has been idle for a few cycles.
 
 Beats that break the burst rules are handled as follows. A beat of a hit at or
-beyond ceil(L/16) beats is dropped without a count and never written, which
-also covers the single beat of a zero-length hit. A hit burst shorter than
-ceil(L/16) beats leaves its last lines unwritten, and their bytes are undefined
-in the response. Beats received while the core is in reset are ignored. Which
+beyond ceil(L/16) beats, which includes the single beat of a zero-length hit,
+and every beat after the first of a miss or an error are dropped without a
+count and never written. A hit burst shorter than ceil(L/16) beats leaves its
+last lines unwritten, and their bytes are undefined in the response. The tag
+of a continuation beat is not compared with that of its first beat. Beats
+received while the core is in reset are ignored. Which
 beats are stray, and so counted in ``STRAY_COUNT``, and which are dropped as
 part of a redirect, is given in the specification, section Special cases.
 
@@ -401,6 +403,8 @@ free (see Requests that meet).
 
 Once ``egr_tvalid`` is high it stays high with the beat stable until
 ``egr_tready`` is sampled high, except that a core reset withdraws it.
+``egr_tvalid`` can be low between two responses and between beats of one
+response. The specification (section Release) says when.
 
 APB
 ---
@@ -459,9 +463,12 @@ APB
      - interrupt, active high level
 
 The slave follows AMBA APB4. Every access crosses into ``clk`` and back through
-a toggle handshake, so ``pready`` stays low for several ``pclk`` cycles, and a
-checker must not assume a count. ``prdata`` is 0 except while ``pready`` is
-high on a read without error.
+a toggle handshake. With ``clk`` at 888 ps and ``pclk`` at 10 ns an access
+takes five ``pclk`` cycles, the setup cycle and four access cycles, with
+``pready`` high in the last (three wait states). The core side of it takes five
+``clk`` cycles. A synchronizer that resolves late can add one ``pclk`` cycle,
+so a checker should accept five or six. ``prdata`` is 0 except while
+``pready`` is high on a read without error.
 
 An access ends with ``pslverr`` = 1, ``prdata`` = 0 and no effect when its
 address is not in the register table, when ``paddr[1:0]`` is not 0, or when
@@ -862,9 +869,10 @@ or the order is free and a checker must accept any order.
        crossbar. The order is free and has no effect on data, because the
        lines differ.
    * - Key entry
-     - Any two writes
-     - Never happens. Each entry is written once per allocation, by the first
-       beat's classification or by the time-out.
+     - A first beat's entry write and a time-out of the same slot
+     - The entry write finishes first and the TIMEOUT entry replaces it. The
+       time-out stops classification and drains the classify stage before it
+       writes, so the two never meet in one cycle.
    * - Key entry
      - A time-out and a first beat of the same key in one cycle
      - The time-out wins, and the beat is stray, counted and its credit
@@ -886,10 +894,16 @@ or the order is free and a checker must accept any order.
      - A write while the head slot is counting
      - The new value applies from the next cycle, and a count already at or
        above it times the slot out at once.
+   * - ``QUARANTINE``
+     - A write while slots are quarantined
+     - The new value applies from the next cycle, and a timer already at or
+       above it lifts the quarantine at once.
    * - ``CTRL``
      - Enable cleared while a request is arriving
      - The request is taken to its end, and the next header beat waits.
    * - Slot
      - A late response and the slot's reuse
      - Never matches, provided the hash-table side keeps the response time
-       limits given in the integration notes. A late beat is stray.
+       limits given in the integration notes. A late beat is stray. The
+       specification (section Quarantine) gives the second bound, inside the
+       block, that this rests on.

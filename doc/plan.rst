@@ -33,8 +33,8 @@ implementation plan and the derivation of the main sizes and margins.
      - Contents
    * - Request ingress
      - ``mgc_req_ingress``
-     - stream slave, framing check, request buffer, header write, slot
-       allocation
+     - stream slave, framing check, request buffer with the descriptors
+       stored by lookup channel, header write, slot allocation
    * - Splitter
      - ``mgc_splitter``
      - key descriptors onto lookup channels 0 to 3
@@ -51,7 +51,7 @@ implementation plan and the derivation of the main sizes and margins.
      - 4-to-8 arbitration by target bank
    * - Write queue (8)
      - ``mgc_write_queue``
-     - ``WQ_DEPTH`` entries of row, line and slot, bank port control
+     - ``WQ_DEPTH`` entries of row and line, bank port control
    * - Reassembly bank (8)
      - ``mgc_sram_256x128``
      - ``fakeram_256x128`` with clock gate and BIST collar
@@ -60,11 +60,11 @@ implementation plan and the derivation of the main sizes and margins.
      - ``fakeram7_64x256`` with clock gate and BIST collar
    * - Release
      - ``mgc_release``
-     - two head buffers, header and entry prefetch, bank reads in storage
-       order, egress staging
+     - two head buffers, header register, entry prefetch and payload
+       offsets, bank reads in storage order, egress staging
    * - Packer
      - ``mgc_packer``
-     - lane rotation, one byte shifter per lane, egress stream master
+     - one byte shifter per lane, output queue, egress stream master
    * - Register block
      - ``mgc_apb_regs``
      - APB slave, toggle handshake into ``clk``, configuration, status,
@@ -130,9 +130,11 @@ slot is allocated. Beat b of the burst is written to line fill + b. Line l of
 slot s lies in bank l mod 8 at row 8s + l/8, so the beats of one burst rotate
 over the eight banks.
 
-The key's entry is written once per allocation, either on its first beat or by
-the time-out, to entry register file (k + s) mod 4 at address 4s + k/4. The
-entry is internal and is read only by the release.
+The key's entry is written when its first beat is classified, to entry
+register file (k + s) mod 4 at address 4s + k/4. A time-out later writes a
+TIMEOUT entry for every key of the slot that is not done, over the entry of a
+key whose burst had started. The entry is internal and is read only by the
+release.
 
 .. list-table:: Key entry (64 bits)
    :header-rows: 1
@@ -175,43 +177,126 @@ states the order that resulted.
 Completion
 ~~~~~~~~~~
 
-A key is done when its last beat has been queued for its bank, or when it is
-classified as a miss, an error or a redirect, or when it times out. The beats of
-one key drain from different write queues at different times, so each slot
+A hit or a redirect is done when its last beat has been queued for its bank or
+dropped, a miss or an error when its beat is classified, and any key when it
+times out. Keys at or beyond n are done from allocation. The beats of one key
+drain from different write queues at different times, so each slot
 counts its beats that are held between classification and their bank write. A
 slot is complete when the done bits of keys 0 to n-1 are all set and that count
 is zero (design review, R1). Completion is sticky until the slot is freed.
 
+Pipeline
+~~~~~~~~
+
+A response beat passes through the tracker and its bank in five cycles, and the
+release sends the first beat of a completed slot three cycles after it sees the
+completion. The table follows the last beat of a batch without contention.
+
+.. list-table:: Gather and release pipeline
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - response port
+     - beat presented with ``rspN_valid``
+   * - 1
+     - input register
+     - beat enters the channel's buffer
+   * - 2
+     - buffer head
+     - stray checks and fill pointer read (classification)
+   * - 3
+     - classify register
+     - line allocation in channel order, entry data
+   * - 4
+     - beat register
+     - crossbar and write-queue push, entry write, done bit and held count
+       updated at the end of the cycle
+   * - 5
+     - write-queue head
+     - bank write at the end of the cycle, held count decremented
+   * - 6
+     - release issue
+     - completion seen, beat 0 issued
+   * - 7
+     - issue stage
+     - beat 0 held, as a line group is at its bank read
+   * - 8
+     - beat stage
+     - beat 0 formed and passed to the packer's output
+   * - 9
+     - egress register
+     - ``egr_tvalid`` with beat 0
+
+A last beat that writes no line (a miss, an error or a dropped beat) completes
+its slot one cycle earlier. The fill pointer is read in the classify stage and
+forwarded from the allocations whose table writes are still pending, so first
+beats of one slot in consecutive cycles see each other's lines. A beat that
+meets a full write queue waits in the beat register, and a skid register
+behind it keeps the buffer's pop independent of the crossbar.
+
 Release
 ~~~~~~~
 
-The release has two head buffers. While it streams the current slot, it reads
-the next slot's header entries and its n key entries into the other buffer,
-ranks the keys by ``line_base`` and computes each key's offset in the packed
-payload. An entry that the tracker writes for that slot after the prefetch is
-copied in from the tracker's write port. Without the second buffer the next
-slot's entries could only be fetched after the current slot's last read, which
-costs about 6 cycles a batch (design review, R3).
+The release keeps two head buffers, one for the head slot and one for the next
+slot, and one header register for the head slot. A buffer holds its slot's n
+key entries and the key count from the slot's header. While the head slot
+streams, the other buffer is filled with the next slot's entries, which are
+then ranked by ``line_base`` to give each hit its offset in the packed payload,
+eight keys a cycle. Once the head slot's key table and last line group have
+been issued, its buffer is refilled for the slot two ahead, and the entry reads
+of one fetch overlap the end of the one before. An entry that the tracker
+writes after it was fetched is copied in from the tracker's write port, and the
+copy wins over read data that returns in the same or the next cycle. Without
+the second buffer the next slot's entries could only be fetched after the
+current slot's last read, which costs about 6 cycles a batch (design review,
+R3).
 
-When the head slot completes, the release sends the response:
+The header register reads both halves of the head slot's header from the
+header store in cycles without an ingress write, and takes an ingress write to
+that slot directly. It moves on to the next slot in the cycle after beat 0 is
+issued.
 
-1. Beat 0, the request's header beat as received.
-2. Beat 1, the key table, one 32-bit record per key.
-3. The payload, read in storage order, four consecutive lines a cycle, with the
-   lines of timed-out keys skipped.
+When the head slot completes, the release issues its response in this order:
 
-The slot is freed after its last line is read, and its generation is then
-incremented. Bank b always feeds read lane b mod 4, so four consecutive lines
-use four different lanes, and the bank select in front of each lane's staging
-register is a 2-to-1 choice between banks j and j+4. Reading in storage order
-keeps the release at four lines a cycle whatever the value lengths, where
-reading in key order falls to about one key a cycle (design review, R2).
+1. Beat 0, the request's header beat as received, from the header register in
+   the cycle that the completion is seen.
+2. Beat 1, the key table, once the offsets have settled.
+3. The payload, one aligned group of four lines (4g to 4g+3) a cycle in
+   storage order. Lines that belong to no hit, such as the lines of a
+   timed-out key, are not read. A group that closes no egress beat may be
+   issued together with the key table.
+
+All three kinds of beat pass the same two stages to the egress register and
+share an output queue of three beats. The release issues a beat only when the
+queue and the egress register have room for it, so ``egr_tready`` low stops
+the issue and no beat is lost.
+
+The slot is freed in the cycle after its last line group is issued, or its key
+table when the payload is empty, and its generation is then incremented. Bank
+b always feeds read lane b mod 4, so the four lines of a group use four
+different lanes, and the bank select in front of each lane's staging register
+is a 2-to-1 choice between banks j and j+4. Reading in storage order keeps the
+release at four lines a cycle whatever the value lengths, where reading in key
+order falls to about one key a cycle (design review, R2).
+
+Responses of 16-key slots whose payload spans at least four line groups follow
+each other with no idle egress cycle. Shorter slots, such as small batches or
+batches of misses, can leave idle cycles between responses, because fetching
+and ranking the entries of the slot two ahead then takes longer than the head
+slot takes to leave. Inside a payload an idle cycle occurs whenever the groups
+issued so far have not filled a 64-byte beat, because of the padding at the
+end of each value and the lines that are skipped.
 
 Packer
 ~~~~~~
 
-The packer rotates the four lanes into line order, drops the padding at the end
-of each value's last line and packs the values at byte alignment. Each lane has
+Lane i of a group always carries line 4g+i, so the lanes arrive in line order
+and need no rotation. The packer drops the padding at the end of each value's
+last line and packs the values at byte alignment. Each lane has
 its own byte shifter, so up to four values can end in one cycle. The offset of
 a hit in the key table is the number of payload bytes sent before it, that is
 the sum of the lengths of the hits stored before it. It is never the line
@@ -222,7 +307,7 @@ Rates
 
 The sustained load is 16-key batches with every response channel busy. The
 testbench measures it in the workload run, and the sign-off goals hold the
-figures as follows.
+figures as follows. The measured figures are kept in the design review.
 
 .. list-table:: Rate and latency goals
    :header-rows: 1
@@ -265,59 +350,125 @@ Redirect
 A hit that needs more lines than remain in its slot completes as a redirect.
 Its beats are dropped and their credits returned, and the key table gives
 status REDIRECT with the value's length so that the receiver can fetch it
-elsewhere. A value longer than 1 KB always redirects.
+elsewhere. A value longer than 1 KB always redirects. The key is done when its
+last beat is dropped, so no beat of the burst is left when the slot is freed.
 
 Miss and error
 ~~~~~~~~~~~~~~
 
 A miss or an error is a single beat. The key is done with no lines and length
-0. Channel status 3 is reserved and is treated as an error.
+0. Channel status 3 is reserved and is treated as an error. Any further beat of
+a miss or error burst is dropped without a count.
 
 Zero-length hits and over-long bursts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A hit of length 0 takes no lines but still arrives as one beat. A beat whose
 index within its burst is at or beyond the key's line count is dropped, its
-credit is returned, and it is never written. This covers zero-length hits and
-bursts longer than their length field. Without this rule the single beat of a
-zero-length hit in a full slot would land on line 0 of the next slot (second
-review, case 1). The key completes normally when its last beat is dropped.
+credit is returned, and it is never written. It is not stray and is not
+counted. This covers zero-length hits and bursts longer than their length
+field. Without this rule the single beat of a zero-length hit in a full slot
+would land on line 0 of the next slot (second review, case 1). The key is done
+when its last beat is dropped, and a zero-length hit appears in the key table
+as a HIT of length 0.
 
-Time-out and quarantine
-~~~~~~~~~~~~~~~~~~~~~~~
+Time-out
+~~~~~~~~
 
-The head slot is the oldest slot allocated and not yet freed. While it is
-allocated and not complete, a counter counts ``clk`` cycles, and it restarts
-at 0 whenever the head changes. When the count reaches ``TIMEOUT`` (0 turns
-the time-out off), the tracker stops classification, lets the bursts already
-classified finish their entry writes, and then makes every key of the head slot
-that is not done a TIMEOUT key with length 0. A key whose burst had started
-keeps its lines, which the release skips. Later beats of timed-out keys are
-stray. The time-out frees a port that one lost response would otherwise stop.
+The head slot is the oldest slot allocated and not yet freed. A counter counts
+the ``clk`` cycles in which the head slot is allocated, incomplete and not yet
+timed out, and it restarts at 0 in every other cycle. When the count reaches
+``TIMEOUT`` (0 turns the time-out off), the tracker runs the time-out sequence:
 
-Without further care a late response could be taken for the value of a later
-batch. The tag
-has only two generation bits, so slot s has the same generation again after
-four reuses, which at the sustained load is about 2.4 us (second review,
-case 2). A slot freed after a time-out is therefore quarantined and not
-allocated again until ``QUARANTINE`` cycles have passed. One timer serves all
-quarantined slots. It restarts each time a timed-out slot is freed and lifts
-every quarantine when it expires. Because allocation is in order, the ingress
-waits while the next slot is quarantined. The protection holds only if every
-response arrives within ``QUARANTINE`` cycles of its lookup and no lookup of a
-slot leaves after the slot has timed out. Both are conditions on the hash-table
-side, given in the integration notes.
+1. Classification stops on all four channels, and beats wait in their
+   response buffers.
+2. Beats already in the classify register finish their line allocation and
+   entry writes.
+3. A TIMEOUT entry, with no lines and length 0, is written for every key of
+   the slot that is not done. The four entry register files are written in
+   parallel, one address a cycle, over four cycles.
+4. The done bits of those keys are set, and every open burst of the slot is
+   marked stray.
+
+Classification then resumes. The sequence stops classification for at least
+six cycles, on every channel. ``TIMEOUT_COUNT`` increments once for the slot
+and the time-out interrupt bit is set. When every key has become done during
+step 2, nothing is written, no time-out is counted and the slot is not
+quarantined.
+
+A key whose burst had started keeps its lines, because the fill pointer never
+moves back, and its HIT entry is replaced by the TIMEOUT entry. Its beats that
+were already queued are still written, and the slot completes once they have
+been. The release skips those lines, and the key table gives the key status
+TIMEOUT with offset and length 0.
+
+The time-out wins over a beat that reaches classification in the same cycle.
+A first beat that has not been classified when classification stops waits in
+its buffer, finds its key done after the sequence and is stray. At the ports a
+first beat that arrives near the time-out can therefore fall on either side of
+it.
+
+The time-out keeps one lost response from stopping the port.
+
+Quarantine
+~~~~~~~~~~
+
+The tag has only two generation bits, so slot s has the same generation again
+after four frees, about 2.4 us at the sustained load, and a late response could
+then be taken for a later batch's value (second review, case 2). A slot freed
+after a time-out is therefore quarantined and is not allocated until the
+quarantine lifts. One timer serves all quarantined slots. It restarts at 0 at
+each freeing of a timed-out slot, and every quarantine lifts when it reaches
+``QUARANTINE``, that is ``QUARANTINE`` cycles after the last such freeing (one
+cycle when ``QUARANTINE`` is 0). Because allocation is in order, the ingress
+holds ``req_tready`` low at a header while the next slot is quarantined.
+``STATUS`` shows whether any slot is quarantined.
+
+The protection rests on two bounds:
+
+1. Every response arrives within ``QUARANTINE`` cycles of its lookup or never,
+   and no lookup of a slot leaves after the slot has timed out. These are
+   conditions on the hash-table side, given in the integration notes.
+2. A beat leaves its response buffer within a few dozen cycles of arriving.
+   At most five beats are ahead of it, each held only by crossbar and
+   write-queue waits and by the stall of a time-out sequence. A write queue
+   drains at least every other cycle, because the release reads a bank at most
+   every other cycle.
+
+A late beat that keeps the first bound arrives before the quarantine lifts.
+After the lift its slot returns to the beat's generation only after three more
+uses, at least 96 allocations, which take at least 192 cycles because every
+request has at least two beats. The second bound keeps the beat well inside
+that time. The protocol models showed that the first bound alone is not enough
+(see Protocol models).
 
 Stray beats
 ~~~~~~~~~~~
 
-A first beat is stray, and is dropped with its credit returned, when its tag
-names a slot that is not allocated, a generation other than the slot's, a key
-at or beyond n, or a key whose first beat was already taken (a done key
-included), or when it arrives on a channel other than (k + s) mod 4. The rest
-of a burst whose first beat was stray is dropped too. Every stray beat is counted and sets the stray
-interrupt bit. Together with the time-out and the framing check this keeps one
-lost, late or corrupt response from stopping the port (design review, R7).
+A first beat is stray when any of these holds:
+
+* its tag names a slot that is not allocated, or a generation other than the
+  slot's
+* its key is done, which includes every key at or beyond n
+* its key is open, that is, its first beat has been accepted and its done bit
+  is not yet set
+* it arrives on a channel other than (k + s) mod 4
+
+Checking the channel keeps every key's entry writes on its own channel's
+register file port, and rejecting a second first beat of an open key keeps a
+key from taking lines twice.
+
+A continuation beat belongs to its channel's open burst and its tag is not
+compared again. It is stray when no burst is open, when the burst's first beat
+was stray, or when the burst's slot has timed out since that first beat. For a
+sender that repeats the lookup's tag on every beat of a burst, this drops
+exactly the beats whose tag no longer names an open key.
+
+A stray beat is dropped with its credit returned. Every stray beat is counted
+in ``STRAY_COUNT`` and sets the stray interrupt bit. Beats dropped in a
+redirect, in a miss or error burst or beyond a key's lines are not stray.
+Together with the time-out and the framing check this keeps one lost, late or
+corrupt response from stopping the port (design review, R7).
 
 Malformed requests
 ~~~~~~~~~~~~~~~~~~
@@ -328,13 +479,58 @@ the last key beat (the header beat included), or when the last key beat lacks
 lookup is sent, and every beat up to and including the next ``tlast`` is
 consumed. The request is counted once and sets the malformed interrupt bit.
 
+Protocol models
+---------------
+
+The message protocol and the gather-to-release pipeline are checked with two
+Murphi models at the smallest size at which requests collide: two slots, two
+channels and two lines a slot. ``make model`` runs them outside CI. Their
+sizes, properties, run times and what they leave out are given in the protocol
+models document.
+
+The models found one counterexample. When the quarantine lifts on its timer
+alone, a beat that waits unclassified in a response buffer across four frees of
+its slot is taken as the value of a later batch. In the design this needs a
+beat to stay in a six-entry buffer through at least 96 allocations, which
+cannot happen, and the buffer bound under Quarantine rules it out. The model
+has no clock and one generation bit, so it holds the expiry while such a beat
+is buffered.
+
+At the model's size the data checks alone do not catch a slot that completes
+with a write still queued. Only the invariant that restates the completion rule
+does, because the model's queues are shallower than the design's. The held
+count is kept (design review, R1).
+
+Writing the models settled these rules, each stated in this specification:
+
+* A continuation beat of a timed-out key, or of a slot freed since its first
+  beat, is stray.
+* A redirected key is done when its last beat is dropped.
+* A zero-length hit writes nothing and is done as a HIT of length 0.
+* Whether the ingress takes a header depends on the next slot being free and
+  out of quarantine, never on the header's contents.
+* The time-out wins over a beat classified in the same cycle.
+* An entry written after its prefetch read was issued keeps the written value,
+  and a slot's prefetch starts only after the slot is allocated.
+* The hash-table side sends only tags that it was given, because a tag that
+  names a live key cannot be rejected.
+
+The models' time-out marks keys in a vector in one step and writes no entry.
+The block instead stops classification and writes TIMEOUT entries, and both
+drop every later beat of the timed-out keys and skip their lines. The
+counterexample and the prefetch rule are directed cases of the ``+test=model``
+bench run, described in the protocol models document.
+
 Registers and interrupt
 -----------------------
 
 The registers sit on APB with a 12-bit byte address and 32-bit data. They live
 in the ``clk`` domain and are reset by ``rst_n`` only. Every access crosses
-into ``clk`` and back through a toggle handshake. Addresses, reset values and
-fields are in the interface specification.
+into ``clk`` through a toggle handshake, is copied into ``clk`` flops before
+it is decoded and performed, and returns the same way. The copy keeps the
+decode and the counter clears off the ``pclk`` flops, whose paths into ``clk``
+are bounded only by the crossing constraint. Addresses, reset values, fields
+and the access time are in the interface specification.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -652,7 +848,7 @@ clocks, and the sign-off analysis adds ``power.macro_mw`` on top of it. Each
 macro wrapper therefore gates the macro clock with its access enable, and
 ``power.macro_mw`` for each macro is its required power less its Liberty power
 on the workload, taken from the sign-off power check's
-``power/instances.tsv``. ``scripts/check_macro_power.py`` checks that every
+``power/instances.tsv``. A check of the project's own must show that every
 macro's total in the drop analysis reaches its required power (design review,
 R8).
 
@@ -663,10 +859,10 @@ and drop are fixed at RTL freeze from the measured layout.
 Sizes and margins
 -----------------
 
-Nothing in this section has been measured. Every figure is a derivation, and a
-figure that rests on the size estimate or on the SRAMs' typical-only views is
-an estimate. The cell count, area, outline, timing, power and drop are fixed at
-RTL freeze from the measured layout.
+Every figure in this section is a derivation unless it names the run that
+measured it, and a figure that rests on the size estimate or on the SRAMs'
+typical-only views is an estimate. The cell count, area, outline, timing,
+power and drop are fixed at RTL freeze from the measured layout.
 
 .. list-table:: Size estimate
    :header-rows: 1
@@ -726,8 +922,9 @@ Write queue depth
 ~~~~~~~~~~~~~~~~~
 
 ``WQ_DEPTH`` is planned at 3, and 2 to 4 are accepted. An entry holds a row
-(8 bits), a line (128 bits) and a slot (5 bits), so each unit of depth costs
-141 flops a queue and 1,128 flops over the eight queues. The statement of work
+(8 bits) and a line (128 bits). The slot is not stored, because it is the
+row's upper five bits. Each unit of depth therefore costs 136 flops a queue and
+1,088 flops over the eight queues. The statement of work
 expects the sustained response rate to fall to about two beats a cycle at a
 depth of 2, below the 3.0 goal, so 3 is the smallest depth that can meet the
 rates. The count at the first synthesis sets the final depth.
@@ -745,7 +942,9 @@ BIST length
 March C- takes 10 operations a word. The banks (256 words) take 2,560 cycles
 and the register files (128 words) with the header store (64 words) in
 parallel take 1,280 more, about 3,840 cycles plus the controller's pipeline,
-against the 50,000 allowed.
+against the 50,000 allowed. The bench saw done within 5,180 ``clk`` cycles of
+the start of the MBIST instruction load, with the TAP shifts at 40 ns included
+(bench ``+test=bist``, commit bf9d2b9).
 
 Drop budget
 ~~~~~~~~~~~
@@ -762,34 +961,9 @@ Release latency
 ~~~~~~~~~~~~~~~
 
 The latency goal under Rates counts from a batch's last response beat to its
-first egress beat without contention. The pipeline spends 8 cycles of it, one
-in each stage, and the other 3 are margin for a register that timing closure
-may add on the path.
-
-.. list-table:: Release latency budget
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Stage
-     - Cycles
-   * - response input register
-     - 1
-   * - beat buffer
-     - 1
-   * - classify register
-     - 1
-   * - crossbar and write queue
-     - 1
-   * - bank write
-     - 1
-   * - completion (held count reaches zero)
-     - 1
-   * - release start, header beat from the head buffer
-     - 1
-   * - egress register
-     - 1
-   * - Total
-     - 8
+first egress beat without contention. The pipeline under Normal operation
+takes 9 cycles of the 11 allowed, and the other 2 are margin for a register
+that timing closure may add on the path.
 
 Departures from the plan
 ------------------------
@@ -833,3 +1007,14 @@ architecture) where the plan could not work as written or left a hazard open.
    * - A beat beyond its key's allocated lines is dropped and never written.
      - A zero-length hit or an over-long burst would otherwise overwrite
        another key's or the next slot's line (second review, case 1).
+   * - A first beat on the wrong channel, or a second first beat of an open
+       key, is stray.
+     - Each entry register file is then written from its own channel only,
+       and a key never takes lines twice.
+   * - The time-out stops classification and writes a TIMEOUT entry for every
+       key not done.
+     - The release learns every key's status from the entry files alone, and
+       no entry of the slot can be written after its time-out entries.
+   * - The release latency is 9 cycles against the 8 planned.
+     - The header and key table beats pass the same two stages as the payload
+       groups, so that all three share one output queue in issue order.

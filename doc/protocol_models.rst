@@ -1,8 +1,7 @@
 Protocol models
 ===============
 
-The gather protocol of the coalescer is checked with two Murphi models before its RTL is
-written. The message model (``model/murphi/messages.m``) follows every message between the
+The gather protocol of the coalescer is checked with two Murphi models. The message model (``model/murphi/messages.m``) follows every message between the
 packet parser, the block and the hash-table banks, one message at a time. The pipeline
 model (``model/murphi/pipeline.m``) follows the path from response classification to slot
 release cycle by cycle, with the tables that this path reads and writes. Both are checked
@@ -302,18 +301,23 @@ Decisions
 
 Writing the models required these rules, which the specification states:
 
-* Every beat's tag is checked against the slot table, not only the first beat's. A
-  continuation beat of a key that has timed out, or of a slot freed since its first beat, is
-  dropped as stray.
+* A continuation beat of a key that has timed out, or of a slot freed since its first beat, is
+  dropped as stray. The models check every beat's tag against the slot table. The block
+  compares only the first beat's tag and marks the open bursts of a timed-out slot stray,
+  which drops the same beats when the sender repeats the tag on every beat of a burst, as the
+  interface requires.
 * A redirected key is done when its last beat is dropped, as a hit is done when its last beat
   is queued, so no beat of a burst is left when its slot is freed.
 * A zero-length hit writes nothing. Its single beat is dropped, its credit returns, and the key
   is done with status hit and length 0.
 * The ingress takes a header beat when the next slot is free and out of quarantine, whatever
   the header contains. A malformed header is then consumed up to its ``tlast``.
-* The time-out marks keys in a timed-out vector in flops next to the done vector. It writes no
-  entry, and the release skips the lines of every key in that vector. In the cycle that the
-  time-out fires it wins over the beat classified for the same key, which is dropped.
+* In the cycle that the time-out fires it wins over the beat classified for the same key, which
+  is dropped. In the models the time-out marks keys in a timed-out vector next to the done
+  vector in one step and writes no entry. The block instead stops classification, lets the
+  classify stage drain and writes a TIMEOUT entry for every key that is not done, over about
+  six cycles or more. Both drop every later beat of those keys and skip their lines at release, and
+  the models leave out the stall.
 * A prefetch read of an entry that is written in the same cycle or the next is discarded, and
   the snooped word stays. The prefetch of a slot starts only after the slot is allocated.
 * A tag that names a live key cannot be rejected. The hash-table side must answer only the
@@ -342,7 +346,8 @@ no clock and a one-bit generation, so the model holds the expiry while such a be
 Bench cases
 -----------
 
-The counterexamples give two directed cases of the ``+test=model`` run.
+The counterexample and the broken prefetch rule define two directed cases of the
+``+test=model`` run.
 
 ``late_beat_generation``
    Set TIMEOUT to 64 and QUARANTINE to 256. Send a request of two keys to slot s and withhold

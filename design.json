@@ -75,7 +75,7 @@
       "+test=resets",
       "+test=apb",
       "+test=bist",
-      "+test=bist +mem_fault_hdr +mem_fault_rf",
+      "+test=bist +mem_fault_hdr +mem_fault_rf +mem_fault_bank",
       "+test=model"
     ]
   },

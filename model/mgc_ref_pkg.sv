@@ -108,6 +108,10 @@ package mgc_ref_pkg;
     longint unsigned last_cycle;
     bit timed_out;
 
+    // a burst cut short sends this many beats and holds the rest while its group is closed
+    int unsigned cut;
+    int unsigned beats_sent;
+
     function new(int unsigned index, int unsigned channel, bit [10:0] tag, bit [127:0] descriptor);
       this.index = index;
       this.channel = channel;
@@ -118,6 +122,8 @@ package mgc_ref_pkg;
       first_cycle = 0;
       last_cycle = 0;
       timed_out = 0;
+      cut = 0;
+      beats_sent = 0;
     endfunction
 
     function bit [1:0] status();

@@ -27,6 +27,7 @@ sdc = ["constraints/bist.sdc"]
 # macros
 [[macro]]
 name = "fakeram_256x128"
+model = ["model/macro/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"

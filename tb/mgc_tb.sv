@@ -385,6 +385,24 @@ module mgc_tb;
   assign lkp_ready = lookup_ready & {4{rst_n}};
   assign rsp_valid = response_valid & {4{rst_n}};
 
+  // open values still to come on a channel, lookups not yet taken included
+  function automatic bit open_pending(int c);
+    foreach (pending[c][i])
+      if (group_open[descriptor_group(pending[c][i].descriptor)])
+        return 1;
+    foreach (model.lookups[c][i])
+      if (group_open[descriptor_group(model.lookups[c][i].descriptor)])
+        return 1;
+    return 0;
+  endfunction
+
+  // the beats of a cut burst after its cut wait for its group to open
+  function automatic bit burst_held(int c);
+    if (burst_key[c] == null || burst_key[c].cut == 0 || burst_beat[c] < burst_key[c].cut)
+      return 0;
+    return !group_open[descriptor_group(burst_key[c].descriptor)];
+  endfunction
+
   function automatic void start_burst(int c);
     int unsigned eligible [$];
 
@@ -404,6 +422,13 @@ module mgc_tb;
     for (int i = 0; i < pending[c].size(); i++) begin
       if (pending_due[c][i] <= cycle && group_open[descriptor_group(pending[c][i].descriptor)])
         eligible.push_back(i);
+    end
+
+    // a burst to be cut short goes last on its channel, so that it holds back no open value
+    if (eligible.size() == 0 && !open_pending(c)) begin
+      for (int i = 0; i < pending[c].size(); i++)
+        if (pending_due[c][i] <= cycle && pending[c][i].cut > 0)
+          eligible.push_back(i);
     end
     if (eligible.size() == 0)
       return;
@@ -478,7 +503,7 @@ module mgc_tb;
       // response beats
       if (!burst_active[c])
         start_burst(c);
-      if (burst_active[c] && credits[c] > 0 && chance(send_percent)) begin
+      if (burst_active[c] && credits[c] > 0 && chance(send_percent) && !burst_held(c)) begin
         bit [127:0] data;
         bit first;
         bit last;
@@ -511,6 +536,10 @@ module mgc_tb;
           end
           if (last)
             burst_key[c].last_cycle = cycle + 1;
+          // the rest of a burst whose key timed out after its cut is stray
+          if (burst_key[c].cut > 0 && burst_beat[c] == burst_key[c].cut && burst_key[c].timed_out)
+            model.count_stray(burst_total[c] - burst_beat[c]);
+          burst_key[c].beats_sent++;
         end
         credits[c]--;
         response_beats++;
@@ -642,13 +671,13 @@ module mgc_tb;
       stray_length[c].push_back(length);
     endfunction
 
-    // keys of a closed group that are still outstanding will time out
+    // keys of a closed group that are still outstanding or cut short will time out
     function void expect_timeout(int unsigned group);
       foreach (model.responses[i]) begin
         ref_batch batch;
         batch = model.responses[i];
         for (int k = 0; k < batch.keys; k++)
-          if (!batch.key[k].sent && descriptor_group(batch.key[k].descriptor) == group)
+          if ((!batch.key[k].sent || batch.key[k].cut > 0) && descriptor_group(batch.key[k].descriptor) == group)
             batch.key[k].timed_out = 1;
       end
     endfunction
@@ -801,6 +830,58 @@ module mgc_tb;
       tap_move(1'b0);
       for (int i = 0; i < width; i++)
         tap_step(i == width - 1, data_in[i], data_out[i]);
+      tap_move(1'b1);
+      tap_move(1'b0);
+    endtask
+
+    // Pause-DR after bit pause_after, then on through Exit2-DR
+    task tap_shift_dr_paused(input int unsigned width, input int unsigned pause_after, input bit [63:0] data_in,
+                             output bit [63:0] data_out);
+      data_out = '0;
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      for (int i = 0; i <= pause_after; i++)
+        tap_step(i == pause_after, data_in[i], data_out[i]);
+      tap_move(1'b0);
+      repeat (3)
+        tap_move(1'b0);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      for (int i = pause_after + 1; i < width; i++)
+        tap_step(i == width - 1, data_in[i], data_out[i]);
+      tap_move(1'b1);
+      tap_move(1'b0);
+    endtask
+
+    task tap_shift_ir_paused(input bit [3:0] instruction, input int unsigned pause_after, output bit [3:0] captured);
+      tap_move(1'b1);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      for (int i = 0; i <= pause_after; i++)
+        tap_step(i == pause_after, instruction[i], captured[i]);
+      tap_move(1'b0);
+      repeat (3)
+        tap_move(1'b0);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      for (int i = pause_after + 1; i < 4; i++)
+        tap_step(i == 3, instruction[i], captured[i]);
+      tap_move(1'b1);
+      tap_move(1'b0);
+    endtask
+
+    // Capture, Exit1, Pause, Exit2 and Update with no shift
+    task tap_empty_scan(input bit instruction_register);
+      tap_move(1'b1);
+      if (instruction_register)
+        tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      tap_move(1'b1);
       tap_move(1'b1);
       tap_move(1'b0);
     endtask
@@ -1275,6 +1356,121 @@ module mgc_tb;
       check_irq_status();
     endtask
 
+    // open values fully sent and cut bursts up to their cut
+    function bit batch_delivered(ref_batch batch);
+      for (int k = 0; k < batch.keys; k++) begin
+        ref_key key;
+        key = batch.key[k];
+        if (key.cut > 0) begin
+          if (key.beats_sent < key.cut)
+            return 0;
+        end else if (group_open[descriptor_group(key.descriptor)] && key.last_cycle == 0) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Every slot times out twice, with complementary sets of keys missing, so that each key of
+    // each slot is seen both done and missing at a time-out. Some missing keys have started
+    // their burst and are cut short.
+    task test_timeouts();
+      bit [15:0] missing [SLOTS];
+      int unsigned timeout;
+      longint unsigned base;
+      longint unsigned written;
+
+      timeout = 200;
+      set_traffic(100, 100, 100, 0, 3, 3, 0);
+      apb_write(REG_TIMEOUT, timeout);
+      apb_write(REG_QUARANTINE, 40);
+      group_open[3] = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int b = 0; b < SLOTS; b++) begin
+          bit [127:0] descriptors [$];
+          int unsigned slot;
+          int cut_key;
+          ref_batch batch;
+          longint unsigned accepted_at;
+
+          slot = model.next_slot;
+          if (pass == 0) begin
+            do
+              missing[slot] = 16'($urandom);
+            while ($countones(missing[slot]) < 2 || $countones(missing[slot]) > 14);
+          end else begin
+            missing[slot] = ~missing[slot];
+          end
+          cut_key = -1;
+          if (chance(60)) begin
+            do
+              cut_key = $urandom_range(15);
+            while (!missing[slot][cut_key]);
+          end
+          for (int k = 0; k < KEYS; k++) begin
+            if (k == cut_key)
+              descriptors.push_back(value_lines($urandom_range(4, 2), 3));
+            else if (missing[slot][k])
+              descriptors.push_back(value_lines($urandom_range(4, 1), 3));
+            else if (chance(20))
+              descriptors.push_back(value(0, chance(50) ? CHANNEL_MISS : CHANNEL_ERROR));
+            else
+              descriptors.push_back(value_lines($urandom_range(4, 1)));
+          end
+          push_batch(descriptors);
+          wait_accepted(model.requests + 1, "time-out sweep");
+          batch = model.responses[0];
+          accepted_at = cycle;
+          if (cut_key >= 0)
+            batch.key[cut_key].cut = $urandom_range(line_count(batch.key[cut_key].length()) - 1, 1);
+
+          while (!batch_delivered(batch) && cycle - accepted_at < timeout - 60)
+            @(posedge clk);
+          if (!batch_delivered(batch))
+            fail($sformatf("time-out sweep: slot %0d values not sent 60 cycles before the time-out", slot));
+          expect_timeout(3);
+          wait_completed(model.completed + 1, "time-out sweep", 2000);
+          group_open[3] = 1;
+          wait_quiet("time-out sweep");
+          group_open[3] = 0;
+        end
+      end
+      check_counters();
+
+      // later slots stream in around the head slot's time-out, so that the drain waits for the
+      // classify stage
+      for (int r = 0; r < 6; r++) begin
+        push_random_batch(4, 3);
+        wait_accepted(model.requests + 1, "time-out under load");
+        expect_timeout(3);
+        repeat (timeout - 90 + 10 * r) @(posedge clk);
+        for (int b = 0; b < 4; b++)
+          push_full_batch();
+        wait_completed(model.completed + 5, "time-out under load", 4000);
+        group_open[3] = 1;
+        wait_quiet("time-out under load");
+        group_open[3] = 0;
+      end
+
+      // a lower TIMEOUT written while the head slot counts times it out at once
+      apb_write(REG_TIMEOUT, 32'hF_FFFF);
+      push_random_batch(3, 3);
+      wait_accepted(model.requests + 1, "TIMEOUT write");
+      expect_timeout(3);
+      base = model.completed;
+      repeat (400) @(posedge clk);
+      if (model.completed != base)
+        fail("TIMEOUT write: the slot timed out before TIMEOUT was lowered");
+      written = cycle;
+      apb_write(REG_TIMEOUT, 100);
+      wait_completed(base + 1, "TIMEOUT write", 200);
+      $display("TIMEOUT write: slot released %0d cycles after the write began", cycle - written);
+      group_open[3] = 1;
+      wait_quiet("TIMEOUT write");
+      check_counters();
+      check_irq_status();
+    endtask
+
     task test_apb();
       bit [31:0] data;
       bit error;
@@ -1443,6 +1639,8 @@ module mgc_tb;
         expected_fail[12] = 1;
       if ($test$plusargs("mem_fault_rf"))
         expected_fail[11:8] = 4'hF;
+      if ($test$plusargs("mem_fault_bank"))
+        expected_fail[7:0] = 8'hFF;
 
       tck_running = 1;
       tap_reset();
@@ -1462,6 +1660,27 @@ module mgc_tb;
       end
       tap_instruction(IR_IDCODE);
       check_idcode("IDCODE after SCAN");
+
+      // scans that pause halfway, and scans with no shift at all
+      for (int p = 0; p < 3; p++) begin
+        bit [3:0] captured;
+        tap_shift_ir_paused(IR_BYPASS, p, captured);
+        if (captured != 4'b0001)
+          fail($sformatf("tap: Capture-IR gave %04b in a scan paused after bit %0d", captured, p));
+        pattern = 8'($urandom);
+        tap_shift_dr_paused(8, 2 * p + 1, {56'd0, pattern}, data);
+        if (data[7:0] != {pattern[6:0], 1'b0})
+          fail($sformatf("tap: bypass paused after bit %0d gave %08b for %08b", 2 * p + 1, data[7:0], pattern));
+      end
+      tap_instruction(IR_IDCODE);
+      tap_shift_dr_paused(32, 12, 64'h0, data);
+      if (data[31:0] != IDCODE_VALUE)
+        fail($sformatf("tap: IDCODE %08h in a scan paused after bit 12", data[31:0]));
+      tap_empty_scan(1'b0);
+      check_idcode("after a DR scan with no shift");
+      tap_instruction(IR_BYPASS);
+      tap_empty_scan(1'b1);
+      check_idcode("after an IR scan with no shift, which updates the captured 0001");
 
       // march on all thirteen macros
       start = cycle;
@@ -1605,6 +1824,21 @@ module mgc_tb;
         check_register(REG_TIMEOUT, TIMEOUT_RESET, "TIMEOUT after core reset");
         check_counters();
       end
+
+      // core reset under the sustained load, with the banks' write queues and the crossbar busy
+      set_traffic(100, 100, 100, 0, 3, 3, 0);
+      for (int r = 0; r < 6; r++) begin
+        for (int b = 0; b < 12; b++)
+          push_full_batch();
+        wait_accepted(model.requests + 4, "core reset under load");
+        repeat ($urandom_range(120, 20)) @(posedge clk);
+        #(real'($urandom_range(800)) / 1000.0);
+        pulse_core_reset(50.0);
+        repeat (4) @(posedge pclk);
+        wait_quiet("after core reset under load");
+        check_counters();
+      end
+      set_traffic(80, 80, 90, 0, 10, 3, 30);
 
       // apb reset alone in mid-traffic leaves the core registers as they are
       apb_write(REG_TIMEOUT, 32'h5678);
@@ -1819,7 +2053,10 @@ module mgc_tb;
       "short": run.test_short();
       "bankq": run.test_bankq();
       "small": run.test_small();
-      "errors": run.test_errors();
+      "errors": begin
+        run.test_errors();
+        run.test_timeouts();
+      end
       "resets": run.test_resets();
       "apb": run.test_apb();
       "bist": run.test_bist();

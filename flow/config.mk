@@ -9,6 +9,7 @@ export PLATFORM = asap7
 # design
 export VERILOG_FILES = $(REPO_DIR)/rtl/mgc_pkg.sv $(filter-out %/mgc_pkg.sv,$(sort $(wildcard $(REPO_DIR)/rtl/*.sv)))
 export SDC_FILE ?= $(REPO_DIR)/constraints/flow.sdc
+export MGC_CONSTRAINTS = $(REPO_DIR)/constraints
 export SYNTH_HDL_FRONTEND = slang
 
 # sram macros
@@ -28,20 +29,24 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+export POST_SYNTH_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # floorplan
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
-export POST_SYNTH_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
-export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# timing repair
+export TNS_END_PERCENT = 5
 
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -36,7 +36,6 @@ set channel 15.2
 set pair_gap 17.28
 set row_gap 10.8
 set pair_width [expr {2 * $bank_width + $channel}]
-set array_width [expr {2 * $pair_width + $pair_gap}]
 set array_height [expr {2 * $bank_height + $row_gap}]
 
 # bank array in the middle rows, a third of the way in from the west

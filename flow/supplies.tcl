@@ -1,0 +1,3 @@
+# Cells added by buffering and repair get their supply pins here, from the rules
+# that the power grid step stored in the database.
+global_connect

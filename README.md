@@ -1,0 +1,69 @@
+# mgc: multi-get response coalescer
+
+The coalescer sits in a 400G key-value cache NIC, one per port. It takes batched GET requests of up to 16
+keys from the packet parser on a 512-bit AXI4-Stream, sends one lookup per key to four hash-table bank
+channels, gathers the values that return out of order into eight banked reassembly SRAMs (32 slots of
+1 KB), and releases one response per batch, in request order, on a 512-bit AXI4-Stream to the transmit
+scheduler. It is one flat block in ASAP7 at 1.125 GHz with thirteen SRAM macros, full scan with clock
+gating, March C- memory BIST and an IEEE 1149.1 TAP.
+
+<img src="runs/02_placement.png" width="220" alt="placed layout: four bank lane pairs, entry files and header store, keep-out at the northeast corner">
+
+The design is **not signed off**. It has been taken through detailed placement; clock tree, routing, GDS
+and the full sign-off run have not been done yet.
+
+## Targets and measured results
+
+| Target | Specification | Measured | Run (commit) | State |
+|---|---|---|---|---|
+| Sustained response beats per cycle | at least 3.0 | 3.502 | sign-off bench, `+test=workload` (60715ef) | met |
+| Sustained egress beats per cycle | at least 0.75 | 0.909 | sign-off bench, `+test=workload` (60715ef) | met |
+| Last response beat to first egress beat | at most 11 cycles | 9 | sign-off bench, `+test=latency` (60715ef) | met |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 16 of 16 items; 99.7% lines, 99.4% branches; 29 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` (60715ef) | met |
+| BIST within 50,000 cycles | all 13 macros | 5,180 cycles on RTL | bench `+test=bist` (60715ef) | met on RTL; netlist not run |
+| Clock | 888 ps, setup WNS at placement no worse than -44 ps (func, SS) | -364.9 ps | runs/02_first_placement.rst, run 2 (bf9d2b9) | open |
+| Cells | about 50,000 (locked ceiling 150,000 logic cells) | 106,310 at synthesis | runs/01_first_synthesis.rst, run 2 (bf9d2b9) | over the estimate |
+| Outline | 1.6:1, west and east long, 53% utilization | 191.538 x 306.450 um, 53.03% at the floorplan | runs/02_first_placement.rst, run 2 (bf9d2b9) | met at the floorplan |
+| SLVT share | at most 35% of cells | 5.5% placed | runs/02_first_placement.rst, run 2 (bf9d2b9) | met at placement |
+| Scan chains | 32 chains of at most 640, within 2%, lockup latches between domains | 32 chains of 624 to 625, 1 lockup latch | `flow/scan_stitch.py` on the run 2 global placement | met at placement; netlist simulation not rerun |
+| Timing in every mode at SS and FF, IR drop, DRC, LVS | closed | not run | | open |
+
+The open items are listed in `signoff/pending`.
+
+## Repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `mgc.sv` is the top |
+| `tb/`, `model/` | top-level self-checking testbench, reference model, macro models, Murphi protocol models |
+| `constraints/` | SDC for the modes `func`, `shift`, `capture`, `bist`, and `flow.sdc` for the implementation flow |
+| `flow/` | ORFS configuration and the project's floorplan, macro placement, pin, power grid, scan swap and stitch scripts |
+| `scripts/` | own checks: floorplan and scan targets, chain description, scan shift simulation, macro power |
+| `signoff/` | sign-off configuration; `mgc.limits.toml` holds the specification's locked limits |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Building and testing
+
+The project needs the tools installed on the build machine: OpenROAD-flow-scripts at `$FLOW_HOME` with
+the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, KLayout, Rumur (Debian package
+`rumur`, for `make model` only) and the sign-off command `signoff`, which judges every check.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs `signoff run signoff/mgc.toml --only lock,design,bench,mutants`, the flow through global placement
+with scan stitching and its checks (`make flow-ci`: no unconstrained endpoint, no constraint that matches
+nothing, legal macros, every supply pin connected, and `scripts/check_floorplan.tcl` on utilization, outline,
+keep-out, pin sides, macro orientation, scan flops and routing layers), and
+`signoff run --early` on the placed database. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | the testbench on the RTL through the sign-off command |
+| `make model` | the Murphi models (about three minutes, outside CI) |
+| `make flow-place`, `make flow-timing` | the flow through detailed placement and its func-mode timing report |
+| `make lint` | Verilator lint of the RTL |
+
+Each flow stage is keyed by a hash of its inputs, so it runs again only when an input's content changes.

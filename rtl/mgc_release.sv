@@ -165,14 +165,28 @@ module mgc_release
   // Buffer b always holds slots of parity b, so the head's buffer is head[0]. Each buffer keeps
   // its own slot number to keep the head increment out of the snoop and key mask paths.
   logic [4:0] head;
-  logic current;
+  logic [4:0] head_plus_one;
+  logic [4:0] head_plus_two;
+  logic fetch_side;
+  logic engine_side;
+  logic lines_side;
+  logic issue_side;
   logic [4:0] buffer_slot [2];
   logic advance;
   logic issue_header;
   logic issue_table;
   logic issue_lines;
 
-  assign current = head[0];
+  // head parity copies
+  // Each group of consumers reads its own copy of the head's low bit, so that no single flop
+  // drives the whole head select. Every copy toggles from its own output, so synthesis cannot
+  // merge them.
+  logic [3:0] side_copy;
+
+  assign fetch_side = side_copy[0];
+  assign engine_side = side_copy[1];
+  assign lines_side = side_copy[2];
+  assign issue_side = side_copy[3];
 
   // head buffers
   // Each buffer keeps only the key count of its slot's header. The full header is held once, for
@@ -216,15 +230,15 @@ module mgc_release
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
       holds_head[buffer] = loaded[buffer] && (buffer_slot[buffer] == head);
-      if (current != 1'(buffer)) begin
-        fetch_target[buffer] = head + 5'd1;
-        fetch_free[buffer] = !loaded[buffer] && slot_valid[fetch_target[buffer]];
+      if (fetch_side != 1'(buffer)) begin
+        fetch_target[buffer] = head_plus_one;
+        fetch_free[buffer] = !loaded[buffer] && slot_valid[head_plus_one];
       end else if (!loaded[buffer]) begin
         fetch_target[buffer] = head;
         fetch_free[buffer] = slot_valid[head];
       end else begin
-        fetch_target[buffer] = head + 5'd2;
-        fetch_free[buffer] = holds_head[buffer] && head_drained && slot_valid[fetch_target[buffer]];
+        fetch_target[buffer] = head_plus_two;
+        fetch_free[buffer] = holds_head[buffer] && head_drained && slot_valid[head_plus_two];
       end
     end
   end
@@ -236,12 +250,12 @@ module mgc_release
   always_comb begin
     fetch_start = 2'b00;
     if (!fetch_active || fetch_ending) begin
-      if (fetch_free[current] && !loaded[current])
-        fetch_start[current] = 1'b1;
-      else if (fetch_free[!current])
-        fetch_start[!current] = 1'b1;
-      else if (fetch_free[current])
-        fetch_start[current] = 1'b1;
+      if (fetch_free[fetch_side] && !loaded[fetch_side])
+        fetch_start[fetch_side] = 1'b1;
+      else if (fetch_free[!fetch_side])
+        fetch_start[!fetch_side] = 1'b1;
+      else if (fetch_free[fetch_side])
+        fetch_start[fetch_side] = 1'b1;
     end
   end
 
@@ -255,8 +269,10 @@ module mgc_release
   logic header_return_half;
   logic header_ready;
   logic header_sent;
+  logic header_live;
 
-  assign header_read = (header_asked != 2'b11) && slot_valid[header_slot] && !hdr_wr_en;
+  // The slot's valid bit is taken a cycle late, so the store's clock gate enable comes from flops.
+  assign header_read = header_live && (header_asked != 2'b11) && !hdr_wr_en;
   assign header_half = header_asked[0];
   // Both halves have been read or written once the asked bits are set. The last read lands a
   // cycle later, still before the header beat is formed two cycles after its issue.
@@ -344,6 +360,13 @@ module mgc_release
       header_snoop[half] = hdr_wr_en && (hdr_wr_addr == {header_slot, 1'(half)});
       header_fill[half] = header_return && (header_return_half == 1'(half)) && !header_snoop[half];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      header_live <= 1'b0;
+    else
+      header_live <= slot_valid[header_sent ? header_slot + 5'd1 : header_slot];
   end
 
   always_ff @(posedge clk) begin
@@ -486,7 +509,7 @@ module mgc_release
 
   // The engine leaves the head buffer while it is settled or being refilled. A later entry write
   // clears the settle count, which brings the engine back.
-  assign engine_buffer = (offset_valid[current] || !ready[current]) ? !current : current;
+  assign engine_buffer = (offset_valid[engine_side] || !ready[engine_side]) ? !engine_side : engine_side;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -570,19 +593,23 @@ module mgc_release
   logic [3:0][6:0] second_prefix;
   logic [6:0] second_sum;
   logic second_last;
+  logic [7:0] first_row;
+  logic [7:0] second_row;
+  logic [7:0] second_banks;
   logic payload_empty;
   logic table_empty;
   step_t step;
 
-  assign payload_empty = valued[current] == 16'd0;
-  assign lines_run = ready[current] && head_complete && !payload_empty && !lines_done;
+  assign payload_empty = valued[lines_side] == 16'd0;
+  assign lines_run = ready[lines_side] && head_complete && !payload_empty && !lines_done;
   assign head_drained = (step == STEP_LINES) && lines_done;
   assign first_move = first_valid && (!second_valid || issue_lines);
 
-  logic [3:0][4:0] group_bytes;
-  logic group_last;
-  logic [3:0][4:0] opening_bytes;
-  logic opening_last;
+  logic [3:0] lines_group_next;
+  logic [3:0] buffer_group [2];
+  logic [3:0][4:0] group_bytes [2];
+  logic [1:0] group_last;
+  logic load_side;
   logic opening_run;
   logic first_load;
   logic [6:0] first_total;
@@ -592,7 +619,7 @@ module mgc_release
 
   // At an advance the first group of the next slot is loaded at once, so that it can go out
   // with that slot's key table.
-  assign opening_run = ready[!current] && slot_complete[head + 5'd1] && (valued[!current] != 16'd0);
+  assign opening_run = ready[!lines_side] && slot_complete[head_plus_one] && (valued[!lines_side] != 16'd0);
   assign first_load = advance ? opening_run : (lines_run && (!first_valid || first_move));
 
   logic [15:0][6:0] first_line [2];
@@ -609,29 +636,50 @@ module mgc_release
     end
   end
 
+  // Each buffer keeps its own copy of the group counter, zero unless it holds the head slot, so
+  // both byte counts are formed without the head select and only the final pick depends on it.
   always_comb begin
-    group_lanes(first_line[current], final_line[current], final_bytes[current], valued[current], lines_group,
-                group_bytes, group_last);
-    group_lanes(first_line[!current], final_line[!current], final_bytes[!current], valued[!current], 4'd0,
-                opening_bytes, opening_last);
+    for (int buffer = 0; buffer < 2; buffer++)
+      group_lanes(first_line[buffer], final_line[buffer], final_bytes[buffer], valued[buffer], buffer_group[buffer],
+                  group_bytes[buffer], group_last[buffer]);
+  end
+
+  assign load_side = lines_side ^ advance;
+
+  always_comb begin
+    if (advance)
+      lines_group_next = {3'd0, opening_run};
+    else if (first_load)
+      lines_group_next = lines_group + 4'd1;
+    else
+      lines_group_next = lines_group;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lines_group <= 4'd0;
+      for (int buffer = 0; buffer < 2; buffer++)
+        buffer_group[buffer] <= 4'd0;
+    end else begin
+      lines_group <= lines_group_next;
+      for (int buffer = 0; buffer < 2; buffer++)
+        buffer_group[buffer] <= (load_side == 1'(buffer)) ? lines_group_next : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       lines_done <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
     end else if (advance) begin
-      lines_group <= {3'd0, opening_run};
-      lines_done <= opening_run && opening_last;
+      lines_done <= opening_run && group_last[load_side];
       first_valid <= opening_run;
       second_valid <= 1'b0;
     end else begin
       if (first_load) begin
         first_valid <= 1'b1;
-        lines_group <= lines_group + 4'd1;
-        lines_done <= group_last;
+        lines_done <= group_last[load_side];
       end else if (first_move) begin
         first_valid <= 1'b0;
       end
@@ -651,11 +699,15 @@ module mgc_release
   always_ff @(posedge clk) begin
     if (first_load) begin
       first_group <= advance ? 4'd0 : lines_group;
-      first_bytes <= advance ? opening_bytes : group_bytes;
-      first_last <= advance ? opening_last : group_last;
+      first_row <= advance ? {head_plus_one, 3'd0} : {head, lines_group[3:1]};
+      first_bytes <= group_bytes[load_side];
+      first_last <= group_last[load_side];
     end
     if (first_move) begin
       second_group <= first_group;
+      second_row <= first_row;
+      for (int bank = 0; bank < 8; bank++)
+        second_banks[bank] <= (first_bytes[bank % 4] != 5'd0) && (first_group[0] == 1'(bank / 4));
       second_bytes <= first_bytes;
       second_last <= first_last;
       second_prefix[0] <= 7'd0;
@@ -683,9 +735,9 @@ module mgc_release
   assign lines_emit = wrap || second_last;
 
   assign issue_flush = flush_pending && room;
-  assign issue_header = !flush_pending && (step == STEP_HEADER) && ready[current] && header_ready && head_complete
+  assign issue_header = !flush_pending && (step == STEP_HEADER) && ready[issue_side] && header_ready && head_complete
                         && room;
-  assign issue_table = !flush_pending && (step == STEP_TABLE) && offset_valid[current] && room;
+  assign issue_table = !flush_pending && (step == STEP_TABLE) && offset_valid[issue_side] && room;
   // A group that closes no beat can go out together with the key table.
   assign issue_lines = !flush_pending && second_valid
                        && (((step == STEP_LINES) && (!lines_emit || room)) || (issue_table && !lines_emit));
@@ -696,6 +748,9 @@ module mgc_release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 5'd0;
+      head_plus_one <= 5'd1;
+      head_plus_two <= 5'd2;
+      side_copy <= 4'b0000;
       loaded <= 2'b00;
       ready <= 2'b00;
       step <= STEP_HEADER;
@@ -719,14 +774,17 @@ module mgc_release
           ready[buffer] <= 1'b0;
         end else if (fetch_finish && (finish_buffer == 1'(buffer))) begin
           ready[buffer] <= 1'b1;
-        end else if (advance && (current == 1'(buffer)) && holds_head[buffer]) begin
+        end else if (advance && (issue_side == 1'(buffer)) && holds_head[buffer]) begin
           loaded[buffer] <= 1'b0;
           ready[buffer] <= 1'b0;
         end
       end
 
       if (advance) begin
-        head <= head + 5'd1;
+        head <= head_plus_one;
+        head_plus_one <= head_plus_two;
+        head_plus_two <= head_plus_two + 5'd1;
+        side_copy <= ~side_copy;
         step <= STEP_HEADER;
       end else if (issue_header) begin
         step <= STEP_TABLE;
@@ -762,10 +820,18 @@ module mgc_release
   end
 
   // bank reads
+  // The banks are read whenever the second-stage group could go out if the key table were ready,
+  // so the request comes from flops and not from the offset check. A read whose data is not used
+  // only holds the write queue back for a cycle.
+  logic read_ready;
+
+  assign read_ready = !flush_pending && second_valid
+                      && (((step == STEP_LINES) && (!lines_emit || room)) || ((step == STEP_TABLE) && !lines_emit && room));
+
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      bank_rd_en[bank] = issue_lines && (second_bytes[bank % 4] != 5'd0) && (second_group[0] == 1'(bank / 4));
-      bank_rd_row[bank] = {head, second_group[3:1]};
+      bank_rd_en[bank] = read_ready && second_banks[bank];
+      bank_rd_row[bank] = second_row;
     end
   end
 
@@ -818,7 +884,7 @@ module mgc_release
 
   always_ff @(posedge clk) begin
     table_stage_table <= issue_table;
-    table_stage_buffer <= current;
+    table_stage_buffer <= issue_side;
     table_stage_last <= issue_table && table_empty;
     table_stage_slot <= head[1:0];
     table_beat_table <= table_stage_table;

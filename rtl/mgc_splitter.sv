@@ -24,15 +24,13 @@ module mgc_splitter
     logic [1:0] first_key;
     logic [3:0] key;
     logic       pending;
-    logic       final_key;
     logic       load;
 
     assign first_key = 2'(channel) - batch_slot[1:0];
     assign key = {sent[channel][1:0], first_key};
     assign pending = batch_valid && !batch_done && !sent[channel][2] && ({1'b0, sent[channel][1:0], first_key} < batch_keys);
-    assign final_key = ({1'b0, sent[channel][1:0] + 2'd1, first_key} >= batch_keys) || (sent[channel][1:0] == 2'd3);
     assign load = pending && (!lkp_valid[channel] || lkp_ready[channel]);
-    assign channel_idle[channel] = !pending || (load && final_key);
+    assign channel_idle[channel] = !pending;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -67,6 +65,8 @@ module mgc_splitter
   end
 
   // every key has left the descriptor buffer
+  // The flag is set a cycle after the last load, from the key counters alone, to keep lkp_ready
+  // (an input with a late budget) off this flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       batch_done <= 1'b0;

@@ -76,18 +76,6 @@ module mgc_tracker
   logic [3:0] burst_key [4];
   logic [6:0] burst_beat [4];
 
-  // look register in front of the classify stage
-  logic [3:0]        look_valid;
-  logic [3:0]        look_take;
-  logic [3:0][127:0] look_data;
-  logic [3:0][10:0]  look_tag;
-  logic [3:0][31:0]  look_select;
-  logic [3:0]        look_first;
-  logic [3:0]        look_last;
-  logic [3:0][1:0]   look_status;
-  logic [3:0][15:0]  look_length;
-  logic [3:0][6:0]   look_lines;
-
   // classify register
   logic [3:0]          class_valid;
   logic [3:0]          class_first;
@@ -100,10 +88,6 @@ module mgc_tracker
   logic [3:0][6:0]     class_beat;
   logic [3:0][127:0]   class_data;
   logic [6:0]          class_fill [4];
-  logic [3:0]          allocate;
-  logic [3:0]          fits;
-  logic [8:0]          alloc_end [4];
-  logic [6:0]          slot_fill [4];
 
   // allocate stage, one burst per channel
   logic [6:0] line_base [4];
@@ -148,80 +132,23 @@ module mgc_tracker
   assign alloc_ready = !allocated[alloc_ptr] && !quarantined[alloc_ptr];
   assign quarantine_active = |quarantined;
 
-  // look register
-  // The response head is copied here with its slot decoded to one-hot, so that the table reads
-  // of the classify stage start from a local flop rather than from the ingress head.
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_look
-    assign look_take[channel] = look_valid[channel] && !freeze && (!class_valid[channel] || !skid_valid[channel]);
-    assign head_pop[channel] = head_valid[channel] && (!look_valid[channel] || look_take[channel]);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        look_valid[channel] <= 1'b0;
-      end else if (head_pop[channel]) begin
-        look_valid[channel] <= 1'b1;
-      end else if (look_take[channel]) begin
-        look_valid[channel] <= 1'b0;
-      end
-    end
-
-    logic look_clk;
-
-    mgc_clock_gate u_look_gate (
-      .clk     (clk),
-      .enable  (head_pop[channel]),
-      .scan_en (scan_en),
-      .gclk    (look_clk)
-    );
-
-    // lines above 64 saturate, and such a value always redirects
-    always_ff @(posedge look_clk) begin
-      look_data[channel] <= head_data[channel];
-      look_tag[channel] <= head_tag[channel];
-      look_select[channel] <= 32'd1 << head_tag[channel][8:4];
-      look_first[channel] <= head_first[channel];
-      look_last[channel] <= head_last[channel];
-      look_status[channel] <= head_status[channel];
-      look_length[channel] <= head_length[channel];
-      look_lines[channel] <= (head_length[channel] > 16'(LINES * 16)) ? 7'(LINES + 1)
-                                                                       : 7'((17'(head_length[channel]) + 17'd15) >> 4);
-    end
-  end
-
   // classify
-  logic [3:0] class_take;
+  logic [3:0]          class_take;
   logic [3:0] first_accept;
   logic [3:0] stray;
+  logic [6:0] head_lines [4];
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_classify
     logic [1:0] tag_gen;
     logic [4:0] tag_slot;
     logic [3:0] tag_key;
 
-    assign tag_gen = look_tag[channel][10:9];
-    assign tag_slot = look_tag[channel][8:4];
-    assign tag_key = look_tag[channel][3:0];
+    assign tag_gen = head_tag[channel][10:9];
+    assign tag_slot = head_tag[channel][8:4];
+    assign tag_key = head_tag[channel][3:0];
 
-    // slot table reads
-    logic       slot_allocated;
-    logic [1:0] slot_generation;
-    logic       slot_key_done;
-    logic [6:0] slot_fill_read;
-
-    always_comb begin
-      slot_allocated = 1'b0;
-      slot_generation = '0;
-      slot_key_done = 1'b0;
-      slot_fill_read = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (look_select[channel][slot]) begin
-          slot_allocated = slot_allocated | allocated[slot];
-          slot_generation = slot_generation | generation[slot];
-          slot_key_done = slot_key_done | done[channel][{5'(slot), tag_key[3:2]}];
-          slot_fill_read = slot_fill_read | fill[slot];
-        end
-      end
-    end
+    // the classify register moves on whenever the skid register is empty
+    assign head_pop[channel] = head_valid[channel] && !freeze && (!class_valid[channel] || !skid_valid[channel]);
 
     // A key is open from its accepted first beat until its done bit is set. Bursts on a channel do
     // not interleave, so an open key is in the burst state, the classify register or the done
@@ -234,13 +161,16 @@ module mgc_tracker
 
     // Keys of slot s come back on channel (key + s) mod 4 only, so a beat on any other channel is
     // stray. This keeps each entry file on its own channel's write port.
-    assign first_accept[channel] = look_first[channel] && slot_allocated && (slot_generation == tag_gen)
-                                && !slot_key_done && !key_open && (2'(tag_key + 4'(tag_slot)) == 2'(channel));
+    assign first_accept[channel] = head_first[channel] && allocated[tag_slot] && (generation[tag_slot] == tag_gen)
+                                && !done[channel][{tag_slot, tag_key[3:2]}] && !key_open && (2'(tag_key + 4'(tag_slot)) == 2'(channel));
 
-    assign stray[channel] = look_first[channel] ? !first_accept[channel] : (!burst_active[channel] || burst_stray[channel]);
+    assign stray[channel] = head_first[channel] ? !first_accept[channel] : (!burst_active[channel] || burst_stray[channel]);
 
-    assign class_take[channel] = look_take[channel]
-                              && (look_first[channel] ? first_accept[channel] : (burst_active[channel] && !burst_drop[channel]));
+    assign class_take[channel] = head_pop[channel]
+                              && (head_first[channel] ? first_accept[channel] : (burst_active[channel] && !burst_drop[channel]));
+
+    // lines above 64 saturate, and such a value always redirects
+    assign head_lines[channel] = (head_length[channel] > 16'(LINES * 16)) ? 7'(LINES + 1) : 7'((17'(head_length[channel]) + 17'd15) >> 4);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -250,17 +180,17 @@ module mgc_tracker
         class_valid[channel] <= 1'b0;
         ev_stray[channel] <= 1'b0;
       end else begin
-        ev_stray[channel] <= look_take[channel] && stray[channel];
+        ev_stray[channel] <= head_pop[channel] && stray[channel];
 
         if (expiry_state == EXPIRY_FINISH && expiry_any && burst_active[channel]
             && burst_slot[channel] == expiry_slot) begin
           burst_drop[channel] <= 1'b1;
           burst_stray[channel] <= 1'b1;
-        end else if (look_take[channel] && look_first[channel]) begin
-          burst_active[channel] <= !look_last[channel];
-          burst_drop[channel] <= !first_accept[channel] || (look_status[channel] != RSP_HIT);
+        end else if (head_pop[channel] && head_first[channel]) begin
+          burst_active[channel] <= !head_last[channel];
+          burst_drop[channel] <= !first_accept[channel] || (head_status[channel] != RSP_HIT);
           burst_stray[channel] <= !first_accept[channel];
-        end else if (look_take[channel] && look_last[channel]) begin
+        end else if (head_pop[channel] && head_last[channel]) begin
           burst_active[channel] <= 1'b0;
         end
 
@@ -272,36 +202,34 @@ module mgc_tracker
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (look_take[channel] && look_first[channel]) begin
-        burst_slot[channel] <= tag_slot;
-        burst_key[channel] <= tag_key;
-        burst_beat[channel] <= 7'd1;
-      end else if (look_take[channel] && burst_beat[channel] != 7'h7f) begin
-        burst_beat[channel] <= burst_beat[channel] + 7'd1;
-      end
-    end
-
-    // The classify register loads on every look_take, also for a beat that is dropped. Its old
-    // contents are then either invalid or leave for the allocate stage in the same cycle.
     logic class_clk;
 
     mgc_clock_gate u_class_gate (
       .clk     (clk),
-      .enable  (look_take[channel]),
+      .enable  (class_take[channel]),
       .scan_en (scan_en),
       .gclk    (class_clk)
     );
 
+    always_ff @(posedge clk) begin
+      if (head_pop[channel] && head_first[channel]) begin
+        burst_slot[channel] <= tag_slot;
+        burst_key[channel] <= tag_key;
+        burst_beat[channel] <= 7'd1;
+      end else if (head_pop[channel] && burst_beat[channel] != 7'h7f) begin
+        burst_beat[channel] <= burst_beat[channel] + 7'd1;
+      end
+    end
+
     always_ff @(posedge class_clk) begin
-      class_first[channel] <= look_first[channel];
-      class_last[channel] <= look_last[channel];
-      class_slot[channel] <= look_first[channel] ? tag_slot : burst_slot[channel];
-      class_key[channel] <= look_first[channel] ? tag_key : burst_key[channel];
-      class_beat[channel] <= look_first[channel] ? 7'd0 : burst_beat[channel];
-      class_lines[channel] <= look_lines[channel];
-      class_length[channel] <= look_length[channel];
-      case (look_status[channel])
+      class_first[channel] <= head_first[channel];
+      class_last[channel] <= head_last[channel];
+      class_slot[channel] <= head_first[channel] ? tag_slot : burst_slot[channel];
+      class_key[channel] <= head_first[channel] ? tag_key : burst_key[channel];
+      class_beat[channel] <= head_first[channel] ? 7'd0 : burst_beat[channel];
+      class_lines[channel] <= head_lines[channel];
+      class_length[channel] <= head_length[channel];
+      case (head_status[channel])
         RSP_HIT: class_kind[channel] <= KIND_HIT;
         RSP_MISS: class_kind[channel] <= KIND_MISS;
         default: class_kind[channel] <= KIND_ERROR;
@@ -312,44 +240,13 @@ module mgc_tracker
 
     mgc_clock_gate u_class_data_gate (
       .clk     (clk),
-      .enable  (look_take[channel]),
+      .enable  (class_take[channel]),
       .scan_en (scan_en),
       .gclk    (class_data_clk)
     );
 
     always_ff @(posedge class_data_clk) begin
-      class_data[channel] <= look_data[channel];
-    end
-
-    // fill of the slot in the classify register
-    // The table is written one cycle after the allocation, from registers, so the read forwards
-    // both the pending update and this cycle's allocation.
-    logic [6:0] table_fill;
-    logic [4:0] next_slot;
-    logic [6:0] next_fill;
-
-    always_comb begin
-      table_fill = slot_fill_read;
-      for (int earlier = 0; earlier < CHANNELS; earlier++) begin
-        if (update_fill[earlier] && update_fill_slot[earlier] == tag_slot) begin
-          table_fill = update_fill_value[earlier];
-        end
-      end
-    end
-
-    assign next_slot = look_take[channel] ? tag_slot : class_slot[channel];
-
-    always_comb begin
-      next_fill = look_take[channel] ? table_fill : class_fill[channel];
-      for (int earlier = 0; earlier < CHANNELS; earlier++) begin
-        if (allocate[earlier] && fits[earlier] && class_slot[earlier] == next_slot) begin
-          next_fill = 7'(alloc_end[earlier]);
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      class_fill[channel] <= next_fill;
+      class_data[channel] <= head_data[channel];
     end
   end
 
@@ -358,7 +255,11 @@ module mgc_tracker
   // base that an earlier channel's fit or redirect could give is summed in parallel, and the
   // fits then only steer multiplexers, to keep the carry chains off the serial path.
   logic [3:0] advance;
+  logic [3:0] allocate;
+  logic [3:0] fits;
   logic [8:0] alloc_base [4];
+  logic [8:0] alloc_end [4];
+  logic [6:0] slot_fill [4];
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_advance
     assign advance[channel] = class_valid[channel] && !skid_valid[channel];
@@ -618,6 +519,40 @@ module mgc_tracker
       if (alloc_valid && alloc_ptr == 5'(slot)) begin
         fill[slot] <= '0;
       end
+    end
+  end
+
+  // fill of the slot in each classify register
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_fill_read
+    logic [4:0] next_slot;
+    logic [6:0] table_fill;
+    logic [6:0] held_fill;
+    logic [6:0] next_fill;
+
+    assign next_slot = class_take[channel] ? head_tag[channel][8:4] : class_slot[channel];
+
+    always_comb begin
+      table_fill = fill[head_tag[channel][8:4]];
+      for (int earlier = 0; earlier < CHANNELS; earlier++) begin
+        if (update_fill[earlier] && update_fill_slot[earlier] == head_tag[channel][8:4]) begin
+          table_fill = update_fill_value[earlier];
+        end
+      end
+    end
+
+    assign held_fill = class_take[channel] ? table_fill : class_fill[channel];
+
+    always_comb begin
+      next_fill = held_fill;
+      for (int earlier = 0; earlier < CHANNELS; earlier++) begin
+        if (allocate[earlier] && fits[earlier] && class_slot[earlier] == next_slot) begin
+          next_fill = 7'(alloc_end[earlier]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      class_fill[channel] <= next_fill;
     end
   end
 

@@ -259,29 +259,31 @@ module mgc
   logic [3:0]   head_last;
   logic [1:0]   head_status [4];
   logic [15:0]  head_length [4];
+  logic [31:0]  head_slot_onehot [4];
   logic [3:0]   head_pop;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_rsp
     mgc_rsp_ingress u_rsp_ingress (
-      .clk         (clk),
-      .rst_n       (core_rst_n),
-      .scan_en     (scan_en),
-      .rsp_data    (rsp_data[channel]),
-      .rsp_tag     (rsp_tag[channel]),
-      .rsp_first   (rsp_first[channel]),
-      .rsp_last    (rsp_last[channel]),
-      .rsp_status  (rsp_status[channel]),
-      .rsp_length  (rsp_length[channel]),
-      .rsp_valid   (rsp_valid[channel]),
-      .rsp_credit  (rsp_credit[channel]),
-      .head_valid  (head_valid[channel]),
-      .head_data   (head_data[channel]),
-      .head_tag    (head_tag[channel]),
-      .head_first  (head_first[channel]),
-      .head_last   (head_last[channel]),
-      .head_status (head_status[channel]),
-      .head_length (head_length[channel]),
-      .head_pop    (head_pop[channel])
+      .clk              (clk),
+      .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
+      .rsp_data         (rsp_data[channel]),
+      .rsp_tag          (rsp_tag[channel]),
+      .rsp_first        (rsp_first[channel]),
+      .rsp_last         (rsp_last[channel]),
+      .rsp_status       (rsp_status[channel]),
+      .rsp_length       (rsp_length[channel]),
+      .rsp_valid        (rsp_valid[channel]),
+      .rsp_credit       (rsp_credit[channel]),
+      .head_valid       (head_valid[channel]),
+      .head_data        (head_data[channel]),
+      .head_tag         (head_tag[channel]),
+      .head_first       (head_first[channel]),
+      .head_last        (head_last[channel]),
+      .head_status      (head_status[channel]),
+      .head_length      (head_length[channel]),
+      .head_slot_onehot (head_slot_onehot[channel]),
+      .head_pop         (head_pop[channel])
     );
   end
 
@@ -320,6 +322,7 @@ module mgc
     .head_last         (head_last),
     .head_status       (head_status),
     .head_length       (head_length),
+    .head_slot_onehot  (head_slot_onehot),
     .head_pop          (head_pop),
     .beat_valid        (beat_valid),
     .beat_ready        (beat_ready),

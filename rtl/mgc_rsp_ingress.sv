@@ -19,14 +19,21 @@ module mgc_rsp_ingress
   output logic         head_last,
   output logic [1:0]   head_status,
   output logic [15:0]  head_length,
+  output logic [31:0]  head_slot_onehot,
   input  logic         head_pop
 );
 
   // the buffer is the head register plus this many entries
   localparam int FIFO_DEPTH = CREDITS - 1;
-  localparam int BEAT_BITS = 128 + 11 + 1 + 1 + 2 + 16;
 
-  typedef logic [BEAT_BITS-1:0] beat_t;
+  typedef struct packed {
+    logic [127:0] data;
+    logic [10:0]  tag;
+    logic         first;
+    logic         last;
+    logic [1:0]   status;
+    logic [15:0]  length;
+  } beat_t;
 
   // port register
   logic  in_valid;
@@ -119,8 +126,15 @@ module mgc_rsp_ingress
     .gclk    (head_clk)
   );
 
+  beat_t next_head;
+
+  assign next_head = (count != 3'd0) ? fifo[read_ptr] : in_beat;
+
+  // The slot is also kept decoded, so that the tracker reads its slot table with AND-OR trees
+  // from these flops instead of multiplexers on the tag bits.
   always_ff @(posedge head_clk) begin
-    head_beat <= (count != 3'd0) ? fifo[read_ptr] : in_beat;
+    head_beat <= next_head;
+    head_slot_onehot <= 32'd1 << next_head.tag[8:4];
   end
 
   assign {head_data, head_tag, head_first, head_last, head_status, head_length} = head_beat;

@@ -18,6 +18,7 @@ module mgc_tracker
   input  logic [3:0]   head_last,
   input  logic [1:0]   head_status [4],
   input  logic [15:0]  head_length [4],
+  input  logic [31:0]  head_slot_onehot [4],
   output logic [3:0]   head_pop,
   output logic [3:0]   beat_valid,
   input  logic [3:0]   beat_ready,
@@ -133,7 +134,8 @@ module mgc_tracker
   assign quarantine_active = |quarantined;
 
   // classify
-  logic [3:0]          class_take;
+  logic [3:0] class_take;
+  logic [3:0] class_move;
   logic [3:0] first_accept;
   logic [3:0] stray;
   logic [6:0] head_lines [4];
@@ -148,7 +150,26 @@ module mgc_tracker
     assign tag_key = head_tag[channel][3:0];
 
     // the classify register moves on whenever the skid register is empty
-    assign head_pop[channel] = head_valid[channel] && !freeze && (!class_valid[channel] || !skid_valid[channel]);
+    assign class_move[channel] = !class_valid[channel] || !skid_valid[channel];
+    assign head_pop[channel] = head_valid[channel] && !freeze && class_move[channel];
+
+    // slot table read
+    // The reads are AND-OR trees on the decoded slot from the ingress, to keep the tag bits
+    // and a 32:1 multiplexer off the classify path.
+    logic       slot_allocated;
+    logic [1:0] slot_gen;
+    logic [3:0] slot_done;
+
+    always_comb begin
+      slot_allocated = 1'b0;
+      slot_gen = '0;
+      slot_done = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_allocated = slot_allocated | (allocated[slot] & head_slot_onehot[channel][slot]);
+        slot_gen = slot_gen | (generation[slot] & {2{head_slot_onehot[channel][slot]}});
+        slot_done = slot_done | (done[channel][4 * slot +: 4] & {4{head_slot_onehot[channel][slot]}});
+      end
+    end
 
     // A key is open from its accepted first beat until its done bit is set. Bursts on a channel do
     // not interleave, so an open key is in the burst state, the classify register or the done
@@ -161,8 +182,8 @@ module mgc_tracker
 
     // Keys of slot s come back on channel (key + s) mod 4 only, so a beat on any other channel is
     // stray. This keeps each entry file on its own channel's write port.
-    assign first_accept[channel] = head_first[channel] && allocated[tag_slot] && (generation[tag_slot] == tag_gen)
-                                && !done[channel][{tag_slot, tag_key[3:2]}] && !key_open && (2'(tag_key + 4'(tag_slot)) == 2'(channel));
+    assign first_accept[channel] = head_first[channel] && slot_allocated && (slot_gen == tag_gen)
+                                && !slot_done[tag_key[3:2]] && !key_open && (2'(tag_key + 4'(tag_slot)) == 2'(channel));
 
     assign stray[channel] = head_first[channel] ? !first_accept[channel] : (!burst_active[channel] || burst_stray[channel]);
 
@@ -204,9 +225,11 @@ module mgc_tracker
 
     logic class_clk;
 
+    // The classify register loads on every pop, accepted or not, so that its gate enable does not
+    // wait for the stray checks. A beat that is not taken leaves class_valid low.
     mgc_clock_gate u_class_gate (
       .clk     (clk),
-      .enable  (class_take[channel]),
+      .enable  (head_pop[channel]),
       .scan_en (scan_en),
       .gclk    (class_clk)
     );
@@ -240,7 +263,7 @@ module mgc_tracker
 
     mgc_clock_gate u_class_data_gate (
       .clk     (clk),
-      .enable  (class_take[channel]),
+      .enable  (head_pop[channel]),
       .scan_en (scan_en),
       .gclk    (class_data_clk)
     );
@@ -523,29 +546,37 @@ module mgc_tracker
   end
 
   // fill of the slot in each classify register
+  // The fill follows the head whenever the classify register can move, taken or not. A head that
+  // is not taken leaves class_valid low, so its fill is never used. Both slot compares are made
+  // from flops and only the match bits are selected, so the skid state stays off the compares.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_fill_read
-    logic [4:0] next_slot;
     logic [6:0] table_fill;
-    logic [6:0] held_fill;
     logic [6:0] next_fill;
+    logic [3:0] same_slot;
+    logic [4:0] head_slot;
 
-    assign next_slot = class_take[channel] ? head_tag[channel][8:4] : class_slot[channel];
+    assign head_slot = head_tag[channel][8:4];
 
     always_comb begin
-      table_fill = fill[head_tag[channel][8:4]];
+      table_fill = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        table_fill = table_fill | (fill[slot] & {7{head_slot_onehot[channel][slot]}});
+      end
       for (int earlier = 0; earlier < CHANNELS; earlier++) begin
-        if (update_fill[earlier] && update_fill_slot[earlier] == head_tag[channel][8:4]) begin
+        if (update_fill[earlier] && update_fill_slot[earlier] == head_slot) begin
           table_fill = update_fill_value[earlier];
         end
       end
     end
 
-    assign held_fill = class_take[channel] ? table_fill : class_fill[channel];
-
     always_comb begin
-      next_fill = held_fill;
       for (int earlier = 0; earlier < CHANNELS; earlier++) begin
-        if (allocate[earlier] && fits[earlier] && class_slot[earlier] == next_slot) begin
+        same_slot[earlier] = class_move[channel] ? (class_slot[earlier] == head_slot)
+                                                 : (class_slot[earlier] == class_slot[channel]);
+      end
+      next_fill = class_move[channel] ? table_fill : class_fill[channel];
+      for (int earlier = 0; earlier < CHANNELS; earlier++) begin
+        if (allocate[earlier] && fits[earlier] && same_slot[earlier]) begin
           next_fill = 7'(alloc_end[earlier]);
         end
       end

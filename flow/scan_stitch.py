@@ -268,6 +268,10 @@ if max(lengths) - min(lengths) > balance * max(lengths):
 
 # stitch
 lockup_master = db.findMaster(lockup_master_name)
+gate_master = db.findMaster("AND2x2_ASAP7_75t_R")
+scan_enable = block.findBTerm("scan_en").getNet()
+if gate_master is None or scan_enable is None:
+    fail("AND2x2_ASAP7_75t_R or the scan_en net is missing")
 power = block.findNet("VDD")
 ground = block.findNet("VSS")
 lockups = 0
@@ -304,6 +308,20 @@ for chain, order in enumerate(chains):
             net = odb.dbNet_create(block, f"{flop.getName()}_scan_qn")
             flop.findITerm("QN").connect(net)
         previous = index
+
+    # The last flop of a chain may be a data flop without a reset, so its
+    # output is gated with scan_en: scan_out is then 0 outside shift and never
+    # unknown after reset.
+    gate = odb.dbInst_create(block, gate_master, f"scan_out_gate_{chain}")
+    gate.findITerm("A").connect(net)
+    gate.findITerm("B").connect(scan_enable)
+    gate.findITerm("VDD").connect(power)
+    gate.findITerm("VSS").connect(ground)
+    net = odb.dbNet_create(block, f"scan_out_gate_{chain}_y")
+    gate.findITerm("Y").connect(net)
+    location = flops[order[-1]].getLocation()
+    gate.setLocation(location[0], location[1])
+    gate.setPlacementStatus("PLACED")
 
     # The RTL ties scan_out low. The tie cell is removed with its net when
     # the port was its only load.

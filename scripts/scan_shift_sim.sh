@@ -46,6 +46,6 @@ verilator --binary --timing -j 4 --top-module scan_shift_tb -Wno-fatal -Wno-lint
   -Wno-PINMISSING -Wno-MULTIDRIVEN -Wno-COMBDLY -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
   --Mdir "$work/obj" -o scan_shift \
   "$repo/tests/cases/scan_shift_tb.sv" "$netlist" "$work/cells.v" "$work/clock_gates.v" \
-  "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v" "$repo"/model/macro/*.v > "$work/verilator.log" 2>&1 \
+  "$repo"/model/macro/*.v > "$work/verilator.log" 2>&1 \
   || { grep -A4 '%Error' "$work/verilator.log" | head -40; exit 1; }
 "$work/obj/scan_shift" +chains="$work/chains.hex"

@@ -40,6 +40,18 @@ def clock_port(net):
     return None
 
 
+# port behind a net, through buffers
+def enable_port(net):
+    while net is not None:
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        source = driver(net)
+        if source is None or not re.match(r"(BUF|HB)", source.getInst().getMaster().getName()):
+            return None
+        net = source.getInst().findITerm("A").getNet()
+    return None
+
+
 # Scan loads of a net, followed through repair buffers and inverters: scan
 # inputs, lockup latch inputs and scan_out ports, each with its inversions.
 def scan_loads(net, inverted):
@@ -57,6 +69,11 @@ def scan_loads(net, inverted):
             loads.append((iterm, inverted))
         elif master.getName().startswith("DLL") and pin == "D":
             loads.append((iterm, inverted))
+        elif re.match(r"AND2", master.getName()) and pin in ("A", "B"):
+            other = inst.findITerm("B" if pin == "A" else "A").getNet()
+            if enable_port(other) != "scan_en":
+                fail(f"{inst.getName()} gates a chain with {other.getName() if other else 'nothing'}, not scan_en")
+            loads.extend(scan_loads(inst.findITerm("Y").getNet(), inverted))
         elif re.match(r"(BUF|HB)", master.getName()):
             loads.extend(scan_loads(inst.findITerm("Y").getNet(), inverted))
         elif re.match(r"(INV|CKINV)", master.getName()):

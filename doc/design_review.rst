@@ -69,8 +69,10 @@ has not been run is marked so.
      - The TAP controller, instruction register and mode bits clear
        asynchronously from ``trst_n`` and are not scanned.
      - four-state reset simulation (Icarus), ``+test=resets``
-     - ``+test=resets`` passed (bench, commit bf9d2b9). Four-state simulation
-       not run yet.
+     - ``+test=resets`` passed (bench, commit bf9d2b9). The four-state
+       simulation (``scripts/four_state_sim.sh``) passed on the placed
+       netlists of commits bf9d2b9 and 4b39fee, with ``tck`` stopped and
+       ``trst_n`` clearing the TAP; not yet run on a final netlist.
    * - R6
      - A write during a core reset flips the APB toggle, ends with ``pslverr``
        and is then performed after the reset, leaving every later access one
@@ -125,7 +127,10 @@ has not been run is marked so.
      - Size table and core size raised (specification, Sizes and margins), to
        be replaced by the first synthesis.
      - sign-off size at the first synthesis, outline at RTL freeze
-     - not run yet
+     - measured at synthesis (runs/01_first_synthesis.rst): 142,500 cells at
+       the first synthesis and 106,310 after clock gating (bf9d2b9), against
+       the plan's 54,500; the outline was sized from the measured area. Sign-off
+       size check not run yet.
    * - S1
      - A zero-length hit in a slot whose 64 lines are full takes 0 lines, but
        its single beat still goes to a bank and lands on line 0 of the next
@@ -184,8 +189,9 @@ has not been run is marked so.
        bound and the quarantine expiry rule (one timer, lifted
        ``QUARANTINE`` cycles after the last freeing of a timed-out slot).
      - ``+test=model`` (late beat after the quarantine)
-     - not run yet: the ``+test=model`` run of commit bf9d2b9 does not yet
-       contain this case
+     - passed (bench, after commit c75ed83): the beat 255 cycles after its
+       lookup counted once as stray, credits back to six, and the slot reused
+       at least four more times with every byte checked
    * - M2
      - A prefetch read issued before the tracker writes the same entry
        returns after the write and overwrites the snooped value in the head
@@ -194,32 +200,29 @@ has not been run is marked so.
      - The snooped write wins over read data returning in the same or the
        next cycle, and a slot's prefetch starts only after it is allocated.
      - ``+test=model`` (prefetch read against an entry write)
-     - not run yet: the ``+test=model`` run of commit bf9d2b9 does not yet
-       contain this case
+     - passed (bench, after commit c75ed83): keys 0 and 15 answered 1 to 9
+       cycles after their lookups in 18 steps, every key table and byte
+       checked
 
 Mutants
 -------
 
-The mutant check at commit bf9d2b9 passed with five survivors, which the bench
-does not yet detect.
+The first mutant check (commit bf9d2b9) passed with five survivors. The
+time-out sweep in ``+test=errors`` now catches the two time-out mutants, the
+bank fault model behind ``+mem_fault_bank`` catches the status synchronizer
+mutant, and the bank read mutant is no longer drawn after the release's read
+request moved to flops. At commit 8da92ac the check caught 30 of 30 mutants
+over all modules and 19 of 20 in control logic, with one survivor.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Place
-     - Mutation
-   * - ``mgc_sync`` in the TAP
-     - MBIST_STATUS bit 8 (bank 7 fail) stuck at 0 in its ``tck``
-       synchronizer
-   * - ``mgc_tracker``, time-out
-     - one done bit (entry address 108) read as 0 when the time-out looks for
-       keys that are not done
-   * - ``mgc_tracker``, time-out
-     - the end-of-sequence condition inverted where the done bits of the
-       timed-out slot are set
-   * - ``mgc_tracker``, beat register
-     - reset of the beat and skid valid flags stuck inactive
-   * - ``mgc_release``, bank reads
-     - bank read enable stuck on for a lane of the issued group that carries
-       no bytes
+     - Mutation and why no test catches it
+   * - ``mgc_tracker``, skid register
+     - The reset of the skid valid flag stuck inactive. The beat valid flag
+       still resets, and the skid flag's own next-state logic clears it by the
+       second reset cycle. The shortest legal ``rst_n`` is about 56 ``clk``
+       cycles, so no legal reset can show the difference. Resets under full
+       load in ``+test=resets`` did not show it either.

@@ -112,6 +112,10 @@ package mgc_ref_pkg;
     int unsigned cut;
     int unsigned beats_sent;
 
+    // a fixed answer delay counts cycles from the lookup handshake to the first beat
+    longint unsigned lookup_cycle;
+    int unsigned answer_delay;
+
     function new(int unsigned index, int unsigned channel, bit [10:0] tag, bit [127:0] descriptor);
       this.index = index;
       this.channel = channel;
@@ -124,6 +128,8 @@ package mgc_ref_pkg;
       timed_out = 0;
       cut = 0;
       beats_sent = 0;
+      lookup_cycle = 0;
+      answer_delay = 0;
     endfunction
 
     function bit [1:0] status();

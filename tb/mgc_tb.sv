@@ -367,6 +367,7 @@ module mgc_tb;
   bit [10:0] stray_tag [CHANNELS][$];
   int unsigned stray_length [CHANNELS][$];
   int unsigned send_order [CHANNELS];
+  int unsigned fixed_delay [bit [10:0]];
   bit lookup_hold [CHANNELS];
   bit [95:0] lookup_held [CHANNELS];
   bit [3:0] lookup_ready;
@@ -436,6 +437,12 @@ module mgc_tb;
       int unsigned pick;
       ref_key key;
       pick = eligible[$urandom_range(eligible.size() - 1)];
+      // a key with a fixed delay goes ahead of the others, so that its beat lands on time
+      foreach (eligible[i])
+        if (pending[c][eligible[i]].answer_delay > 0) begin
+          pick = eligible[i];
+          break;
+        end
       key = pending[c][pick];
       pending[c].delete(pick);
       pending_due[c].delete(pick);
@@ -483,8 +490,16 @@ module mgc_tb;
         key = model.lookup(c, lkp_data[c]);
         lookup_count[c]++;
         if (key != null) begin
+          key.lookup_cycle = cycle;
+          if (fixed_delay.exists(key.tag)) begin
+            key.answer_delay = fixed_delay[key.tag];
+            fixed_delay.delete(key.tag);
+          end
           pending[c].push_back(key);
-          pending_due[c].push_back(cycle + $urandom_range(delay_max, delay_min));
+          if (key.answer_delay > 0)
+            pending_due[c].push_back(cycle + key.answer_delay - 1);
+          else
+            pending_due[c].push_back(cycle + $urandom_range(delay_max, delay_min));
         end
       end
       lookup_ready[c] <= chance(lookup_ready_percent);
@@ -532,6 +547,9 @@ module mgc_tb;
             burst_key[c].sent = 1;
             burst_key[c].send_order = send_order[c];
             burst_key[c].first_cycle = cycle + 1;
+            if (burst_key[c].answer_delay > 0 && cycle + 1 != burst_key[c].lookup_cycle + burst_key[c].answer_delay)
+              fail($sformatf("response channel %0d tag %03h: first beat %0d cycles after the lookup, %0d planned", c,
+                             burst_tag[c], cycle + 1 - burst_key[c].lookup_cycle, burst_key[c].answer_delay));
             send_order[c]++;
           end
           if (last)
@@ -1724,8 +1742,43 @@ module mgc_tb;
       check_counters();
     endtask
 
-    // two slots whose first beats meet in one cycle on every channel
     task test_model();
+      prefetch_snoop();
+      slot_collision();
+      late_beat_generation();
+    endtask
+
+    // first beats of keys 0 and 15 classified around the release's prefetch read of their entries.
+    // The delay counts from the lookup handshake, so 1 is the first cycle after it.
+    task prefetch_snoop();
+      set_traffic(100, 100, 100, 16, 24, 2, 0);
+      for (int step = 0; step < 18; step++) begin
+        bit [127:0] descriptors [$];
+        int unsigned delay;
+        delay = 1 + step % 9;
+        pulse_core_reset(20.0);
+        repeat (12) @(posedge clk);
+
+        // the first request is answered at once in the first sweep and late in the second
+        if (step < 9)
+          fixed_delay[{2'd0, 5'd0, 4'd0}] = 1;
+        fixed_delay[{2'd0, 5'd1, 4'd0}] = delay;
+        fixed_delay[{2'd0, 5'd1, 4'd15}] = delay;
+        descriptors.push_back(value(12));
+        push_batch(descriptors);
+        descriptors.delete();
+        for (int k = 0; k < KEYS; k++)
+          descriptors.push_back(value_lines($urandom_range(4, 1)));
+        push_batch(descriptors);
+        wait_quiet("prefetch snoop", 2000);
+        if (model.completed != 2)
+          fail($sformatf("prefetch snoop: %0d responses after reset, 2 expected", model.completed));
+        check_counters();
+      end
+    endtask
+
+    // two slots whose first beats meet in one cycle on every channel
+    task slot_collision();
       set_traffic(100, 90, 100, 0, 0, 2, 0);
       for (int r = 0; r < 16; r++) begin
         int unsigned keys;
@@ -1746,6 +1799,79 @@ module mgc_tb;
       $display("model: first beats of two slots met on all four channels in %0d cycles", collision_cycles);
       if (collision_cycles == 0)
         fail("model: the two slots' first beats never met in one cycle on all channels");
+      check_counters();
+    endtask
+
+    // a late zero-length hit for a timed-out slot, at the last cycle the response time allows,
+    // with the other channels' beats waiting on one bank
+    task late_beat_generation();
+      bit [127:0] descriptors [$];
+      bit [31:0] strays_before;
+      bit [31:0] data;
+      ref_key late;
+      int unsigned slot;
+      int unsigned uses;
+      int unsigned channel;
+      longint unsigned freed;
+      longint unsigned start;
+
+      set_traffic(100, 100, 100, 0, 3, 2, 0);
+      apb_write(REG_TIMEOUT, 64);
+      apb_write(REG_QUARANTINE, 256);
+      apb_read(REG_STRAY_COUNT, strays_before);
+      slot = model.next_slot;
+      channel = (1 + slot) % CHANNELS;
+      fixed_delay[{2'(model.slot_uses[slot] % 4), 5'(slot), 4'd1}] = 255;
+      descriptors.push_back(value(30));
+      descriptors.push_back(value(0));
+      push_batch(descriptors);
+      wait_accepted(model.requests + 1, "late beat");
+      late = model.responses[0].key[1];
+      late.timed_out = 1;
+      uses = model.slot_uses[slot];
+      wait_completed(model.completed + 1, "late beat", 400);
+      freed = cycle;
+
+      // a longer time-out for the traffic that follows, so that only the first slot times out
+      apb_write(REG_TIMEOUT, 4000);
+
+      // hits of eight lines start at a multiple of eight, so every first beat goes to bank 0
+      while (cycle < late.lookup_cycle + 180)
+        @(posedge clk);
+      for (int b = 0; b < 6; b++) begin
+        int unsigned busy_slot;
+        busy_slot = (slot + 1 + b) % SLOTS;
+        descriptors.delete();
+        for (int k = 0; k < 8; k++)
+          descriptors.push_back((k + busy_slot) % CHANNELS == channel ? value(0, CHANNEL_MISS) : value_lines(8));
+        push_batch(descriptors);
+      end
+
+      start = cycle;
+      while (!late.sent && cycle - start < 400)
+        @(posedge clk);
+      if (!late.sent || late.first_cycle <= freed)
+        fail($sformatf("late beat: sent %0d at cycle %0d, slot %0d freed at cycle %0d", late.sent,
+                       late.first_cycle, slot, freed));
+      $display("late beat: slot %0d key 1 looked up at cycle %0d, slot freed at cycle %0d, beat on channel %0d at cycle %0d",
+               slot, late.lookup_cycle, freed, channel, late.first_cycle);
+      wait_quiet("late beat", 4000);
+      apb_read(REG_STRAY_COUNT, data);
+      if (data != strays_before + 1)
+        fail($sformatf("late beat: STRAY_COUNT %0d, expected %0d", data, strays_before + 1));
+      for (int c = 0; c < CHANNELS; c++)
+        if (credits[c] + credit_due[c].size() != CREDITS)
+          fail($sformatf("late beat: channel %0d holds %0d credits when idle, %0d expected", c,
+                         credits[c] + credit_due[c].size(), CREDITS));
+      check_counters();
+
+      // four more uses bring the slot back to the generation of the late beat
+      for (int b = 0; b < 4 * SLOTS; b++)
+        push_random_batch($urandom_range(4, 1));
+      wait_quiet("late beat reuse", 20000);
+      if (model.slot_uses[slot] < uses + 4)
+        fail($sformatf("late beat: slot %0d used %0d times since the late beat's request, 4 expected", slot,
+                       model.slot_uses[slot] - uses));
       check_counters();
     endtask
 

@@ -16,10 +16,10 @@ and the full sign-off run have not been done yet.
 
 | Target | Specification | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Sustained response beats per cycle | at least 3.0 | 3.502 | sign-off bench, `+test=workload` (60715ef) | met |
-| Sustained egress beats per cycle | at least 0.75 | 0.909 | sign-off bench, `+test=workload` (60715ef) | met |
-| Last response beat to first egress beat | at most 11 cycles | 9 | sign-off bench, `+test=latency` (60715ef) | met |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 16 of 16 items; 99.7% lines, 99.4% branches; 29 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` (60715ef) | met |
+| Sustained response beats per cycle | at least 3.0 | 3.543 | sign-off bench, `+test=workload` (8da92ac) | met |
+| Sustained egress beats per cycle | at least 0.75 | 0.905 | sign-off bench, `+test=workload` (8da92ac) | met |
+| Last response beat to first egress beat | at most 11 cycles | 9 | sign-off bench, `+test=latency` (8da92ac) | met |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 16 of 16 items; 99.7% lines, 99.4% branches; 30 of 30 and 19 of 20 | sign-off `--only lock,design,bench,coverage,mutants` (8da92ac) | met |
 | BIST within 50,000 cycles | all 13 macros | 5,180 cycles on RTL | bench `+test=bist` (60715ef) | met on RTL; netlist not run |
 | Clock | 888 ps, setup WNS at placement no worse than -44 ps (func, SS) | -364.9 ps | runs/02_first_placement.rst, run 2 (bf9d2b9) | open |
 | Cells | about 50,000 (locked ceiling 150,000 logic cells) | 106,310 at synthesis | runs/01_first_synthesis.rst, run 2 (bf9d2b9) | over the estimate |

@@ -70,10 +70,10 @@ def scan_loads(net, inverted):
         elif master.getName().startswith("DLL") and pin == "D":
             loads.append((iterm, inverted))
         elif re.match(r"AND2", master.getName()) and pin in ("A", "B"):
+            # only the scan_out gate passes a chain on; other gates are function loads
             other = inst.findITerm("B" if pin == "A" else "A").getNet()
-            if enable_port(other) != "scan_en":
-                fail(f"{inst.getName()} gates a chain with {other.getName() if other else 'nothing'}, not scan_en")
-            loads.extend(scan_loads(inst.findITerm("Y").getNet(), inverted))
+            if enable_port(other) == "scan_en":
+                loads.extend(scan_loads(inst.findITerm("Y").getNet(), inverted))
         elif re.match(r"(BUF|HB)", master.getName()):
             loads.extend(scan_loads(inst.findITerm("Y").getNet(), inverted))
         elif re.match(r"(INV|CKINV)", master.getName()):

@@ -115,7 +115,9 @@ Scan
 
 Each instance has 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` with
 ``scan_en``. The chip connects them to its scan pins or its own test logic.
-The chain order is the one stitched into the final netlist.
+The chain order is the one stitched into the final netlist, and
+``scripts/write_chains.py`` writes it, with the lockup latches and each chain's
+inversion, as the chain description of the hand-off.
 
 1. Load the SCAN instruction, leave the TAP in Run-Test/Idle and stop
    ``tck``, with ``trst_n`` high.

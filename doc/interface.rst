@@ -700,7 +700,8 @@ Scan
 
 The budgets apply in the shift mode, with ``clk`` and ``pclk`` in phase at
 10 ns. The chains exist only in the stitched netlist, and in the RTL
-``scan_out`` is 0. Scan needs the SCAN instruction in the TAP, which replaces
+``scan_out`` is 0. In the stitched netlist each ``scan_out`` is the last flop of
+its chain ANDed with ``scan_en``, so it is 0 whenever ``scan_en`` is low. Scan needs the SCAN instruction in the TAP, which replaces
 every synchronized reset by its port.
 
 Resets at the ports

@@ -2,4 +2,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 01_first_synthesis,61281c8,synthesis,,,,,,31359,142500,flat synthesis with -noabc; 20970 DFFHQN and 60 DFFASRHQN flops
 02_first_placement run 1,61281c8,detailed placement,-839.9,-4173141.4,9.8,2.07% tiles (placer estimate),,34883,164542,func at SS on placement parasitics; ideal clocks; placed with temporary constraints
 02_first_placement run 2,bf9d2b9,detailed placement,-364.9,-357608.6,9.8,1.89% tiles (placer estimate),,30936,126423,func at SS on placement parasitics; ideal clocks; placed with constraints/flow.sdc
-03_look_register,4b39fee,global placement (stitch refused),,,,,,28022,108268,20873 flops; longest chain 652 of 640
+04_chain_limit,4b39fee,global placement (stitch refused),,,,,,28022,108268,20873 flops; longest chain 652 of 640
+05_classify_and_head_select,c8e6473,detailed placement,-141.4,-95544.2,0.8,0.194 (global placer final overflow),,30867,116268,func at SS on placement parasitics; ideal clocks; 116268 placed standard cells besides 14458 taps; 106995 at synthesis; 20169 scan flops in 32 chains of 630 to 631

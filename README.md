@@ -7,7 +7,7 @@ channels, gathers the values that return out of order into eight banked reassemb
 scheduler. It is one flat block in ASAP7 at 1.125 GHz with thirteen SRAM macros, full scan with clock
 gating, March C- memory BIST and an IEEE 1149.1 TAP.
 
-<img src="runs/02_placement.png" width="220" alt="placed layout: four bank lane pairs, entry files and header store, keep-out at the northeast corner">
+<img src="runs/05_placement.png" width="220" alt="placed layout: four bank lane pairs, entry files and header store, keep-out at the northeast corner">
 
 The design is **not signed off**. It has been taken through detailed placement; clock tree, routing, GDS
 and the full sign-off run have not been done yet.
@@ -20,12 +20,13 @@ and the full sign-off run have not been done yet.
 | Sustained egress beats per cycle | at least 0.75 | 0.905 | sign-off bench, `+test=workload` (8da92ac) | met |
 | Last response beat to first egress beat | at most 11 cycles | 9 | sign-off bench, `+test=latency` (8da92ac) | met |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 16 of 16 items; 99.7% lines, 99.4% branches; 30 of 30 and 19 of 20 | sign-off `--only lock,design,bench,coverage,mutants` (8da92ac) | met |
-| BIST within 50,000 cycles | all 13 macros | 5,180 cycles on RTL | bench `+test=bist` (60715ef) | met on RTL; netlist not run |
-| Clock | 888 ps, setup WNS at placement no worse than -44 ps (func, SS) | -364.9 ps | runs/02_first_placement.rst, run 2 (bf9d2b9) | open |
-| Cells | about 50,000 (locked ceiling 150,000 logic cells) | 106,310 at synthesis | runs/01_first_synthesis.rst, run 2 (bf9d2b9) | over the estimate |
-| Outline | 1.6:1, west and east long, 53% utilization | 191.538 x 306.450 um, 53.03% at the floorplan | runs/02_first_placement.rst, run 2 (bf9d2b9) | met at the floorplan |
-| SLVT share | at most 35% of cells | 5.5% placed | runs/02_first_placement.rst, run 2 (bf9d2b9) | met at placement |
-| Scan chains | 32 chains of at most 640, within 2%, lockup latches between domains | 32 chains of 624 to 625, 1 lockup latch | `flow/scan_stitch.py` on the run 2 global placement | met at placement; netlist simulation not rerun |
+| BIST within 50,000 cycles | all 13 macros | 4,730 cycles to done as polled, on the stitched netlist after global placement; all 13 fail bits with injected faults | `scripts/bist_sim.sh`, run 5 (c8e6473) | met after global placement; final netlist not run |
+| Clock | 888 ps, setup WNS at placement no worse than -44 ps (func, SS) | -141.4 ps (TNS -95,544 ps, 2,344 endpoints) | runs/05_classify_and_head_select.rst, run 5 (c8e6473) | open |
+| Cells | about 50,000 (locked ceiling 150,000 logic cells) | 106,995 at synthesis, 116,268 placed | runs/05_classify_and_head_select.rst, run 5 (c8e6473) | over the estimate |
+| Outline | 1.6:1, west and east long, 53% utilization | 191.700 x 306.720 um, 53.03% at the floorplan | `scripts/check_floorplan.tcl`, run 5 (c8e6473) | met at the floorplan |
+| SLVT share | at most 35% of cells | 5.5% placed | runs/02_first_placement.rst, run 2 (bf9d2b9); not measured on run 5 | met at placement |
+| Scan chains | 32 chains of at most 640, within 2%, lockup latches between domains | 32 chains of 630 to 631, 1 lockup latch; shift simulation passes on every chain | `scripts/write_chains.py`, `scripts/scan_shift_sim.sh`, run 5 (c8e6473) | met after global placement; final netlist not run |
+| No control output unknown after reset | four-state simulation | 47 control outputs known | `scripts/four_state_sim.sh`, run 5 (c8e6473) | met after global placement; final netlist not run |
 | Timing in every mode at SS and FF, IR drop, DRC, LVS | closed | not run | | open |
 
 The open items are listed in `signoff/pending`.
@@ -49,7 +50,7 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, KLayout, Rumur (Debian package
 `rumur`, for `make model` only) and the sign-off command `signoff`, which judges every check.
 
-The test command, which CI runs, is:
+The test command, which CI runs, is (about 25 minutes on 8 threads):
 
     make ci
 
@@ -65,5 +66,6 @@ keep-out, pin sides, macro orientation, scan flops and routing layers), and
 | `make model` | the Murphi models (about three minutes, outside CI) |
 | `make flow-place`, `make flow-timing` | the flow through detailed placement and its func-mode timing report |
 | `make lint` | Verilator lint of the RTL |
+| `make scan-sim`, `make bist-sim`, `make four-state-sim` | the project's own netlist simulations on the placed database |
 
 Each flow stage is keyed by a hash of its inputs, so it runs again only when an input's content changes.

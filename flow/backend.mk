@@ -18,6 +18,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # timing repair after the tree and at global route
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# The hold pass at global route added one buffer an iteration across the clock
+# skew without moving the total (run 8), so repair stops after the tree and the
+# routed database is repaired by its own ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # routing
 # The flow reads FASTROUTE_TCL only at the floorplan, so the adjustments for the

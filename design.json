@@ -70,6 +70,7 @@
       "+test=latency",
       "+test=short",
       "+test=bankq",
+      "+test=drain",
       "+test=small",
       "+test=errors",
       "+test=resets",

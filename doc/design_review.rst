@@ -29,9 +29,9 @@ has not been run is marked so.
      - serious
      - Done is set when the last beat is queued, each slot counts its beats
        not yet written, and a slot completes only when both allow it.
-     - ``+test=bankq``, sign-off mutants
-     - passed (bench, commit bf9d2b9). Mutants passed, and no survivor touches
-       the held count.
+     - ``+test=bankq``, ``+test=drain``, sign-off mutants
+     - passed (bench, commit bf9d2b9; ``+test=drain`` from the commit that
+       added it). Mutants passed, and no survivor touches the held count.
    * - R2
      - Reading values in key order puts successive keys on clashing lanes, so
        16 keys of 12 bytes reach 0.94 response beats a cycle and a 3-line and
@@ -227,13 +227,61 @@ over all modules and 19 of 20 in control logic, with one survivor.
        cycles, so no legal reset can show the difference. Resets under full
        load in ``+test=resets`` did not show it either.
 
-Known bench weakness
---------------------
+Held count at the head slot
+---------------------------
 
 The held count of a slot takes each bank write off one cycle late, and the head
 slot also counts as drained when its one held beat was written in the cycle
 before (commit caae668). A deliberately wrong version that completes the head
-slot at a held count of one without that write passed all eleven bench runs.
-The write that is still pending lands before the release reads the line in
-every case the bench makes, so no run reads a stale byte. No test shows this
-case yet.
+slot at a held count of one without that write passed all eleven earlier bench
+runs, because the pending write landed before the release read the line in
+every case that they made.
+
+The run ``+test=drain`` makes that case. The next slot has a single line, its
+line 0 in bank 0, which is the first line that its release reads. Its other
+three keys are a miss, an error and a zero-length hit, which are done without a
+write. The slot ahead holds 60 lines, so its release reads bank 0 every other
+cycle up to its last line group. From the first egress beat of the slot ahead,
+twelve later slots of one line each, all in bank 0, keep that bank's write
+queue and the crossbar in front of it full. The next slot's line is sent 0 to
+15 cycles after that beat, on each channel in turn, in 64 rounds, and every
+egress byte is compared with the reference model.
+
+The order between channels at the crossbar is free, and a crossbar that served
+the line first could let its write land in time. The run therefore also counts
+the rounds in which the line was held back. A line sent at least 5 cycles before
+the end of the response ahead, and not held in a queue, lets the next response
+follow within 4 cycles. A round in which the next response starts 6 or more
+cycles later is counted, and the run fails below 16 such rounds.
+
+The wrong version was a copy of the RTL outside the repository with the write
+condition removed from the head slot's completion term in ``mgc_tracker``. Both
+were built with Verilator from the sources of commit 8851cee with the new run
+added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - RTL
+     - ``+test=drain``
+     - Other eleven runs
+   * - design
+     - passed, line held back in 45 of 64 rounds, 13,115 cycles, 0.45 s in
+       the sign-off bench check
+     - passed
+   * - wrong version
+     - failed, first at cycle 468 on slot 15 with
+       ``key 2 byte 0 (payload byte 0): 00, expected b3``. Run on past its
+       errors, 48 of the 64 next-slot responses were wrong.
+     - passed
+
+The sign-off bench check (``signoff run signoff/mgc.toml --only
+lock,design,bench``) passed 17 of 17 items with the twelve runs, whose
+simulations took 6.6 s together. Built with that check's own Verilator options
+(seed 1, unknown bits set at random), the wrong version again failed
+``+test=drain`` alone, first at cycle 1040, with 45 next-slot responses wrong.
+With seeds 1 to 8 on the direct build the design counted 42 to 46 held-back
+rounds, and the wrong version gave 45 to 49 wrong responses. The mutant check
+has not been run with the new run, and only this design's crossbar arbitration
+has been exercised.

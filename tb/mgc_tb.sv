@@ -1165,6 +1165,90 @@ module mgc_tb;
       check_counters();
     endtask
 
+    // next slot's line 0 queued for bank 0 past the release of the slot ahead
+    // The slot ahead holds 60 lines, so that its last line group also reads bank 0. The line is sent
+    // later in each round and on each channel in turn, because the crossbar's order is free.
+    task test_drain();
+      int unsigned held_back;
+      held_back = 0;
+      set_traffic(100, 100, 100, 0, 0, 3, 0);
+      for (int r = 0; r < 64; r++) begin
+        bit [127:0] descriptors [$];
+        ref_key line_key;
+        int unsigned channel;
+        int unsigned next_slot;
+        longint lead;
+        longint gap;
+        longint unsigned completed;
+        longint unsigned line_due;
+        longint unsigned ahead_end;
+
+        channel = r % CHANNELS;
+        next_slot = (model.next_slot + 1) % SLOTS;
+        group_open[1] = 0;
+        group_open[2] = 0;
+        group_open[3] = 0;
+
+        // slot ahead
+        for (int k = 0; k < 15; k++)
+          descriptors.push_back(value_lines(4, 3));
+        push_batch(descriptors);
+
+        // next slot, its other keys done without a write
+        descriptors.delete();
+        for (int k = 0; k < CHANNELS; k++) begin
+          case ((k + next_slot + CHANNELS - channel) % CHANNELS)
+            0: descriptors.push_back(value_lines(1, 1));
+            1: descriptors.push_back(value(0, CHANNEL_MISS, 1));
+            2: descriptors.push_back(value(0, CHANNEL_ERROR, 1));
+            default: descriptors.push_back(value(0, CHANNEL_HIT, 1));
+          endcase
+        end
+        push_batch(descriptors);
+
+        // later slots, one line each in bank 0
+        for (int f = 0; f < 12; f++) begin
+          descriptors.delete();
+          descriptors.push_back(value_lines(1, 2));
+          push_batch(descriptors);
+        end
+        wait_accepted(model.requests + 14, "drain");
+        line_key = model.responses[1].key[(channel + CHANNELS - next_slot % CHANNELS) % CHANNELS];
+        while (model.lookups_pending() > 0)
+          @(posedge clk);
+
+        // release of the slot ahead
+        completed = model.completed;
+        group_open[3] = 1;
+        while (!egress_waiting)
+          @(posedge clk);
+        line_due = cycle + 64'(r / CHANNELS);
+        group_open[2] = 1;
+        while (model.completed == completed) begin
+          if (cycle == line_due)
+            group_open[1] = 1;
+          @(posedge clk);
+        end
+        ahead_end = cycle;
+        group_open[1] = 1;
+        while (!egress_waiting)
+          @(posedge clk);
+
+        // A line sent 5 cycles before the end of the response ahead and not held in a queue lets
+        // the next response follow within 4 cycles, so a longer gap shows a held write.
+        lead = longint'(ahead_end) - longint'(line_key.last_cycle);
+        gap = longint'(egress_first_cycle) - longint'(ahead_end);
+        if (lead >= 5 && gap >= 6)
+          held_back++;
+        wait_quiet("drain");
+      end
+      $display("drain: in %0d of 64 rounds the next slot's line was still queued after the slot ahead was released",
+               held_back);
+      if (held_back < 16)
+        fail($sformatf("drain: the next slot's line was held back in only %0d rounds", held_back));
+      check_counters();
+    endtask
+
     // 1-key and 5-key batches with random framing gaps and readies
     task test_small();
       set_traffic(60, 70, 80, 0, 20, 2, 20);
@@ -2178,6 +2262,7 @@ module mgc_tb;
       "latency": run.test_latency();
       "short": run.test_short();
       "bankq": run.test_bankq();
+      "drain": run.test_drain();
       "small": run.test_small();
       "errors": begin
         run.test_errors();

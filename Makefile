@@ -6,7 +6,7 @@ PLACED_DB := build/flow/results/asap7/mgc/base/3_3_place_gp.odb
 FINAL_DB := build/flow/results/asap7/mgc/base/6_final.odb
 SIGNOFF_OUT := build/signoff/mgc
 
-.PHONY: all bench mutants early ci model lint scan-sim bist-sim four-state-sim clock-report views signoff clean
+.PHONY: all bench mutants function early ci model lint scan-sim bist-sim four-state-sim clock-report views signoff clean
 
 all: flow-final
 
@@ -18,6 +18,10 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# bench, coverage and mutants, which ci runs from rtl freeze on
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module mgc -Irtl \
@@ -83,7 +87,7 @@ early: flow-global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
 # the test command of the README
-ci: mutants flow-ci early
+ci: function flow-ci early
 
 clean:
 	rm -rf build/flow build/signoff

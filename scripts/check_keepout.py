@@ -33,14 +33,23 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is not None:
         wires += 1
-        iterator = odb.dbWireShapeItr()
-        shape = odb.dbShape()
-        iterator.begin(wire)
-        while iterator.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getName() in low_layers and inside(shape.getBox()):
-                failures.append(f"net {net.getName()} on {layer.getName()}")
-                break
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        found = False
+        while not found and paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    layer = via.getBottomLayer()
+                else:
+                    layer = path_shape.layer
+                if layer.getName() in low_layers and inside(shape.getBox()):
+                    failures.append(f"net {net.getName()} on {layer.getName()}")
+                    found = True
+                    break
     for swire in net.getSWires():
         for box in swire.getWires():
             layer = box.getTechLayer()

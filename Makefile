@@ -46,7 +46,7 @@ clock-report: flow-final
 	  libs=$$(if [ $$corner = slow ]; then $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'; \
 	          else $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p'; fi); \
 	  LIB_FILES="$$libs" DATABASE=$(FINAL_DB) MODE_SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
-	    SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1) \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT=build/clocks/$$mode.$$corner.rpt \
 	    openroad -threads 4 -no_init -exit scripts/clock_report.tcl > build/clocks/$$mode.$$corner.log 2>&1 || exit 1; \
 	  cat build/clocks/$$mode.$$corner.rpt; \

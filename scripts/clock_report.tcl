@@ -13,6 +13,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
+  # the same clock wire estimate as the flow's tree stage
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 report_worst_slack -max
@@ -126,12 +128,31 @@ foreach clock [all_clocks] {
     lappend pins $pin
   }
   lassign [spread $pins] count low high mean
+  set ::clock_mean($name) $mean
   puts $report [format "%-6s %8d %10.1f %10.1f %10.1f %10.1f" $name $count $low $high $mean [expr {$high - $low}]]
+}
+
+# Sign-off holds each register on a port path to within 5% of the period of
+# its clock's mean arrival over all registers, clock gates and macros aside.
+proc worst_offset {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set value [latency $pin]
+    set clock [lindex [get_property $pin clocks] 0]
+    if {$value eq "" || $clock eq "" || ![info exists ::clock_mean([get_name $clock])]} {
+      continue
+    }
+    set offset [expr {$value - $::clock_mean([get_name $clock])}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
 }
 
 # registers at each interface
 puts $report ""
-puts $report [format "%-10s %8s %10s %10s %10s %10s" interface registers min_ps max_ps mean_ps spread_ps]
+puts $report [format "%-10s %8s %10s %10s %10s %10s %10s" interface registers min_ps max_ps mean_ps spread_ps offset_ps]
 foreach {interface patterns} {
   request  {req_*}
   egress   {egr_*}
@@ -144,12 +165,19 @@ foreach {interface patterns} {
   set pins {}
   foreach port [get_ports $patterns] {
     if {[get_property $port direction] eq "input"} {
-      lappend pins {*}[clock_pins [registers_after $port]]
+      set registers [registers_after $port]
     } else {
-      lappend pins {*}[clock_pins [registers_before $port]]
+      set registers [registers_before $port]
+    }
+    foreach pin [clock_pins $registers] {
+      if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend pins $pin
+      }
     }
   }
-  lassign [spread [lsort -unique $pins]] count low high mean
-  puts $report [format "%-10s %8d %10.1f %10.1f %10.1f %10.1f" $interface $count $low $high $mean [expr {$high - $low}]]
+  set pins [lsort -unique $pins]
+  lassign [spread $pins] count low high mean
+  puts $report [format "%-10s %8d %10.1f %10.1f %10.1f %10.1f %10.1f" $interface $count $low $high $mean \
+    [expr {$high - $low}] [worst_offset $pins]]
 }
 close $report

@@ -7,8 +7,13 @@ proc emit {out kind box} {
 }
 
 emit $out die [$block getDieArea]
+# filler and decap cells would cover every free site of a routed layout
 foreach inst [$block getInsts] {
-  emit $out [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$inst getBBox]
+  set master [$inst getMaster]
+  if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
+    continue
+  }
+  emit $out [expr {[$master isBlock] ? "macro" : "cell"}] [$inst getBBox]
 }
 foreach blockage [$block getBlockages] {
   emit $out keepout [$blockage getBBox]

@@ -71,8 +71,9 @@ has not been run is marked so.
      - four-state reset simulation (Icarus), ``+test=resets``
      - ``+test=resets`` passed (bench, commit bf9d2b9). The four-state
        simulation (``scripts/four_state_sim.sh``) passed on the placed
-       netlists of commits bf9d2b9 and 4b39fee, with ``tck`` stopped and
-       ``trst_n`` clearing the TAP; not yet run on a final netlist.
+       netlists of commits bf9d2b9 and 4b39fee and on run 9's final netlist,
+       with ``tck`` stopped and ``trst_n`` clearing the TAP (47 control
+       outputs known).
    * - R6
      - A write during a core reset flips the APB toggle, ends with ``pslverr``
        and is then performed after the reset, leaving every later access one
@@ -104,7 +105,12 @@ has not been run is marked so.
        script that checks every macro's total.
      - the project's macro power check on the sign-off power run, sign-off
        power and IR
-     - not run yet
+     - run 9: the banks, entry files and header store drew 1.799 to 1.819,
+       0.958 to 0.962 and 0.674 mW by Liberty on the workload, so
+       ``power.macro_mw`` is 1.41, 0.25 and 0.53 mW, and the macro power
+       check passed (3.209 to 3.229, 1.208 to 1.212 and 1.204 mW). The
+       sign-off power fell from 94.7 to 75.9 mW. The drop still misses (VDD
+       3.197% against 2.4%).
    * - R9
      - With key k on channel k mod 4, batches of 5 keys put 2 keys in 5 on
        channel 0 and hold the block to about 2 beats a cycle.

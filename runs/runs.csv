@@ -9,3 +9,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 06_first_full_pass,c9d2286,detailed route iteration 0 (stopped),-276.6,-436886.2,-118.5,0 (global route),46577 (router iteration 0),31682,,RTL of 8da92ac on run 5 placement; slack from the flow constraints after the tree and repair on placement estimates; 16286 hold buffers after the tree and 7865 more at global route before the repair stalled
 08_crossbar_grant (clock tree),75150fa,clock tree and repair,-204.6,-405383.7,-100.2,,,,,flow constraints on placement estimates; 8 threads; 8867 hold buffers; clk skew 217.9 ps by scripts/clock_report.tcl
 08_crossbar_grant (global route),75150fa,global route repair (stopped),-177.1,-220652.6,-87.8,0 (global route),,,,flow constraints on global-route parasitics; platform layer adjustments; hold repair stopped after 2096 buffers
+09_first_routed_pass,8851cee,GDS and sign-off run,-330.4,-393300,-124.2,0 (global route),0 (router); DRC deck passed,32455,131334,run 8's placement and tree (75150fa) routed on 8 threads; sign-off (e48b0ad) on extracted parasitics; WNS and TNS func at SS; hold the worst of every mode and corner but shift; area cells taps and macros

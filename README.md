@@ -7,32 +7,52 @@ channels, gathers the values that return out of order into eight banked reassemb
 scheduler. It is one flat block in ASAP7 at 1.125 GHz with thirteen SRAM macros, full scan with clock
 gating, March C- memory BIST and an IEEE 1149.1 TAP.
 
-<img src="runs/06_global_route.png" width="220" alt="globally routed layout: four bank lane pairs, entry files and header store, keep-out at the northeast corner">
+<img src="runs/09_final.png" width="220" alt="routed layout without fill cells: eight banks in four lane pairs, entry files and header store at the west, keep-out at the northeast corner">
 
-The design is **not signed off**. Run 6 took an earlier netlist through the clock tree, repair and
-global routing, and its detailed routing was stopped after the first iteration (46,577 violations
-in 37 minutes), so no GDS and no sign-off run of a routed design exist yet. The project's scan shift,
-BIST and four-state simulations pass on that run's netlist after global routing. The RTL is not frozen.
+The design is **not signed off**. Run 9 took the frozen RTL through placement, clock tree, routing, fill
+and GDS, and `signoff run` in full gave SIGNOFF OPEN, every failing item standing on the pending list: routing,
+DRC, LVS, equivalence and the netlist bench pass, while timing in every mode, port-register
+skew, slew, the RTL comparison and the static drop miss. The scan shift, BIST and four-state simulations
+pass on the final netlist. The main cause of the timing misses is clock skew between gated and ungated
+registers (runs/09_first_routed_pass.rst).
+
+## RTL freeze
+
+The RTL is frozen as of commit 263b328 (its `rtl/` is that of commit cb194d4, which run 9 implements). From
+here an RTL change needs a reason from a report, a review or a failing test, given in its commit. The final
+layout of run 9 holds 18,266.6 um2 of standard cells (131,334), 272.6 um2 of taps (9,350) and 13,915.5 um2 of
+macros, 32,454.8 um2 in all. At 53% outside the 30 x 30 um keep-out that needs 62,135 um2 of core, a core of
+196.236 x 316.440 um and a die of 200.556 x 320.760 um at 1.6:1, which is the outline to fix. Run 9 itself
+was placed in a core sized from the synthesized netlist (187.110 x 301.860 um), which its final layout fills
+to 58.39%.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Sustained response beats per cycle | at least 3.0 | 3.482 | sign-off bench, `+test=workload` (cb194d4) | met |
-| Sustained egress beats per cycle | at least 0.75 | 0.910 | sign-off bench, `+test=workload` (cb194d4) | met |
-| Last response beat to first egress beat | at most 11 cycles | 11 (9 before commit caae668); the release's own part is 3 cycles, the rest write-queue waits inside a 16-key batch | sign-off bench, `+test=latency` (cb194d4) | met, no margin |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 16 of 16 items; 99.7% lines, 99.5% branches; 30 of 30 and 19 of 20 | sign-off `--only lock,design,bench,coverage,mutants` (cb194d4) | met; one known bench weakness in doc/design_review.rst |
-| BIST within 50,000 cycles | all 13 macros | 4,730 cycles to done as polled; all 13 fail bits with injected faults | `scripts/bist_sim.sh` on run 6's netlist after global routing (RTL 8da92ac) | met on that netlist; the current RTL's final netlist not run |
-| Clock | 888 ps, setup WNS at placement no worse than -44 ps (func, SS) | best -63.3 ps (TNS -604 ps, 57 endpoints) in run 7; -176.2 ps in run 8 on nearly the same netlist, from wire-bound tracker and release paths | runs/07_packer_release_tracker.rst (c9d2286), runs/08_crossbar_grant.rst (5c88a95) | open after three RTL rounds (runs 5, 7, 8); limited by wires between the tracker's slot table and its time-out and completion readers |
-| Cells | about 50,000 (locked ceiling 150,000 logic cells) | 105,046 at synthesis | runs/08_crossbar_grant.rst, run 8 (5c88a95) | over the estimate |
-| Outline | 1.6:1, west and east long, 53% utilization | 191.700 x 306.720 um, 53.03% at the floorplan | `scripts/check_floorplan.tcl`, run 5 (c8e6473) | met at the floorplan |
-| SLVT share | at most 35% of cells | 5.7% (7,788 of 137,009 standard cells) after repair and global routing | `scripts/check_floorplan.tcl`, run 6 (c9d2286) | met on run 6 |
-| Scan chains | 32 chains of at most 640, within 2%, lockup latches between domains | 32 chains of 633 to 634 (20,275 flops), 1 lockup latch | `scripts/write_chains.py`, run 8 (5c88a95) | met after global placement |
-| No control output unknown after reset | four-state simulation | 47 control outputs known | `scripts/four_state_sim.sh` on run 6's netlist after global routing (RTL 8da92ac) | met on that netlist; the current RTL's final netlist not run |
-| Scan shift through every chain | each chain shifts end to end | 32 chains of 630 to 631, 64 bits through each | `scripts/scan_shift_sim.sh` on run 6's netlist after global routing (RTL 8da92ac) | met on that netlist; the current RTL's final netlist not run |
-| Clock tree | skew at port registers within 5% of the period (44 ps) | after the tree: `clk` skew 246.5 ps over 20,108 registers, interface spread up to 189.8 ps (egress), placement estimate; 16,286 hold buffers | runs/06_first_full_pass.rst, run 6 (c9d2286) | open |
-| Routing | M2 to M7, no violation | global route without overflow; detailed route stopped after its first iteration with 46,577 violations | runs/06_first_full_pass.rst, run 6 (c9d2286) | open |
-| Timing in every mode at SS and FF, IR drop, DRC, LVS | closed | not run: no routed database | | open |
+| Sustained response beats per cycle | at least 3.0 | 3.482 | sign-off bench, `+test=workload` (e48b0ad) | met |
+| Sustained egress beats per cycle | at least 0.75 | 0.910 | sign-off bench, `+test=workload` (e48b0ad) | met |
+| Last response beat to first egress beat | at most 11 cycles | 11 (9 before commit caae668); the release's own part is 3 cycles, the rest write-queue waits inside a 16-key batch | sign-off bench, `+test=latency` (e48b0ad) | met, no margin |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 17 of 17 items; 99.7% lines, 99.5% branches; 30 of 30 and 19 of 20 | sign-off run 9 (e48b0ad) | met |
+| Netlist bench (gatesim) | passes on the synthesized and final netlists | every run passes from three random starts and from all ones, on both | sign-off run 9 | met |
+| Equivalence | final netlist equal to the synthesized one | 1007 outputs, 20,388 registers, their clocks and resets, 1961 macro inputs proved | sign-off run 9 | met |
+| Final netlist against the RTL | proved | 7 outputs, 10,373 registers and 575 macro inputs not proved: 917 RTL registers have no named partner | sign-off run 9 | open |
+| BIST within 50,000 cycles | all 13 macros | 4,730 cycles to done as polled; all 13 fail bits with injected faults | `scripts/bist_sim.sh`, run 9's final netlist | met |
+| Scan shift through every chain | each chain shifts end to end | 32 chains of 633 to 634, 64 bits through each, 698 shift cycles | `scripts/scan_shift_sim.sh`, run 9's final netlist | met |
+| No control output unknown after reset | four-state simulation | 47 control outputs known | `scripts/four_state_sim.sh`, run 9's final netlist | met |
+| Clock | 888 ps; setup and hold in every mode at SS and FF | func setup -330.4 ps at SS (4,562 endpoints), hold -124.2 ps at FF; shift setup -199.9 ps, hold -384.0 ps | sign-off run 9 | open |
+| Placed timing | WNS no worse than -44 ps (func, SS) | best -63.3 ps (TNS -604 ps) in run 7; -176.2 ps in run 8 | runs/07, runs/08 (c9d2286, 5c88a95) | open after three RTL rounds; limited by wires between the tracker's slot table and its readers |
+| Port-register skew | within 5% of the period (44.4 ps) of the mean | up to 84.9 ps at SS (436 of 2,174 registers over); `clk` skew 191.8 ps | sign-off run 9, `scripts/clock_report.tcl` | open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 206 pins over 320 ps at SS, 5 over 23 fF, 37 ports without a buffer; clock-pin slew 161 ps at TT against 60 | sign-off run 9 | open |
+| Routing | M2 to M7, no violation, no antenna | 0 violations after 8 router iterations; no antenna violation; sign-off routing check passes | run 9 (8851cee) | met |
+| DRC, LVS | the kit's deck; every pin on its net | DRC deck clean (stock-block rules aside); 0 shorts, 0 opens of 132,466 nets | sign-off run 9 | met |
+| Keep-out | no cell, no wire below M5 | none | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 9 | met |
+| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 3.197%, VSS 2.627% at 75.9 mW | sign-off run 9 (deae64d) | open |
+| Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | 3.209 to 3.229 and 1.204 to 1.212 mW | `scripts/check_macro_power.py`, run 9 | met |
+| Cells | about 50,000 (locked ceiling 150,000 logic cells) | 96,202 logic cells, 105,046 at synthesis, 131,334 placed | sign-off run 9 | over the estimate, within the ceiling |
+| Outline | 1.6:1, west and east long, 53% utilization | 191.430 x 306.180 um, 53.06% at the floorplan, 58.39% in the final layout | `scripts/check_floorplan.tcl`, run 9 | met at the floorplan; the final layout is over 53% |
+| SLVT share | at most 35% of cells | 6.4% (8,351 of 131,334) | `scripts/check_floorplan.tcl`, run 9 | met |
+| Scan chains | 32 chains of at most 640, within 2%, lockup latches between domains | 32 chains of 633 to 634 (20,275 flops), 1 lockup latch | run 9 | met |
 
 The open items are listed in `signoff/pending`.
 
@@ -59,7 +79,7 @@ The test command, which CI runs, is (about 25 minutes on 8 threads):
 
     make ci
 
-It runs `signoff run signoff/mgc.toml --only lock,design,bench,mutants`, the flow through global placement
+It runs `signoff run signoff/mgc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement
 with scan stitching and its checks (`make flow-ci`: no unconstrained endpoint, no constraint that matches
 nothing, legal macros, every supply pin connected, and `scripts/check_floorplan.tcl` on utilization, outline,
 keep-out, pin sides, macro orientation, scan flops and routing layers), and
@@ -68,6 +88,7 @@ keep-out, pin sides, macro orientation, scan flops and routing layers), and
 | Target | What it does |
 |---|---|
 | `make bench` | the testbench on the RTL through the sign-off command |
+| `make function` | bench, coverage and mutants through the sign-off command |
 | `make model` | the Murphi models (about three minutes, outside CI) |
 | `make flow-place`, `make flow-timing` | the flow through detailed placement and its func-mode timing report |
 | `make lint` | Verilator lint of the RTL |
@@ -79,7 +100,9 @@ keep-out, pin sides, macro orientation, scan flops and routing layers), and
 
 Each flow stage is keyed by a hash of its inputs, so it runs again only when an input's content changes.
 
-Detailed routing of the whole block took 37 minutes and 41.5 GB for its first iteration on 8 threads
-(run 6), so `make flow-final` needs a machine with 48 GB and several hours.
-`make views`, `make signoff` and `make clock-report` on a final database have not run yet, because no
-routed database exists.
+In run 9 on 8 threads, global routing took 12 minutes, detailed routing 2 hours 18 minutes with a peak of
+47.7 GB, and fill, report and GDS 6 minutes; the whole sign-off run took 48 minutes. `make flow-final`
+needs a machine with 48 GB and some swap. The targets `make signoff`, `make clock-report` and `make views`
+have not run as such on a final database of their own checkout: run 9's database was made by hand from run
+8's tree (runs/09_first_routed_pass.rst), and the sign-off command, the netlist simulations, the clock
+report and the views ran on it with the same commands.

@@ -72,7 +72,7 @@ views: flow-final
 signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || true
 	python3 scripts/check_macro_power.py $(SIGNOFF_OUT)/power/instances.tsv
-	FLOORPLAN_DB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_DB=$(FINAL_DB) \
+	FLOORPLAN_DB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_DB=$(FINAL_DB) FINAL=1 \
 	  CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 	DATABASE=$(FINAL_DB) openroad -python -exit scripts/check_keepout.py
 	$(MAKE) scan-sim bist-sim four-state-sim clock-report

@@ -1,6 +1,3 @@
-read_db $::env(RESULTS_DIR)/1_synth.odb
-set block [ord::get_db_block]
-
 set utilization 0.53
 set aspect 1.6
 set keepout 30.0
@@ -10,12 +7,10 @@ set row 0.27
 # 2.16 um grid sit on both.
 set margin 2.16
 
-set dbu [$block getDbUnitsPerMicron]
-set area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
+# The outline is fixed from the final layout's instance area at RTL freeze,
+# taps, tree and repair buffers included, since those add about a quarter to
+# the synthesized area.
+set area $::env(MGC_INSTANCE_AREA)
 
 # core area so that the instances fill the given share of it outside the keep-out
 set core_area [expr {$area / $utilization + $keepout * $keepout}]

@@ -52,16 +52,20 @@ proc source_port {net} {
   return ""
 }
 
-# utilization of the scan netlist as floorplanned, before taps and repair
+# utilization of the frozen instance area in the floorplanned core
 set keepout 30.0
+set frozen_area [expr {[info exists ::env(MGC_INSTANCE_AREA)] ? $::env(MGC_INSTANCE_AREA) : 0.0}]
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(FLOORPLAN_DB)
 set block [[$floorplan_db getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $keepout * $keepout}]
-set utilization [expr {100.0 * [instance_area $block] / $free}]
-check {abs($utilization - 53.0) <= 1.0} [format "utilization %.2f%% at the floorplan, 53%% +- 1" $utilization]
+set utilization [expr {100.0 * $frozen_area / $free}]
+check {abs($utilization - 53.0) <= 1.0} \
+  [format "frozen instance area %.1f um2 fills %.2f%% of the core, 53%% +- 1" $frozen_area $utilization]
+puts [format "info  utilization %.2f%% at the floorplan, synthesized netlist" \
+  [expr {100.0 * [instance_area $block] / $free}]]
 odb::dbDatabase_destroy $floorplan_db
 
 read_db $::env(PLACED_DB)
@@ -71,8 +75,13 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $keepout * $keepout}]
-puts [format "info  utilization %.2f%% placed, with taps, scan and repair buffers" \
-  [expr {100.0 * [instance_area $block] / $free}]]
+set placed_utilization [expr {100.0 * [instance_area $block] / $free}]
+if {[info exists ::env(FINAL)] && $::env(FINAL)} {
+  check {abs($placed_utilization - 53.0) <= 1.0} \
+    [format "utilization %.2f%% in the final layout, 53%% +- 1" $placed_utilization]
+} else {
+  puts [format "info  utilization %.2f%% placed, with taps, scan and repair buffers" $placed_utilization]
+}
 
 # outline
 set aspect [expr {double([$die dy]) / [$die dx]}]

@@ -28,6 +28,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # synthesis
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 export ABC_AREA = 0
 export POST_SYNTH_TCL = $(FLOW_DIR)/scan_swap.tcl
 

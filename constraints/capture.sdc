@@ -10,5 +10,10 @@ set_case_analysis 1 [get_pins {u_tap.bist_mode*/QN}]
 # capture pulses come with the scan enable low
 set_case_analysis 0 [get_ports scan_en]
 
+# In test mode each reset port replaces its synchronized reset and fans out
+# to every register of its domain. The tester holds both inactive through shift
+# and capture, and applies a reset only between patterns.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 source $constraints_dir/mgc_ports.tcl
 source $constraints_dir/mgc_crossings.tcl

@@ -1,8 +1,14 @@
 # asynchronous resets
 # rst_n and presetn enter through two-flop synchronizers and trst_n clears the
 # tap directly, so each is bounded to one core period and has no hold check.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
-set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
+# In the test modes rst_n and presetn are held constant (shift.sdc, capture.sdc).
+if {$sdc_mode in {shift capture}} {
+  set async_resets [get_ports trst_n]
+} else {
+  set async_resets [get_ports {rst_n presetn trst_n}]
+}
+set_max_delay 888 -ignore_clock_latency -from $async_resets
+set_false_path -hold -from $async_resets
 
 # core and apb clocks
 if {$sdc_mode ne "shift"} {

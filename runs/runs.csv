@@ -10,3 +10,6 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 08_crossbar_grant (clock tree),75150fa,clock tree and repair,-204.6,-405383.7,-100.2,,,,,flow constraints on placement estimates; 8 threads; 8867 hold buffers; clk skew 217.9 ps by scripts/clock_report.tcl
 08_crossbar_grant (global route),75150fa,global route repair (stopped),-177.1,-220652.6,-87.8,0 (global route),,,,flow constraints on global-route parasitics; platform layer adjustments; hold repair stopped after 2096 buffers
 09_first_routed_pass,8851cee,GDS and sign-off run,-330.4,-393300,-124.2,0 (global route),0 (router); DRC deck passed,32455,131334,run 8's placement and tree (75150fa) routed on 8 threads; sign-off (e48b0ad) on extracted parasitics; WNS and TNS func at SS; hold the worst of every mode and corner but shift; area cells taps and macros
+10_frozen_outline (placement),deb94e3,detailed placement,-118.9,-918.9,2.8,,,,,frozen outline 200.556 x 320.760 um; func at SS on placement parasitics (make flow-timing); 56 failing endpoints
+10_frozen_outline (clock tree),deb94e3,clock tree and repair,-223.8,-367890.0,-96.0,,,,,flow constraints on placement estimates; 10020 hold buffers; RSZ-0064
+10_frozen_outline (global route),439c195,global route and clock balance,-373.0,-488126.4,-141.2,0 (global route),,32517,131910,synthesis of deb94e3; sign-off constraints of 9560ac6 on global-route parasitics; WNS and TNS func at SS; hold the worst of func and shift at SS and FF; NDR taken off clock nets; 19 pclk delay buffers; 53.14% of the core

@@ -737,7 +737,13 @@ that qualifies it.
 
 In scan shift the tester drives ``clk`` and ``pclk`` in phase at 10 ns and they
 are timed as synchronous clocks. ``tck`` stays idle, so the TAP keeps the SCAN
-instruction.
+instruction. Because the two are one clock in shift, the ``pclk`` tree is given
+the insertion delay of the ``clk`` registers' mean by a buffer chain ahead of its
+root, placed after global routing. Without it the APB handshake paths from
+``pclk`` into ``clk`` registers missed shift-mode hold by the difference of the
+two trees (about 400 ps at SS). The tester holds ``rst_n`` and ``presetn``
+inactive through shift and capture, so in those modes, where each replaces its
+synchronized reset, both are timed as constants.
 
 .. list-table:: Timing modes
    :header-rows: 1
@@ -911,15 +917,15 @@ the header store at 33.25 x 46.8 um. At 53% the 24,216 um2 of instances need
 1.6:1 that is 170.6 x 273.0 um, rounded to 171 x 273 um (estimate), which gives
 52.9% utilization.
 
-The flow sizes the core from the synthesized netlist's area (``flow/size.tcl``),
-so run 9's core is 187.110 x 301.860 um. Its final layout holds 131,334
+Up to run 9 the flow sized the core from the synthesized netlist's area, so
+run 9's core is 187.110 x 301.860 um. Its final layout holds 131,334
 standard cells of 18,266.6 um2, 9,350 taps of 272.6 um2 and the macros'
 13,915.5 um2, 32,454.8 um2 in all, which fills 58.39% of that core outside the
 keep-out. The RTL is frozen on that layout. At 53% the same instances need
 62,135 um2 of core with the keep-out, which at 1.6:1 and the flow's 2.16 um
 margin gives a core of 196.236 x 316.440 um and a die of 200.556 x 320.760 um
-(53.03%). That outline is to be fixed from here on, and the flow has not yet
-been run on it.
+(53.03%). That outline is fixed in ``flow/outline.mk``. On it the instances
+fill 53.14% of the core after global routing (run 10).
 
 Credits
 ~~~~~~~

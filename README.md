@@ -13,8 +13,11 @@ The design is **not signed off**. Run 9 took the frozen RTL through placement, c
 and GDS, and `signoff run` in full gave SIGNOFF OPEN, every failing item standing on the pending list: routing,
 DRC, LVS, equivalence and the netlist bench pass, while timing in every mode, port-register
 skew, slew, the RTL comparison and the static drop miss. The scan shift, BIST and four-state simulations
-pass on the final netlist. The main cause of the timing misses is clock skew between gated and ungated
-registers (runs/09_first_routed_pass.rst).
+pass on the final netlist. The main causes of the timing misses are clock skew and the clock-gate enables
+(runs/09_first_routed_pass.rst). Run 10 placed the same netlist on the outline fixed at RTL freeze and
+stopped after global routing, with the `pclk` tree matched to `clk` for scan shift and the resets held
+constant in the test modes (runs/10_frozen_outline_global_route.rst). No routed database of the current
+commit exists.
 
 ## RTL freeze
 
@@ -36,12 +39,12 @@ to 58.39%.
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 17 of 17 items; 99.7% lines, 99.5% branches; 30 of 30 and 19 of 20 | sign-off run 9 (e48b0ad) | met |
 | Netlist bench (gatesim) | passes on the synthesized and final netlists | every run passes from three random starts and from all ones, on both | sign-off run 9 | met |
 | Equivalence | final netlist equal to the synthesized one | 1007 outputs, 20,388 registers, their clocks and resets, 1961 macro inputs proved | sign-off run 9 | met |
-| Final netlist against the RTL | proved | 7 outputs, 10,373 registers and 575 macro inputs not proved: 917 RTL registers have no named partner | sign-off run 9 | open |
+| Final netlist against the RTL | proved | run 9: 7 outputs, 10,373 registers and 575 macro inputs not proved, 917 RTL registers without a named partner. With register names kept (ea5e14d) the synthesized netlist proved: 1,007 outputs, 20,579 of 20,583 registers (4 on random runs), 1,961 macro inputs | sign-off run 9; `rtl` check on the synthesized netlist of ea5e14d through a scratch configuration | open until a final netlist of ea5e14d is checked |
 | BIST within 50,000 cycles | all 13 macros | 4,730 cycles to done as polled; all 13 fail bits with injected faults | `scripts/bist_sim.sh`, run 9's final netlist | met |
 | Scan shift through every chain | each chain shifts end to end | 32 chains of 633 to 634, 64 bits through each, 698 shift cycles | `scripts/scan_shift_sim.sh`, run 9's final netlist | met |
 | No control output unknown after reset | four-state simulation | 47 control outputs known | `scripts/four_state_sim.sh`, run 9's final netlist | met |
-| Clock | 888 ps; setup and hold in every mode at SS and FF | func setup -330.4 ps at SS (4,562 endpoints), hold -124.2 ps at FF; shift setup -199.9 ps, hold -384.0 ps | sign-off run 9 | open |
-| Placed timing | WNS no worse than -44 ps (func, SS) | best -63.3 ps (TNS -604 ps) in run 7; -176.2 ps in run 8 | runs/07, runs/08 (c9d2286, 5c88a95) | open after three RTL rounds; limited by wires between the tracker's slot table and its readers |
+| Clock | 888 ps; setup and hold in every mode at SS and FF | func setup -330.4 ps at SS (4,562 endpoints), hold -124.2 ps at FF; shift setup -199.9 ps, hold -384.0 ps. At global route in run 10: func setup -373.0 ps, hold -141.2 ps; shift setup met, hold -12.0 ps at SS and -52.7 ps at FF | sign-off run 9; own STA on run 10's global route (9560ac6 constraints) | open |
+| Placed timing | WNS no worse than -44 ps (func, SS) | best -63.3 ps (TNS -604 ps) in run 7; -176.2 ps in run 8; -118.9 ps on the frozen outline in run 10 | runs/07, runs/08, runs/10 (c9d2286, 5c88a95, deb94e3) | open after three RTL rounds; limited by wires between the tracker's slot table and its readers |
 | Port-register skew | within 5% of the period (44.4 ps) of the mean | up to 84.9 ps at SS (436 of 2,174 registers over); `clk` skew 191.8 ps | sign-off run 9, `scripts/clock_report.tcl` | open |
 | Slew, capacitance, port buffers | Liberty and SDC limits | 206 pins over 320 ps at SS, 5 over 23 fF, 37 ports without a buffer; clock-pin slew 161 ps at TT against 60 | sign-off run 9 | open |
 | Routing | M2 to M7, no violation, no antenna | 0 violations after 8 router iterations; no antenna violation; sign-off routing check passes | run 9 (8851cee) | met |
@@ -50,7 +53,7 @@ to 58.39%.
 | IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 3.197%, VSS 2.627% at 75.9 mW | sign-off run 9 (deae64d) | open |
 | Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | 3.209 to 3.229 and 1.204 to 1.212 mW | `scripts/check_macro_power.py`, run 9 | met |
 | Cells | about 50,000 (locked ceiling 150,000 logic cells) | 96,202 logic cells, 105,046 at synthesis, 131,334 placed | sign-off run 9 | over the estimate, within the ceiling |
-| Outline | 1.6:1, west and east long, 53% utilization | 191.430 x 306.180 um, 53.06% at the floorplan, 58.39% in the final layout | `scripts/check_floorplan.tcl`, run 9 | met at the floorplan; the final layout is over 53% |
+| Outline | 1.6:1, west and east long, 53% utilization | run 9: 58.39% in the final layout. Fixed at freeze: die 200.556 x 320.760 um (1.5994), the frozen area filling 53.03%; 53.14% after global routing | `scripts/check_floorplan.tcl`, runs 9 and 10 (deb94e3) | met at global route; no final layout on it yet |
 | SLVT share | at most 35% of cells | 6.4% (8,351 of 131,334) | `scripts/check_floorplan.tcl`, run 9 | met |
 | Scan chains | 32 chains of at most 640, within 2%, lockup latches between domains | 32 chains of 633 to 634 (20,275 flops), 1 lockup latch | run 9 | met |
 
@@ -75,7 +78,8 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, KLayout, Rumur (Debian package
 `rumur`, for `make model` only) and the sign-off command `signoff`, which judges every check.
 
-The test command, which CI runs, is (about 25 minutes on 8 threads):
+The test command, which CI runs, is (67 minutes on 8 threads for commit 9560ac6, with other jobs beside it;
+synthesis alone took 27 minutes since the memory-mapping step that keeps register names):
 
     make ci
 

@@ -128,6 +128,39 @@ and the func hold misses by scan inputs (``u_splitter.lkp_data[32]`` SI,
 -141.2 ps). These are run 9's two kinds, which the balance step does not
 touch.
 
+The 5,764 failing func endpoints at SS, grouped by the units at their ends
+(an own report on the same parasitics)::
+
+   icg u_tracker -> u_tracker                                        9   -373.0
+   icg u_tracker -> gen_bank[5]                                      3   -328.5
+   icg egr_tready -> u_release                                       8   -243.4
+   reg u_release -> u_release                                     2261   -255.3
+   reg u_tracker -> gen_bank[1]                                    407   -271.1
+   reg u_tracker -> gen_bank[5]                                    404   -272.8
+   reg u_tracker -> u_tracker                                      187   -223.5
+
+The worst release path shows the cause. Its launching register sits behind
+the clock gate of packer lane 0, which the tree builder reached through four
+delay buffers (``delaybuf_95_clk`` to ``delaybuf_98_clk``) and clocks at
+about 690 ps, while the capturing register behind the output gate of the same
+lane is clocked at about 430 ps::
+
+   479.8 ^ clkbuf_leaf_34_clk/Y (BUFx12_ASAP7_75t_L)
+   551.1 ^ u_release.u_packer.gen_lane[0].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   ...
+  1215.3 ^ u_release.u_packer.gen_output[0].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   -255.3   slack (VIOLATED)
+
+So the skew that costs setup lies between gated branches, each balanced by the
+tree builder on its own estimate of the tree below the gate, and not between
+the gated and ungated registers as a whole. The tracker's write-queue paths
+launch from a beat gate whose branch has one stage of 118.8 ps
+(``clkbuf_3_0_0_u_tracker.gen_allocate[3].beat_clk``) and capture at the
+ungated registers about 150 ps earlier. The next balance step must therefore
+work per clock gate: measure each gate's registers against the clock mean on
+global-route parasitics, and take delay buffers off, or put them in front
+of, the gate's clock pin.
+
 Not run or not checked
 ----------------------
 

@@ -23,10 +23,14 @@ mutants:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# The clock gate wrapper's ICGx1 cell is read from the kit's cell model as a library. That
+# model sets a timescale and the RTL does not, so the lint is given the same one.
+LINT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module mgc -Irtl \
+	verilator --lint-only -Wall --timescale 1ns/10ps --top-module mgc -Irtl rtl/lint.vlt \
 	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-	  model/macro/*.v
+	  model/macro/*.v -v $(LINT_CELLS)
 
 # own netlist simulations on the final netlist, outside ci
 scan-sim: flow-final

@@ -63,7 +63,7 @@ The open items are listed in `signoff/pending`.
 
 | Path | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `mgc.sv` is the top |
+| `rtl/` | SystemVerilog RTL, one module per file; `mgc.sv` is the top; `lint.vlt` holds the lint waivers, each with its reason |
 | `tb/`, `model/` | top-level self-checking testbench, reference model, macro models, Murphi protocol models |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture`, `bist`, and `flow.sdc` for the implementation flow |
 | `flow/` | ORFS configuration (`config.mk` to placement, `backend.mk` from the clock tree on) and the project's floorplan, macro placement, pin, power grid, scan swap, stitch, clock tree, repair, routing and view scripts |
@@ -95,7 +95,7 @@ keep-out, pin sides, macro orientation, scan flops and routing layers), and
 | `make function` | bench, coverage and mutants through the sign-off command |
 | `make model` | the Murphi models (about three minutes, outside CI) |
 | `make flow-place`, `make flow-timing` | the flow through detailed placement and its func-mode timing report |
-| `make lint` | Verilator lint of the RTL |
+| `make lint` | Verilator lint of the RTL with `-Wall`, the kit's model of the clock gate cell and the waivers in `rtl/lint.vlt` |
 | `make flow-final` | the flow through clock tree, routing, fill and GDS |
 | `make scan-sim`, `make bist-sim`, `make four-state-sim` | the project's own netlist simulations on the final database |
 | `make clock-report` | insertion delay, skew and interface spread for each mode and corner (`scripts/clock_report.tcl`) |

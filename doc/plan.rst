@@ -782,10 +782,17 @@ constants.
      - 40 ns
      - BIST mode 1, ``scan_en`` 0
 
-Setup is signed off at SS (0.63 V, 100 C) with maximum RC, and hold at FF with
-minimum RC and at SS. Uncertainty is 25 ps for setup and 8 ps for hold. Cells
-and nets carry 5% OCV derates, and the SRAMs 10%, because their only view is
-typical. Timing figures through the SRAMs are estimates for that reason. SLVT
+Every mode is signed off for setup and hold at two corners, SS (0.63 V, 100 C)
+and FF (0.77 V, 0 C). The specification asks for setup at SS and for hold at
+both. ASAP7 has one set of extraction rules, the platform's OpenRCX pattern
+file with a single process corner. Sign-off and the hand-off views extract
+both corners with that one set, so the parasitics are the same at SS and FF
+and no maximum or minimum RC corner exists. The corners differ only in the
+cell Liberty. Before routing, the flow estimates
+wires from the platform's single table of layer resistance and capacitance.
+Uncertainty is 25 ps for setup and 8 ps for hold. Cells and nets carry 5% OCV
+derates, and the SRAMs 10%, because their only view is typical. Timing
+figures through the SRAMs are estimates for that reason. SLVT
 cells may be at most 35% of all cells, and LVT is unrestricted. Signals route
 on M1 to M7, and M8 and M9 carry power only. Port budgets are listed in the
 interface specification.
@@ -1026,10 +1033,10 @@ BIST length
 
 March C- takes 10 operations a word. The banks (256 words) take 2,560 cycles
 and the register files (128 words) with the header store (64 words) in
-parallel take 1,280 more, about 3,840 cycles plus the controller's pipeline,
-against the 50,000 allowed. The bench saw done within 5,180 ``clk`` cycles of
-the start of the MBIST instruction load, with the TAP shifts at 40 ns included
-(bench ``+test=bist``, commit bf9d2b9).
+parallel take 1,280 more. With the start synchronizer and the wait for the
+last comparison, done is set 3,850 ``clk`` cycles after the TAP's update,
+against the 50,000 allowed. The memory BIST document (section Length) counts
+these cycles and the longer figures of a bench that polls through the TAP.
 
 Drop budget
 ~~~~~~~~~~~

@@ -595,6 +595,55 @@ The TAP follows IEEE 1149.1. The instruction register is 4 bits, Capture-IR
 loads 0001, and Test-Logic-Reset and ``trst_n`` select IDCODE. Registers shift
 least significant bit first toward ``tdo``.
 
+.. list-table:: TAP edges
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Action
+     - ``tck`` edge
+   * - ``tms`` and ``tdi`` sampled, controller state advanced
+     - rising
+   * - instruction shift register loaded with 0001
+     - rising edge that leaves Capture-IR
+   * - data register loaded (IDCODE, MBIST_STATUS or BYPASS)
+     - rising edge that leaves Capture-DR
+   * - instruction or data register shifted by one bit
+     - every rising edge taken in Shift-IR or Shift-DR
+   * - instruction, test mode and BIST mode updated, BIST start toggled
+     - rising edge that leaves Update-IR
+   * - data register updated
+     - none, because no data register has an update stage
+   * - ``tdo`` changes
+     - falling
+
+IEEE 1149.1 updates the instruction on the falling edge in Update-IR, so the
+update here comes half a ``tck`` period later, and a tester that stops ``tck``
+must give that rising edge first. At each falling edge ``tdo`` takes bit 0 of
+the instruction shift register in Shift-IR, bit 0 of the data register in
+Shift-DR and 0 in every other state.
+
+.. list-table:: TAP reset
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Result
+   * - ``tms`` high at five rising edges
+     - controller in Test-Logic-Reset from any state
+   * - first rising edge taken in Test-Logic-Reset, ``tms`` at either value
+     - instruction IDCODE, test mode 0, BIST mode 0
+   * - ``trst_n`` low
+     - at once and without ``tck``: controller in Test-Logic-Reset,
+       instruction IDCODE, instruction shift register 0001, data register 0,
+       test mode, BIST mode and the BIST start toggle 0, ``tdo`` 0
+
+From an unknown state, a tester that resets the TAP through ``tms`` alone
+must give six rising edges, five with ``tms`` high and one more at either
+value, before test mode and BIST mode are known to be 0. ``trst_n`` is
+asynchronous and needs no clock. Its minimum length is given under Resets at
+the ports. The two-flop synchronizers that bring done and the fail bits into
+``tck`` are not reset, and fill within two rising edges.
+
 .. list-table:: Instructions
    :header-rows: 1
    :widths: 12 18 22 48
@@ -682,8 +731,8 @@ Scan
    * - ``scan_en``
      - in
      - 1
-     - ``clk``, shift
-     - 4 ns
+     - none
+     - not timed
      - shift enable, 0 in functional use
    * - ``scan_in``
      - in
@@ -700,9 +749,16 @@ Scan
 
 The budgets apply in the shift mode, with ``clk`` and ``pclk`` in phase at
 10 ns. The chains exist only in the stitched netlist, and in the RTL
-``scan_out`` is 0. In the stitched netlist each ``scan_out`` is the last flop of
-its chain ANDed with ``scan_en``, so it is 0 whenever ``scan_en`` is low. Scan needs the SCAN instruction in the TAP, which replaces
-every synchronized reset by its port.
+``scan_out`` is 0. In the stitched netlist each ``scan_out`` is the last flop
+of its chain ANDed with ``scan_en``, so it is 0 whenever ``scan_en`` is low.
+Scan needs the SCAN instruction in the TAP, which replaces every synchronized
+reset by its port.
+
+``scan_en`` has no budget. Every timing mode holds it constant by case
+analysis, at 1 in shift and at 0 in the other three, so the input delay that
+the port constraints give it (4 ns in shift) times no path and no mode checks
+its transitions. The integration notes (section Scan protocol) state when it
+may change.
 
 Resets at the ports
 -------------------

@@ -101,9 +101,10 @@ Length
 ------
 
 The start passes a three-flop synchronizer into ``clk``, and the BIST mode bit
-a two-flop one, so a start is never seen before its mode. The count below runs
-from the rising ``tck`` edge at which the TAP updates its instruction to
-MBIST.
+a two-flop one, so a start is never seen before its mode. The controller
+starts when the synchronized toggle differs from its own copy, which is one
+flop later. The count below is in rising ``clk`` edges from the rising ``tck``
+edge at which the TAP updates its instruction to MBIST.
 
 .. list-table:: Cycles to done
    :header-rows: 1
@@ -115,27 +116,41 @@ MBIST.
      - 3
    * - start detected
      - 1
-   * - group 1
+   * - group 1, 256 addresses of 10 operations
      - 2,560
-   * - group 2
+   * - group 2, 128 addresses of 10 operations
      - 1,280
    * - last comparison to done
      - 6
    * - total
      - 3,850
 
-When the first synchronizer stage resolves late, done comes one cycle later.
-At 1.125 GHz the test takes 3.42 us, against the specification's limit of
-50,000 cycles. Done and the fail bits reach the TAP through two-flop ``tck``
-synchronizers, so a Capture-DR of MBIST_STATUS shows their state at the
-previous rising ``tck`` edge.
+The controller adds 10 cycles of its own to the 3,840 operations, 4 before the
+first and 6 after the last. Group 2 follows group 1 without a gap. When the
+first synchronizer stage resolves late, done comes one cycle later. At
+1.125 GHz the test takes 3.42 us, against the specification's limit of 50,000
+cycles.
 
-The benches read the result by polling MBIST_STATUS, so the figures below
-count whole TAP scans. At 25 MHz the MBIST_STATUS load takes 10 ``tck``
-periods (450 ``clk`` cycles) and each status scan 19 periods (856 cycles),
-with its capture 100 ns into the scan. Done at 3,850 cycles is first captured
-in the fifth status scan, which ends 4,730 cycles after the MBIST load. The
-RTL bench also counts the 450 cycles of the MBIST load itself.
+An RTL simulation gave exactly this count. The bench of
+``scripts/bist_sim.sh`` was compiled with Verilator 5.046 on the RTL of commit
+3ffdbb8 in place of a netlist, with a monitor on the controller. The
+controller started at the fourth ``clk`` edge after the update, moved to
+group 2 at 2,560 edges after that, finished sequencing 1,280 edges later and
+set done at the 3,850th edge. The count was the same in the clean run and in
+13 runs with a fault in one macro each.
+
+Done and the fail bits reach the TAP through two-flop ``tck`` synchronizers,
+so a Capture-DR of MBIST_STATUS shows their state at the rising ``tck`` edge
+two before the capture. A tester or bench that polls MBIST_STATUS therefore
+sees done only at the end of a whole status scan. At 25 MHz the MBIST_STATUS
+load takes 10 ``tck`` periods (450 ``clk`` cycles) and each status scan 19
+periods (856 cycles), with its capture at the third rising edge, 100 ns into
+the scan. Done at 3,850 cycles is first captured in the fifth status scan,
+which ends 4,730 cycles after the MBIST load (450 + 5 x 856). A count that
+starts at the beginning of the MBIST load adds the load's own 450 cycles and
+gives 5,180 or 5,181, with the phase between ``tck`` and ``clk``. The RTL
+bench counts that way, and so has ``scripts/bist_sim.sh`` since commit
+c2a2722.
 
 .. list-table:: Measured results
    :header-rows: 1
@@ -162,6 +177,12 @@ RTL bench also counts the 450 cycles of the MBIST load itself.
      - final netlist of run 9
      - 4,730 cycles
      - all 13
+   * - bench of ``scripts/bist_sim.sh`` on the RTL, clean and with a fault
+       in each macro alone
+     - RTL of commit 3ffdbb8
+     - 5,181 cycles from the start of the MBIST load, done set by the
+       controller at 3,850
+     - none, and in each fault run only the faulty macro's bit
 
 The fault runs make one bit of one word of every macro model read as 1, which
 each macro's fail bit must report. No other fault has been simulated. The
@@ -230,9 +251,29 @@ Resets
 
 ``rst_n`` clears the sequencer, done and the fail bits, and stops a running
 test. The copy of the start toggle in ``clk`` is not reset, so a core reset
-while the TAP still holds MBIST never starts the test again. For the same
-reason MBIST must be loaded with the core out of reset. A start that arrives
-while the core is in reset is lost.
+while the TAP still holds MBIST never starts the test again. ``trst_n``
+returns the start toggle to 0 together with BIST mode, and the mode reaches
+``clk`` a stage ahead of the toggle, so that change never starts a test
+either.
+
+A start that reaches the controller while the core is in reset is lost. The
+copy follows the toggle while the reset holds the sequencer, and the BIST mode
+synchronizer is held at 0 by the same reset, so no start is left when the
+reset ends. BIST mode stays set in the TAP and the collars keep the macros,
+but no operation is issued and done stays 0. The tester must therefore follow
+these rules:
+
+* The ``tck`` edge that leaves Update-IR with MBIST comes at least four rising
+  ``clk`` edges after ``rst_n`` rises.
+* ``rst_n`` stays high from that edge until the result has been read.
+* After a core reset that may have met the start, MBIST is loaded again,
+  which toggles the start once more.
+
+In an RTL simulation with ``rst_n`` still low at the update, done was still 0
+after 50,000 cycles, and a second MBIST load after the reset ran the test to
+done 3,850 cycles after its own update. With one ``clk`` edge between the
+release of ``rst_n`` and the update the test ran, and with none it was lost.
+The rule's four edges leave room for a late synchronizer stage.
 
 A core reset is needed after the test before traffic resumes, because the
 march has overwritten every word of every macro. It also clears the result, so
@@ -242,7 +283,7 @@ Test procedure
 --------------
 
 1. Hold ``scan_en`` low and run ``clk`` at up to 1.125 GHz. ``rst_n`` must
-   have been released at least four ``clk`` edges earlier. In a running
+   have been released as given under Resets. In a running
    system, stop traffic first by clearing ``CTRL.enable`` and waiting until
    ``STATUS`` shows no slot allocated.
 2. Bring the TAP to Run-Test/Idle with ``trst_n`` high and load MBIST (0011).

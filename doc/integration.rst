@@ -84,20 +84,48 @@ alternate between M4 and M6.
 
 The spans follow from the floorplan script on the fixed outline. The east
 pins stop 2 um below the keep-out. Run 9's floorplan check found all 2,354
-pins on their edges and layers, on that run's larger outline.
+pins on their edges and layers, on that run's smaller outline. Every port
+but the clocks and resets is launched or sampled on the rising edge of its
+clock, except ``tdo``, which is launched on the falling edge of ``tck``.
 
-Keep-out
---------
+Keep-out and routing over the block
+-----------------------------------
 
 The keep-out is the 30 x 30 um square at the northeast corner of the core,
 x 168.40 to 198.40 and y 288.60 to 318.60. It holds no rows and no cells, and
 the routing obstructions on M1 to M4 run on from it to the north and east die
 edges, so the chip can reach the process monitor from either edge below M5.
-The block may use M5 and above over the keep-out, for its power straps and
-for signal wires up to M7. Run 9's final layout had no cell and no wire or via
-below M5 in the keep-out (``scripts/check_keepout.py``).
+Run 9's final layout had no cell and no wire or via below M5 in the keep-out
+(``scripts/check_keepout.py``).
 
-Note that the LEF view does not show this opening yet (see Hand-off views).
+The block's cells use M1, its signal routing M2 to M7 and its power grid M1,
+M2 and M5 to M9, all over its whole outline.
+
+.. list-table:: Layer use over the outline
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layers
+     - Outside the keep-out
+     - Keep-out and its strips to the north and east die edges
+   * - M1 to M4
+     - block cells, signal wires and M1 and M2 rails
+     - nothing of the block, free for the process monitor and its wires
+   * - M5 to M7
+     - block signal wires and power straps
+     - block signal wires and power straps
+   * - M8, M9
+     - block power straps, with the M9 straps as supply pins
+     - block power straps
+   * - above M9
+     - the chip's bumps
+     - the chip's bumps
+
+The chip may therefore route nothing over the block on M1 to M9. Its only
+wiring inside the outline is the process monitor's, on M1 to M4 in the
+keep-out and in the obstructed strips beside it. The abstract LEF blocks M1
+to M9 over the whole outline, the keep-out included, so it does not yet show
+the opening below M5 (see Hand-off views).
 
 Clocks
 ------
@@ -214,10 +242,14 @@ an output changes no earlier than the edge. Inputs are timed with a
      - ``tck``
      - 10 ns
      - chip TAP chain, with ``tdo`` launched on the falling edge
-   * - Scan, and every ``clk`` port in scan shift
+   * - ``scan_in``, ``scan_out``, and every ``clk`` port in scan shift
      - ``clk`` at 10 ns
      - 4 ns
      - tester
+   * - ``scan_en``
+     - none
+     - not timed
+     - tester, as in the scan protocol below
 
 The neighbour's clock must therefore be aligned with the mean arrival at the
 block's port registers, not with the edge at the ``clk`` pin. Run 9's clock
@@ -315,7 +347,9 @@ Power and drop budget
 The block has two supplies, ``VDD`` and ``VSS``, and no other power pin. The
 grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps for power
 only. The M9 straps run north to south, 1.6 um wide, with one strap of each
-net every 10 um, and the bumps land on them.
+net every 10 um, and the bumps land on them. These M9 straps are the block's
+supply pins in the abstract, and the chip supplies the block only through the
+bumps above them.
 
 Bumps sit on a 50 um grid from (25, 25) um, 20 um pads with ``VDD`` and
 ``VSS`` in a checkerboard and ``VDD`` at (25, 25). Every bump whose pad lies
@@ -337,12 +371,47 @@ is the chip's share and adds to the block's. A chip that fed the block through
 a chip-level grid instead of bumps directly above it would add that grid's
 drop too, and must take it from its own share.
 
-The block does not meet its share yet. Run 9 gave 3.197% on ``VDD`` and 2.627%
-on ``VSS`` at the workload's 75.9 mW, that is 4.0% and 3.3% at 1.25 times the
-workload, worst at (132.2, 242.7) um at the north end of the bank array. That
-layout has run 9's larger core. The drop on the fixed outline is not yet
-measured. The analysis covers the functional workload only, and neither scan
-shift nor BIST has been analysed.
+The block does not meet its share yet on a sign-off figure. Run 9's sign-off
+gave 3.197% on ``VDD`` and 2.627% on ``VSS`` at the workload's 75.9 mW, worst
+at (132.2, 242.7) um at the north end of the bank array, on that run's smaller
+core. On the fixed outline only the project's own drop map has measured it,
+on run 10's global-routed database with global-route parasitics (run 12). The
+grid was strengthened beside the macros after that measurement.
+
+.. list-table:: Static drop
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Run
+     - ``VDD``
+     - ``VSS``
+     - ``VDD`` at 1.25 times
+     - ``VSS`` at 1.25 times
+   * - run 9, sign-off, final layout
+     - 3.197%
+     - 2.627%
+     - 4.00%
+     - 3.28%
+   * - run 12, own map, run 10's placement, previous grid
+     - 3.40%
+     - 2.70%
+     - 4.25%
+     - 3.38%
+   * - run 12, own map, run 10's placement, current grid
+     - 2.22%
+     - 1.54%
+     - 2.78%
+     - 1.93%
+   * - limit
+     - 2.4%
+     - 2.4%
+     - 3%
+     - 3%
+
+With the current grid the block would use about 2.8% of its 3% on ``VDD``
+and 1.9% on ``VSS``. These are not sign-off figures, and no layout with the
+current grid has been routed in detail. The analysis covers the functional
+workload only, and neither scan shift nor BIST has been analysed.
 
 Macros
 ------
@@ -438,13 +507,11 @@ An instruction is loaded from Run-Test/Idle in ten rising ``tck`` edges.
 
 ``tdo`` shows the captured 0001 at edges 5 to 8, bit 0 first. The new
 instruction, test mode and BIST mode take effect at edge 10, the edge that
-leaves Update-IR, which is half a ``tck`` period later than IEEE 1149.1
-places the update. A tester that stops ``tck`` must therefore give that edge
-first. A data register scan from Run-Test/Idle takes ``tms`` 1, 0, 0, captures
-at the third edge, then shifts one bit an edge with ``tms`` 1 on the last bit
-and returns with ``tms`` 1, 0. Five edges with ``tms`` high reach
-Test-Logic-Reset from any state, and the first edge taken in that state sets
-IDCODE and clears test and BIST mode, whatever ``tms`` is.
+leaves Update-IR. A data register scan from Run-Test/Idle takes ``tms`` 1, 0,
+0, captures at the third edge, then shifts one bit an edge with ``tms`` 1 on
+the last bit and returns with ``tms`` 1, 0. The edge of every TAP action and
+the TAP's reset by ``tms`` and by ``trst_n`` are given in the interface
+specification (section TAP).
 
 Scan chains
 ~~~~~~~~~~~
@@ -494,23 +561,26 @@ Scan protocol
    edges 5 to 8. Test mode is set at edge 10 and replaces each synchronized
    reset by its port. Leave the TAP in Run-Test/Idle with ``tms`` low and
    stop ``tck``.
-3. Shift with ``scan_en`` high, ``clk`` and ``pclk`` in phase at 10 ns. The
-   chains shift on the rising edges. ``scan_in`` and the other ``clk`` and
+3. Shift with ``scan_en`` held high, ``clk`` and ``pclk`` in phase at 10 ns.
+   The chains shift on the rising edges. ``scan_in`` and the other ``clk`` and
    ``pclk`` inputs may change from a rising edge to 4 ns after it, and
    ``scan_out`` and the other ``clk`` and ``pclk`` outputs are valid from 4 ns
    before the next rising edge, both counted from the mean arrival at the port
-   registers. Every clock gate passes its
-   clock while ``scan_en`` is high.
-4. Set ``scan_en`` low within 4 ns of a rising edge, and give the next clock
-   edge no earlier than one 10 ns period later. Then apply the capture pulses.
-   The capture mode times ``clk`` at 888 ps and ``pclk`` at 10 ns as
-   asynchronous clocks, with their crossings bounded as in function, so a
-   pattern must not depend on a capture from one clock's flops into the
-   other's. Each clock gate passes a capture pulse only when its functional
-   enable, computed from the loaded state, is high.
-5. Set ``scan_en`` high in the same way and shift the next pattern in while
-   the captured one comes out. The first captured bit of each chain is on
-   ``scan_out`` as soon as ``scan_en`` is high, before the first shift edge.
+   registers. Every clock gate passes its clock while ``scan_en`` is high.
+4. After the last shift edge, stop ``clk`` and ``pclk`` low. Set ``scan_en``
+   low no earlier than 10 ns after the last rising edge at either pin, and
+   give the first capture edge no earlier than 10 ns after ``scan_en`` has
+   changed. Hold ``scan_en`` low through every capture pulse. The capture
+   mode times ``clk`` at 888 ps and ``pclk`` at 10 ns as asynchronous clocks,
+   with their crossings bounded as in function, so a pattern must not depend
+   on a capture from one clock's flops into the other's. Each clock gate
+   passes a capture pulse only when its functional enable, computed from the
+   loaded state, is high.
+5. After the last capture pulse, stop both clocks low again and set
+   ``scan_en`` high with the same 10 ns on either side. Then shift the next
+   pattern in while the captured one comes out. The first captured bit of
+   each chain is on ``scan_out`` as soon as ``scan_en`` is high, before the
+   first shift edge.
 6. To leave, load IDCODE (0001) or BYPASS (1111), take the TAP through
    Test-Logic-Reset or pulse ``trst_n``. Then assert ``rst_n`` and
    ``presetn`` for their minimum lengths with ``clk`` and ``pclk`` running,
@@ -524,9 +594,16 @@ masked. A reset applied in test mode acts at the next clock edge and is not
 timed, because the shift and capture constraints hold both reset ports
 constant.
 
-Every sign-off mode holds ``scan_en`` constant. Its transitions are bounded
-only in the implementation constraints, at 4.44 ns from the port to every scan
-flop and clock gate, and are not signed off.
+The timing of ``scan_en`` is not checked by any mode. All four sign-off modes
+hold it constant by case analysis, so its paths to the scan select of every
+scan flop, to the test enable of every clock gate and to the ``scan_out``
+gates are timed in none of them, and only the spacing in steps 4 and 5 keeps
+its transitions safe. The clocks are stopped low while it changes, because
+the clock gate latches are transparent while their clock is low and then pass
+the new value to the gate before the next rising edge. The implementation
+constraints bound the same paths at 4.44 ns from the port, so that placement
+and repair keep its buffer tree short, but no run record gives the slack of
+those paths, and the bound is not part of sign-off.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -541,7 +618,9 @@ Hand-off views
 ``make views`` writes the hand-off views under ``build/views/``, each named
 after the level ``mgc``. The slow corner is SS (0.63 V, 100 C) and the fast
 corner FF (0.77 V, 0 C) of the cell Liberty, with the macros' typical views at
-both.
+both. Both corners are extracted with the platform's one set of OpenRCX
+rules, so they differ only in the cell Liberty. Each corner's Liberty is
+written from the ``func`` constraints and that corner's SPEF.
 
 .. list-table::
    :header-rows: 1

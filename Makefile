@@ -96,7 +96,7 @@ early: flow-global-place
 # one job, because ORFS names several steps in one call and would start them
 # together under a job server. Metrics reports are skipped, which leaves every
 # database unchanged.
-ci:
+ci: lint
 	SKIP_REPORT_METRICS=1 $(MAKE) --output-sync=target -j2 function ci-flow
 
 ci-flow:

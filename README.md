@@ -83,7 +83,7 @@ eight flow threads and other jobs beside it):
 
     make ci
 
-It runs `signoff run signoff/mgc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement
+It runs `make lint`, then `signoff run signoff/mgc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement
 with scan stitching and its checks (`make flow-ci`: no unconstrained endpoint, no constraint that matches
 nothing, legal macros, every supply pin connected, and `scripts/check_floorplan.tcl` on utilization, outline,
 keep-out, pin sides, macro orientation, scan flops and routing layers), and

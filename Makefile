@@ -26,7 +26,7 @@ function:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module mgc -Irtl \
 	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-	  model/macro/*.v
+	  model/macro/macro_clocks.sv model/macro/*.v
 
 # own netlist simulations on the final netlist, outside ci
 scan-sim: flow-final

@@ -298,12 +298,19 @@ mutant, and the bank read mutant is no longer drawn after the release's read
 request moved to flops. At commit 8da92ac the check caught 30 of 30 mutants
 over all modules and 19 of 20 in control logic, with one survivor.
 
+At commit 3ffdbb8 the draw held a second survivor in the BIST collar of bank
+0, and ``+test=bist`` now counts the macro clock edges of the march to catch
+it. With that count the check caught 30 of 30 mutants over all modules and 19
+of 20 in control logic, and the one survivor is the skid register mutant below.
+In the same run the bench passed 17 of 17 items, with 99.7% of lines and 99.5% of
+branches covered.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Place
-     - Mutation and why no test catches it
+     - Mutation, and the test that catches it or why none can
    * - ``mgc_tracker``, skid register of channel 2
      - The reset condition of ``skid_valid[2]`` stuck inactive, so the flag
        follows its next-state logic while the core is in reset. That logic
@@ -324,6 +331,25 @@ over all modules and 19 of 20 in control logic, with one survivor.
        set at 2 or 3 reset edges a run with no port difference. A one-cycle
        core reset, below the minimum length, made ``egr_tvalid`` differ 41 to
        42 cycles later.
+   * - ``mgc_sram_256x128``, BIST collar of bank 0
+     - The collar's BIST enable (``bist_ce``) stuck at 1, so the bank is
+       enabled and its clock gate open in every cycle with BIST mode set, not
+       only on its march operations. During group 2 the bank follows the
+       address, write enable and data that the controller drives for the entry
+       files, so its rows 0 to 127 pass through the same march and end at 0 as
+       in the design. The banks are not compared then, and done, the fail bits
+       and every port agree. Rows or read data that differ could reach the
+       egress only through lines that no beat has written, whose bytes the
+       interface specification leaves undefined. What changes is the macro
+       clock activity that the power figures rely on (R8). ``+test=bist`` and
+       its fault run count the rising edges at every macro clock pin, summed
+       by the macro models, from the MBIST update to the IDCODE update, and
+       require exactly 10N for every macro (Memory BIST, Comparison and fail
+       bits). With the mutant the banks were clocked 23,956 times against
+       20,480 and ``+test=bist`` failed. A copy of the RTL with the enable held
+       at 1 in all eight collars gave 48,288 and failed both runs. The count
+       comes from the models, so it needs no name inside the design, and on
+       the synthesized netlist it gave 20,480 and passed.
 
 Held count at the head slot
 ---------------------------

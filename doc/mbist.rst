@@ -95,7 +95,10 @@ last operation, so that the last comparison has reached the fail bits, and
 then sets done.
 
 The macro clock gates take their enable from the collar, so in BIST too a
-macro is clocked only on its own accesses.
+macro is clocked only on its own accesses. While BIST mode is set, a march
+therefore clocks each bank and the header store exactly 10N times and each
+port of an entry register file 5N times, and no macro is clocked before the
+start or after done.
 
 Length
 ------
@@ -167,6 +170,18 @@ The fault runs make one bit of one word of every macro model read as 1, which
 each macro's fail bit must report. No other fault has been simulated. The
 netlist of run 9 is not signed off, and no netlist on the frozen outline has
 been simulated yet.
+
+Both RTL bench runs also count the rising edges at the macro clock pins from
+the MBIST update to the IDCODE update that ends BIST mode. Each macro model
+adds up its own edges, so the count does not depend on the wrapper hierarchy
+and can be taken on netlists as well. Both runs counted 20,480 edges at the eight
+banks, 2,560 at the entry files' write ports and as many at their read ports,
+and 640 at the header store. A copy of the RTL whose bank collars held the
+macro enable at 1 in BIST mode counted 48,288 at the banks, and both runs
+failed. On the synthesized netlist of the frozen RTL, built with the bench
+outside the sign-off command, both runs gave the same counts and passed from
+all ones and from three random starts. The sign-off netlist check has not run
+with the count, and no final netlist has been counted.
 
 TAP access
 ----------

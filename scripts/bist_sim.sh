@@ -86,7 +86,7 @@ verilator --binary --timing -j "$threads" --top-module bist_netlist_tb -Wno-fata
   -Wno-MULTIDRIVEN -Wno-COMBDLY -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
   --Mdir "$work/obj" -o bist_netlist -I"$work" \
   "$repo/tests/cases/bist_netlist_tb.sv" "$netlist" "$work/cells.v" "$work/clock_gates.v" \
-  "$repo"/model/macro/*.v > "$work/verilator.log" 2>&1 \
+  "$repo/model/macro/macro_clocks.sv" "$repo"/model/macro/*.v > "$work/verilator.log" 2>&1 \
   || { grep -A4 '%Error' "$work/verilator.log" | head -40; exit 1; }
 
 # clean macros, then a fault in each macro alone, which must raise its own fail bit only

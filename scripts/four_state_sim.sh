@@ -57,7 +57,7 @@ done > "$work/clock_gates.v"
 
 iverilog -g2012 -s four_state_tb -o "$work/four_state.vvp" \
   "$repo/tests/cases/four_state_tb.sv" "$netlist" "$work/cells.v" "$work/clock_gates.v" \
-  "$repo"/model/macro/*.v > "$work/iverilog.log" 2>&1 \
+  "$repo/model/macro/macro_clocks.sv" "$repo"/model/macro/*.v > "$work/iverilog.log" 2>&1 \
   || { grep -i error "$work/iverilog.log" | head -40; exit 1; }
 
 # tck stays stopped in every case

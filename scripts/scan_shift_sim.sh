@@ -69,7 +69,7 @@ verilator --binary --timing -j "$threads" --top-module scan_shift_tb -Wno-fatal 
   -Wno-PINMISSING -Wno-MULTIDRIVEN -Wno-COMBDLY -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
   --Mdir "$work/obj" -o scan_shift -I"$work" \
   "$repo/tests/cases/scan_shift_tb.sv" "$work/mgc.v" "$work/cells.v" "$work/clock_gates.v" \
-  "$repo"/model/macro/*.v > "$work/verilator.log" 2>&1 \
+  "$repo/model/macro/macro_clocks.sv" "$repo"/model/macro/*.v > "$work/verilator.log" 2>&1 \
   || { grep -A4 '%Error' "$work/verilator.log" | head -40; exit 1; }
 "$work/obj/scan_shift" +tables="$work" | tee "$work/scan_shift.log"
 grep -q '^SCAN SHIFT PASS' "$work/scan_shift.log"

@@ -608,6 +608,9 @@ module mgc_tb;
   assign psel = apb_select & presetn;
   assign penable = apb_enable & presetn;
 
+  // bank, entry file write, entry file read and header store clock edges
+  typedef longint unsigned clock_edges [4];
+
   // stimulus and sequencing live in a class because Verilator copies a module task or function
   // into every caller, which made the bench take minutes to build.
   class sequencer;
@@ -1737,11 +1740,39 @@ module mgc_tb;
       check_counters();
     endtask
 
+    // macro clocks in bist
+
+    function clock_edges macro_clock_edges();
+      clock_edges edges;
+      edges[0] = macro_clocks::bank_edges;
+      edges[1] = macro_clocks::file_write_edges;
+      edges[2] = macro_clocks::file_read_edges;
+      edges[3] = macro_clocks::header_edges;
+      return edges;
+    endfunction
+
+    // Each macro must be clocked on its own march operations alone, five writes and
+    // five reads a word, because its clock gate takes the enable from the collar.
+    // The counts come from the macro models, so they hold on netlists too.
+    function void check_march_clocks(clock_edges first, clock_edges last);
+      string names [4] = '{"banks", "entry file write ports", "entry file read ports", "header store"};
+      longint unsigned expected [4] = '{8 * 10 * 256, 4 * 5 * 128, 4 * 5 * 128, 10 * 64};
+      for (int i = 0; i < 4; i++) begin
+        longint unsigned edges;
+        edges = last[i] - first[i];
+        $display("bist: %s clocked %0d times in BIST mode, %0d expected", names[i], edges, expected[i]);
+        if (edges != expected[i])
+          fail($sformatf("bist: %s clocked %0d times in BIST mode, %0d march operations", names[i], edges,
+                         expected[i]));
+      end
+    endfunction
+
     task test_bist();
       bit [63:0] data;
       bit [12:0] expected_fail;
       longint unsigned start;
       bit [7:0] pattern;
+      clock_edges clocks_start;
 
       expected_fail = '0;
       if ($test$plusargs("mem_fault_hdr"))
@@ -1794,6 +1825,7 @@ module mgc_tb;
       // march on all thirteen macros
       start = cycle;
       tap_instruction(IR_MBIST);
+      clocks_start = macro_clock_edges();
       tap_instruction(IR_MBIST_STATUS);
       data = '0;
       while (!data[0]) begin
@@ -1810,6 +1842,7 @@ module mgc_tb;
       if (!data[0] || data[13:1] != expected_fail)
         fail($sformatf("bist: status %014b on a second read, done and fail bits are sticky", data[13:0]));
       tap_instruction(IR_IDCODE);
+      check_march_clocks(clocks_start, macro_clock_edges());
       check_idcode("after MBIST");
 
       // a tap reset stops a running march

@@ -14,6 +14,8 @@ module fakeram_256x128 (
   input              clk;
   input              ce_in;
 
+  import macro_clocks::*;
+
   localparam FAULT_ADDR = 8'd201;
   localparam FAULT_BIT = 77;
 
@@ -43,5 +45,13 @@ module fakeram_256x128 (
       rd_out <= read_word;
     end
   end
+
+  // Every instance adds to one shared count in the same time step, so the
+  // count is updated with a blocking assignment.
+  // verilator lint_off BLKSEQ
+  always @(posedge clk) begin
+    bank_edges = bank_edges + 1;
+  end
+  // verilator lint_on BLKSEQ
 
 endmodule

@@ -20,6 +20,8 @@ module fakeregfile_128x64 (
   input      [63:0] wdata_in;
   input      [63:0] wmask_in;
 
+  import macro_clocks::*;
+
   localparam FAULT_ADDR = 7'd37;
   localparam FAULT_BIT = 42;
 
@@ -52,5 +54,17 @@ module fakeregfile_128x64 (
       rdata_out <= read_word;
     end
   end
+
+  // Every instance adds to one shared count in the same time step, so the
+  // count is updated with a blocking assignment.
+  // verilator lint_off BLKSEQ
+  always @(posedge wclk) begin
+    file_write_edges = file_write_edges + 1;
+  end
+
+  always @(posedge rclk) begin
+    file_read_edges = file_read_edges + 1;
+  end
+  // verilator lint_on BLKSEQ
 
 endmodule

@@ -30,7 +30,7 @@ LINT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 lint:
 	verilator --lint-only -Wall --timescale 1ns/10ps --top-module mgc -Irtl rtl/lint.vlt \
 	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-	  model/macro/*.v -v $(LINT_CELLS)
+	  model/macro/macro_clocks.sv model/macro/*.v -v $(LINT_CELLS)
 
 # own netlist simulations on the final netlist, outside ci
 scan-sim: flow-final

@@ -6,7 +6,7 @@ PLACED_DB := build/flow/results/asap7/mgc/base/3_3_place_gp.odb
 FINAL_DB := build/flow/results/asap7/mgc/base/6_final.odb
 SIGNOFF_OUT := build/signoff/mgc
 
-.PHONY: all bench mutants function early ci ci-flow model lint scan-sim bist-sim four-state-sim clock-report views signoff clean
+.PHONY: all bench mutants function early ci ci-flow model lint scan-sim bist-sim four-state-sim clock-report views views-check signoff clean
 
 all: flow-final
 
@@ -53,20 +53,53 @@ clock-report: flow-final
 	  cat build/clocks/$$mode.$$corner.rpt; \
 	done; done
 
-# hand-off views: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC
+# hand-off views: GDS, LEF, netlist, SPEF and Liberty at each corner, SDC for
+# each mode, chain description, then the read-back that the chip will run
+VIEWS_DIR ?= build/views
+VIEWS_THREADS ?= 4
+# outline fixed at rtl freeze
+VIEWS_DIE := 200.556 320.760
+slow_libs = $$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+fast_libs = $$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+
 views: flow-final
-	mkdir -p build/views
+	mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
-	  libs=$$(if [ $$corner = slow ]; then $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'; \
-	          else $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p'; fi); \
-	  CORNER=$$corner LIB_FILES="$$libs" DATABASE=$(FINAL_DB) MODE_SDC=constraints/func.sdc \
-	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEWS_DIR=build/views \
-	    openroad -threads 4 -no_init -exit flow/views.tcl > build/views/$$corner.log 2>&1 || exit 1; \
+	  libs=$$(if [ $$corner = slow ]; then echo $(slow_libs); else echo $(fast_libs); fi); \
+	  CORNER=$$corner LIB_FILES="$$libs" DATABASE=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) \
+	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    openroad -threads $(VIEWS_THREADS) -no_init -exit flow/views.tcl > $(VIEWS_DIR)/parasitics_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds build/views/mgc.gds
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc \
-	  constraints/mgc_clocks.tcl constraints/mgc_ports.tcl constraints/mgc_crossings.tcl build/views/
-	cp $(FLOW_RESULTS)/mgc_chains.txt build/views/
+	for mode in func shift capture bist; do \
+	  MODE=$$mode SLOW_LIB_FILES="$(slow_libs)" FAST_LIB_FILES="$(fast_libs)" DATABASE=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) \
+	    openroad -threads $(VIEWS_THREADS) -no_init -exit flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	for corner in slow fast; do \
+	  libs=$$(if [ $$corner = slow ]; then echo $(slow_libs); else echo $(fast_libs); fi); \
+	  CORNER=$$corner LIB_FILES="$$libs" DATABASE=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) \
+	    openroad -threads $(VIEWS_THREADS) -no_init -exit flow/views_model.tcl > $(VIEWS_DIR)/model_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/mgc.gds
+	cp $(FLOW_RESULTS)/mgc_chains.txt $(VIEWS_DIR)/
+	$(MAKE) views-check
+
+# The views are read back as delivered: LEF and Liberty against the die and
+# each other, the model against flat timing of the netlist with the same SPEF
+# and SDC, and the GDS against the LEF.
+views-check:
+	mkdir -p $(VIEWS_DIR)/check
+	for corner in slow fast; do \
+	  libs=$$(if [ $$corner = slow ]; then echo $(slow_libs); else echo $(fast_libs); fi); \
+	  CORNER=$$corner LIB_FILES="$$libs" VIEWS_DIR=$(VIEWS_DIR) FIGURES=$(VIEWS_DIR)/check/flat_$$corner.txt \
+	    LEF_FILES="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	    openroad -threads $(VIEWS_THREADS) -no_init -exit scripts/port_timing.tcl > $(VIEWS_DIR)/check/flat_$$corner.log 2>&1 || exit 1; \
+	  ! grep -E "STA-[0-9]+\] [a-z_]+ '[^']*' not found" $(VIEWS_DIR)/check/flat_$$corner.log || exit 1; \
+	  CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FIGURES=$(VIEWS_DIR)/check/flat_$$corner.txt WORK=$(VIEWS_DIR)/check \
+	    TECH_LEF=$$($(ORFS) print-TECH_LEF | sed 's/^TECH_LEF: //') DIE_SIZE="$(VIEWS_DIE)" \
+	    openroad -threads $(VIEWS_THREADS) -no_init -exit scripts/read_views.tcl 2>&1 | tee $(VIEWS_DIR)/check/read_views_$$corner.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/read_gds.py $(VIEWS_DIR)/mgc.gds $(VIEWS_DIR)/mgc.lef
 
 # the whole design from a clean checkout to GDS, the sign-off command and the
 # project's own checks; hours, outside ci

@@ -99,7 +99,8 @@ keep-out, pin sides, macro orientation, scan flops and routing layers), and
 | `make flow-final` | the flow through clock tree, routing, fill and GDS |
 | `make scan-sim`, `make bist-sim`, `make four-state-sim` | the project's own netlist simulations on the final database |
 | `make clock-report` | insertion delay, skew and interface spread for each mode and corner (`scripts/clock_report.tcl`) |
-| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, Liberty and SPEF at each corner, SDC, chain description |
+| `make views` | hand-off views of the final database in `build/views`: GDS, LEF, netlist, SPEF and Liberty at each corner, an SDC for each mode written by the timer with the budgets as numbers and no driving cells, and the chain description, then runs `make views-check` |
+| `make views-check` | reads the views back: LEF size and pins against the outline, the netlist and the Liberty, each mode's SDC against the netlist, the Liberty's setup and clock-to-output at 33 ports against flat timing with the same SPEF and SDC (within 5 ps), and the GDS top cell and pin labels against the LEF |
 | `make signoff` | the whole flow, `signoff run signoff/mgc.toml` and the project's own checks; hours, outside CI |
 
 Each flow stage is keyed by a hash of its inputs, so it runs again only when an input's content changes.
@@ -109,4 +110,7 @@ In run 9 on 8 threads, global routing took 12 minutes, detailed routing 2 hours 
 needs a machine with 48 GB and some swap. The targets `make signoff`, `make clock-report` and `make views`
 have not run as such on a final database of their own checkout: run 9's database was made by hand from run
 8's tree (runs/09_first_routed_pass.rst), and the sign-off command, the netlist simulations, the clock
-report and the views ran on it with the same commands.
+report and the views ran on it with the same commands. `make views-check` has run on views of the
+placed and clock tree databases of the current stage keys, with placement estimates in place of
+extraction and a GDS without routing. It passed at SS and failed at FF, where the model's clock-to-output
+at `lkp2_data[95]` is 5.6 ps below flat timing (runs/15_views_readback.rst).

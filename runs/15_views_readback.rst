@@ -28,6 +28,13 @@ cells and pins but no routing.
 Findings
 --------
 
+On the clock tree database at SS, the written ``func.sdc`` gave the same
+worst setup slack (-110.68 ps) and hold slack (-30.96 ps) as the mode file
+read through the sign-off environment. TNS was -22,091 ps against -23,305 ps.
+The difference is the driving cells. The one on ``clk`` puts every clock
+arrival of the mode file 13 to 18 ps later (required time after
+``rsp0_data[0]`` 1263.23 ps against 1249.93 ps).
+
 The first model, written from an earlier database of the same run, had
 ``VDD`` and ``VSS`` as plain input pins, because the timer writes every port of
 the block, and its area was the sum of the block's cell areas rather than the
@@ -35,10 +42,10 @@ footprint. Both are now corrected in the written file. The supply pins are left
 to the LEF, as in the netlist, and the area is the die's 64,330.3 um2.
 
 The first comparison, on that database, put the model's clock-to-output on
-``clk`` 791.0 ps below flat timing. The model keeps the block's clock insertion delay in clock tree
-path arcs on its ``clk`` pin, and those count only on a propagated clock, so
-the read-back top propagates its clocks. A chip that times the model with ideal
-clocks loses the insertion delay in the same way.
+``clk`` 791.0 ps below flat timing. The model keeps the block's clock insertion
+delay in clock tree path arcs on its ``clk`` pin, and those count only on a
+propagated clock, so the read-back top propagates its clocks. A chip that times
+the model with ideal clocks loses the insertion delay in the same way.
 
 The model has no OCV derates, because ``write_timing_model`` sets them aside.
 The flat figures with the derates of the constraints are 12.3 to 35.4 ps larger
@@ -118,6 +125,9 @@ and ``read_views: 1 failed``. A ``shift.sdc`` with one pin name changed stopped
    [WARNING STA-0363] pin 'u_tap.test_mod$_DFFE_PN0P_/QN' not found.
 
 Each script exited with 1, and ``make views-check`` stopped with an error.
+
+Writing the views of the clock tree database took 10 minutes on 2 threads and
+``make views-check`` 2 minutes.
 
 Not run
 -------

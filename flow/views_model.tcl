@@ -13,14 +13,15 @@ read_sdc $out/func.sdc
 write_timing_model -library_name mgc_$corner $out/mgc_$corner.lib
 
 # The model's area is the sum of its cells. The chip's synthesis and floorplan
-# need the footprint, so the area is set to that of the die.
+# need the footprint, so the area is set to that of the die, and the line gets
+# the semicolon that the writer leaves off.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [format %.4f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
 set file [open $out/mgc_$corner.lib]
 set text [read $file]
 close $file
-if {[regsub {(\n\s*cell\s*\(\s*"?mgc"?\s*\)\s*\{\s*\n\s*area\s*:\s*)[0-9.eE+-]+} $text "\\1$area" text] != 1} {
+if {[regsub {(\n\s*cell\s*\(\s*"?mgc"?\s*\)\s*\{\s*\n\s*area\s*:\s*)[0-9.eE+-]+[ \t]*;?} $text "\\1$area;" text] != 1} {
   puts "views_model: no area line under cell mgc in mgc_$corner.lib"
   exit 1
 }

@@ -20,8 +20,10 @@ models are made from the written func SDC, one corner a session
 No final database of the current stage keys existed. The views were written
 from the flow run of those keys (synthesis f7d585c9, placement 9261d283, clock
 tree 2e5b0f21), from its placed database and then from its clock tree database.
-The SPEF was the placement estimate (``estimate_parasitics -placement
--spef_file``) in place of extraction. The GDS was made in the scratch folder
+They were written with the commands of ``make views`` but without
+``RCX_RULES``, so that ``flow/views.tcl`` wrote the placement estimate
+(``estimate_parasitics -placement -spef_file``) as the SPEF in place of
+extraction. The GDS was made in the scratch folder
 from a DEF of each database by the flow's own ``def2stream.py``, so it holds
 cells and pins but no routing.
 

@@ -131,6 +131,19 @@ foreach {name net} $touched {
 utl::info FLW 964 "[dict size $touched] nets changed, $rerouted routed ones cleared."
 
 global_route -end_incremental
+
+# An incremental detailed route of run 15 stopped after 13 minutes with
+# DRT-1231 on a pin of a net that the repairs never touched, next to new hold
+# cells. Every signal wire is therefore cleared and the router works from the
+# global routes, which keeps the nets' guides and costs one full route.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 965 "$cleared signal nets cleared for the detailed route."
 detailed_route -output_drc $::env(REPORT_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # fill cells and supplies

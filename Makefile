@@ -107,14 +107,25 @@ views-check:
 
 # the whole design from a clean checkout to GDS, the sign-off command and the
 # project's own checks; hours, outside ci
+# The netlist simulations run beside the sign-off command, and every later
+# check runs even when an earlier one fails, so that one run reports them all.
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || true
-	python3 scripts/check_macro_power.py $(SIGNOFF_OUT)/power/instances.tsv
+	status=0; \
+	$(MAKE) --output-sync=target -j2 signoff-run netlist-sims || status=1; \
+	python3 scripts/check_macro_power.py $(SIGNOFF_OUT)/power/instances.tsv || status=1; \
 	FLOORPLAN_DB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_DB=$(FINAL_DB) FINAL=1 \
-	  CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
-	DATABASE=$(FINAL_DB) openroad -python -exit scripts/check_keepout.py
-	$(MAKE) scan-sim bist-sim four-state-sim clock-report
-	python3 -c "import json,sys; v=json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict']; print(v); sys.exit(v != 'PASS')"
+	  CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	DATABASE=$(FINAL_DB) openroad -python -exit scripts/check_keepout.py || status=1; \
+	$(MAKE) clock-report || status=1; \
+	python3 -c "import json,sys; v=json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict']; print(v); sys.exit(v != 'PASS')" || status=1; \
+	exit $$status
+
+.PHONY: signoff-run netlist-sims
+signoff-run: flow-final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || true
+
+netlist-sims: flow-final
+	$(MAKE) -k scan-sim bist-sim four-state-sim
 
 # protocol models, outside ci
 model:

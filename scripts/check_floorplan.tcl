@@ -10,11 +10,16 @@ proc check {condition message} {
   }
 }
 
+# Fill and decap cells fill the rows after routing and are no part of the
+# instance area that utilization counts.
 proc instance_area {block} {
   set dbu [$block getDbUnitsPerMicron]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   return $area

@@ -122,7 +122,7 @@ signoff: flow-final
 
 .PHONY: signoff-run netlist-sims
 signoff-run: flow-final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || true
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record || true
 
 netlist-sims: flow-final
 	$(MAKE) -k scan-sim bist-sim four-state-sim

@@ -15,3 +15,7 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 10_frozen_outline (global route),439c195,global route and clock balance,-373.0,-488126.4,-141.2,0 (global route),,32517,131910,synthesis of deb94e3; sign-off constraints of 9560ac6 on global-route parasitics; WNS and TNS func at SS; hold the worst of func and shift at SS and FF; NDR taken off clock nets; 19 pclk delay buffers; 53.14% of the core
 13_clock_structure (clock tree),c9ef4ab,clock tree and repair,-109.2,-31855.1,-3.6,0 (global route),,,136295,run 10 placement (deb94e3 netlist) with the own clock structure; flow constraints on placement estimates; 13777 hold buffers; clk skew 86.4 ps SS 57.0 ps FF; global route database not written
 14_full_flow_clock_structure,79dee15,global route,-79.3,-38902.0,-17.1,0 (global route),,,,whole flow from synthesis with the clock structure, tracker change, grid and port buffers; flow constraints after the tree repair; placed WNS -100.7 ps (make flow-timing); 14213 hold buffers
+15_full_flow_route_signoff (placement),3ffdbb8,detailed placement,-100.7,-3318.0,12.3,,,,,stage keys of 3ffdbb8 from an empty build on 8 threads; func at SS on placement parasitics (make flow-timing); 76 endpoints; every figure to global route equal to run 14
+15_full_flow_route_signoff (sign-off timing),1b170b3,GDS and sign-off timing,-137.0,,-18.8,0 (global route),0 (router and ECO route),,,detailed route 56 min peak 23.9 GB on 8 threads; ECO 54 slew and 967 hold buffers and a full reroute; sign-off command's timing reports on extracted parasitics: func setup at SS 1624 endpoints; hold worst of every mode (scan_in ports); shift setup -1.9 ps; VDD drop 2.51%
+16_tracker_tap_leaf_balance (placement),48b712b,detailed placement,-24.8,-175.9,10.7,,,,104919,tracker pair flops and TAP falling edge; func at SS on placement parasitics (make flow-timing); 18 endpoints; first build with the splitter multiplexer gave -171.8 ps (217 endpoints) and was reverted
+16_tracker_tap_leaf_balance (global route),48b712b,global route,-139.3,-71608.1,8.2,0 (global route),,,,leaf balance 1087 delay buffers; flow constraints after the tree's repair; 12997 hold buffers; func at SS after the tree -76.1 ps; interfaces within 13.1 ps of their clock mean at SS

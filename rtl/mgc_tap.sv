@@ -87,7 +87,10 @@ module mgc_tap (
 
   // Test and BIST mode come from their own flops, not from a decode of the
   // instruction, because they select resets and macro inputs and must not glitch.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The update stage takes the falling edge of tck, as IEEE 1149.1 requires, so
+  // Update-IR and Test-Logic-Reset act within their own tck cycle. Its paths from
+  // the rising-edge flops have half a period.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
       test_mode <= 1'b0;

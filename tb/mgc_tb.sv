@@ -580,6 +580,7 @@ module mgc_tb;
 
   int unsigned since_fall;
   int unsigned since_rise;
+  bit reset_direct;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -590,14 +591,75 @@ module mgc_tb;
       if (since_rise < 1000)
         since_rise++;
     end
-    // two synchronizer flops and the output register make three cycles of latency either way
-    if (since_fall >= 4 && (!rst_n || since_rise <= 2)) begin
+    // Two synchronizer flops and the output register make three cycles of latency either way.
+    // In test mode rst_n bypasses the synchronizer and only the output register remains.
+    if (reset_direct ? since_fall >= 2 && (!rst_n || since_rise <= 1)
+                     : since_fall >= 4 && (!rst_n || since_rise <= 2)) begin
       if (req_tready || lkp_valid != '0 || rsp_credit != '0 || egr_tvalid)
         fail($sformatf("core in reset: req_tready %b lkp_valid %b rsp_credit %b egr_tvalid %b", req_tready,
                        lkp_valid, rsp_credit, egr_tvalid));
     end
     if (rst_n && since_rise > 2)
       since_fall = 0;
+  end
+
+  // tap controller and tdo as seen at the ports
+
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_e;
+
+  tap_state_e tap_state;
+  realtime tck_fall_time;
+  realtime trst_fall_time;
+
+  function automatic tap_state_e tap_next(tap_state_e state, bit tms_value);
+    case (state)
+      TAP_RESET: return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      TAP_UPDATE_IR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      tap_state <= TAP_RESET;
+    else
+      tap_state <= tap_next(tap_state, tms);
+  end
+
+  always @(negedge tck)
+    tck_fall_time = $realtime;
+
+  always @(negedge trst_n)
+    trst_fall_time = $realtime;
+
+  // tdo changes only at a falling tck edge, or at once when trst_n falls
+  always @(tdo) begin
+    if ($realtime != tck_fall_time && $realtime != trst_fall_time)
+      fail($sformatf("tap: tdo changed to %b at %0.3f ns, away from a falling tck edge", tdo, $realtime));
+  end
+
+  // tdo is 0 from the falling edge of every state but Shift-IR and Shift-DR
+  always @(negedge tck) begin
+    #1.0;
+    if (trst_n && tap_state != TAP_SHIFT_IR && tap_state != TAP_SHIFT_DR && tdo !== 1'b0)
+      fail($sformatf("tap: tdo %b after the falling edge in state %s", tdo, tap_state.name()));
   end
 
   // apb master
@@ -923,6 +985,89 @@ module mgc_tb;
       tap_shift_dr(32, 64'h0, data);
       if (data[31:0] != IDCODE_VALUE)
         fail($sformatf("tap %s: IDCODE %08h, expected %08h", when, data[31:0], IDCODE_VALUE));
+    endtask
+
+    // tck stops low after the falling edge of the cycle just taken
+    task tap_park();
+      tck_running = 0;
+      if (tck)
+        @(negedge tck);
+      #2.0;
+    endtask
+
+    // the first rising edge after a park takes tms_value
+    task tap_resume(input bit tms_value);
+      tms = tms_value;
+      tdi = 1'b0;
+      #2.0;
+      tck_running = 1;
+      @(posedge tck);
+    endtask
+
+    task tap_steps(input bit [15:0] tms_values, input bit [15:0] tdi_values, input int unsigned count);
+      bit seen;
+      for (int i = 0; i < count; i++)
+        tap_step(tms_values[i], tdi_values[i], seen);
+    endtask
+
+    // From Run-Test/Idle to target. On the instruction side SCAN is shifted in, so
+    // that the Update-IR on the way to Test-Logic-Reset sets test mode once more.
+    task tap_walk(input tap_state_e target);
+      case (target)
+        TAP_IDLE: ;
+        TAP_SELECT_DR: tap_steps(16'b1, 16'b0, 1);
+        TAP_CAPTURE_DR: tap_steps(16'b01, 16'b0, 2);
+        TAP_SHIFT_DR: tap_steps(16'b001, 16'b0, 3);
+        TAP_EXIT1_DR: tap_steps(16'b101, 16'b0, 3);
+        TAP_PAUSE_DR: tap_steps(16'b0101, 16'b0, 4);
+        TAP_EXIT2_DR: tap_steps(16'b10101, 16'b0, 5);
+        TAP_UPDATE_DR: tap_steps(16'b1101, 16'b0, 4);
+        TAP_SELECT_IR: tap_steps(16'b11, 16'b0, 2);
+        TAP_CAPTURE_IR: tap_steps(16'b011, 16'b0, 3);
+        TAP_SHIFT_IR: tap_steps(16'b000_0011, 16'b010_0000, 7);
+        TAP_EXIT1_IR: tap_steps(16'b1000_0011, 16'b0010_0000, 8);
+        TAP_PAUSE_IR: tap_steps(16'b0_1000_0011, 16'b0010_0000, 9);
+        TAP_EXIT2_IR: tap_steps(16'b10_1000_0011, 16'b0010_0000, 10);
+        TAP_UPDATE_IR: tap_steps(16'b1_1000_0011, 16'b0010_0000, 9);
+      endcase
+    endtask
+
+    // In test mode rst_n replaces the synchronized core reset, so req_tready falls at
+    // the first clk edge. Through the synchronizer it falls at the third or fourth.
+    task core_reset_edges(output int unsigned edges);
+      @(posedge clk);
+      #0.1;
+      if (!req_tready)
+        fail("tap: req_tready low before the reset that probes test mode");
+      rst_n = 1'b0;
+      model.core_reset();
+      edges = 0;
+      while (req_tready && edges < 8) begin
+        @(posedge clk);
+        edges++;
+        @(negedge clk);
+      end
+      #50.0;
+      rst_n = 1'b1;
+      repeat (8) @(posedge clk);
+    endtask
+
+    task check_test_mode(input bit expected, input string when);
+      int unsigned edges;
+      reset_direct = expected;
+      core_reset_edges(edges);
+      reset_direct = 0;
+      if (expected && edges > 1)
+        fail($sformatf("tap %s: test mode 0, req_tready fell %0d clk edges after rst_n", when, edges));
+      if (!expected && (edges < 3 || edges > 4))
+        fail($sformatf("tap %s: test mode 1, req_tready fell %0d clk edges after rst_n", when, edges));
+    endtask
+
+    task read_status(output bit [13:0] status);
+      bit [63:0] data;
+      tap_instruction(IR_MBIST_STATUS);
+      tap_shift_dr(14, 64'd0, data);
+      status = data[13:0];
     endtask
 
     // waits on traffic
@@ -1737,6 +1882,125 @@ module mgc_tb;
       check_counters();
     endtask
 
+    // IEEE 1149.1 rules at the ports
+    task test_tap();
+      bit [63:0] data;
+      bit [13:0] status;
+      longint unsigned start;
+      bit [12:0] expected_fail;
+
+      expected_fail = '0;
+      if ($test$plusargs("mem_fault_hdr"))
+        expected_fail[12] = 1;
+      if ($test$plusargs("mem_fault_rf"))
+        expected_fail[11:8] = 4'hF;
+      if ($test$plusargs("mem_fault_bank"))
+        expected_fail[7:0] = 8'hFF;
+
+      // IDCODE after Test-Logic-Reset, bit 0 first on tdo at the first falling edge of Shift-DR
+      tck_running = 1;
+      tap_reset();
+      tap_steps(16'b001, 16'b0, 3);
+      tap_park();
+      if (tap_state != TAP_SHIFT_DR || tdo !== 1'b1)
+        fail($sformatf("tap: tdo %b in %s after Test-Logic-Reset, IDCODE bit 0 is 1", tdo, tap_state.name()));
+
+      // trst_n clears tdo at once, without tck
+      trst_n = 1'b0;
+      #1.0;
+      if (tdo !== 1'b0)
+        fail("tap: tdo still high 1 ns after trst_n fell");
+      #9.0;
+      trst_n = 1'b1;
+      tap_resume(1'b0);
+      check_idcode("after trst_n in Shift-DR");
+
+      // every opcode but IDCODE, MBIST and MBIST_STATUS selects the 1-bit bypass, which captures 0
+      for (int opcode = 0; opcode < 16; opcode++) begin
+        bit [39:0] pattern;
+        if (4'(opcode) == IR_IDCODE || 4'(opcode) == IR_MBIST || 4'(opcode) == IR_MBIST_STATUS)
+          continue;
+        tap_instruction(4'(opcode));
+        pattern = {8'($urandom), $urandom};
+        tap_shift_dr(40, {24'd0, pattern}, data);
+        if (data[39:0] != {pattern[38:0], 1'b0})
+          fail($sformatf("tap opcode %04b: data register gave %010h for %010h, a 1-bit bypass expected", opcode,
+                         data[39:0], pattern));
+      end
+
+      // SCAN takes effect at the falling edge in Update-IR, before the next rising edge
+      tap_walk(TAP_UPDATE_IR);
+      #1.0;
+      if (tap_state != TAP_UPDATE_IR)
+        fail($sformatf("tap: bench walk ended in %s, Update-IR expected", tap_state.name()));
+      tap_park();
+      check_test_mode(1'b1, "parked in Update-IR after SCAN");
+      tap_resume(1'b0);
+      check_test_mode(1'b1, "in Run-Test/Idle after SCAN");
+
+      // trst_n alone with tck stopped clears test mode
+      tap_park();
+      trst_n = 1'b0;
+      #10.0;
+      trst_n = 1'b1;
+      check_test_mode(1'b0, "after trst_n with tck stopped");
+      tap_resume(1'b0);
+
+      // five tck cycles with tms high clear test mode from every state
+      for (int p = TAP_IDLE; p <= TAP_UPDATE_IR; p++) begin
+        tap_state_e target;
+        target = tap_state_e'(p);
+        tap_instruction(IR_SCAN);
+        check_test_mode(1'b1, $sformatf("before the walk to %s", target.name()));
+        tap_walk(target);
+        #1.0;
+        if (tap_state != target)
+          fail($sformatf("tap: bench walk ended in %s, %s expected", tap_state.name(), target.name()));
+        tap_steps(16'b11111, 16'b0, 5);
+        tap_park();
+        if (tap_state != TAP_RESET)
+          fail($sformatf("tap: bench in %s after five cycles with tms high", tap_state.name()));
+        check_test_mode(1'b0, $sformatf("after five cycles with tms high from %s", target.name()));
+        tap_resume(1'b1);
+        tap_idle();
+        check_idcode($sformatf("after Test-Logic-Reset from %s", target.name()));
+      end
+
+      // MBIST starts at the falling edge in Update-IR, while tck stays stopped there
+      tap_steps(16'b1_1000_0011, 16'b0_0011_0000, 9);
+      tap_park();
+      repeat (4000) @(posedge clk);
+      tap_resume(1'b0);
+      read_status(status);
+      if (status != {expected_fail, 1'b1})
+        fail($sformatf("tap: MBIST_STATUS %014b 4000 cycles after the Update-IR of MBIST, done expected", status));
+
+      // a second MBIST load toggles the start once more and restarts the march
+      start = cycle;
+      tap_instruction(IR_MBIST);
+      read_status(status);
+      if (status[0])
+        fail("tap: done still set after a second MBIST load");
+      while (!status[0] && cycle - start < 6000)
+        read_status(status);
+      if (status != {expected_fail, 1'b1})
+        fail($sformatf("tap: MBIST_STATUS %014b %0d cycles after a second MBIST load", status, cycle - start));
+
+      // five cycles with tms high from Pause-DR of a status scan stop the march
+      tap_instruction(IR_MBIST);
+      tap_instruction(IR_MBIST_STATUS);
+      tap_steps(16'b0101, 16'b0, 4);
+      tap_steps(16'b11111, 16'b0, 5);
+      tap_park();
+      repeat (4500) @(posedge clk);
+      tap_resume(1'b1);
+      tap_idle();
+      read_status(status);
+      if (status[0])
+        fail("tap: the march ran to done after five cycles with tms high from Pause-DR");
+      tap_instruction(IR_IDCODE);
+    endtask
+
     task test_bist();
       bit [63:0] data;
       bit [12:0] expected_fail;
@@ -2241,6 +2505,7 @@ module mgc_tb;
     collision_cycles = 0;
     since_fall = 0;
     since_rise = 0;
+    reset_direct = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       credits[c] = 0;
       burst_active[c] = 0;
@@ -2303,7 +2568,10 @@ module mgc_tb;
       end
       "resets": run.test_resets();
       "apb": run.test_apb();
-      "bist": run.test_bist();
+      "bist": begin
+        run.test_tap();
+        run.test_bist();
+      end
       "model": run.test_model();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -506,12 +506,12 @@ An instruction is loaded from Run-Test/Idle in ten rising ``tck`` edges.
      - Run-Test/Idle
 
 ``tdo`` shows the captured 0001 at edges 5 to 8, bit 0 first. The new
-instruction, test mode and BIST mode take effect at edge 10, the edge that
-leaves Update-IR. A data register scan from Run-Test/Idle takes ``tms`` 1, 0,
-0, captures at the third edge, then shifts one bit an edge with ``tms`` 1 on
-the last bit and returns with ``tms`` 1, 0. The edge of every TAP action and
-the TAP's reset by ``tms`` and by ``trst_n`` are given in the interface
-specification (section TAP).
+instruction, test mode and BIST mode take effect at the falling edge between
+edges 9 and 10, in Update-IR. A data register scan from Run-Test/Idle takes
+``tms`` 1, 0, 0, captures at the third edge, then shifts one bit an edge with
+``tms`` 1 on the last bit and returns with ``tms`` 1, 0. The edge of every TAP
+action and the TAP's reset by ``tms`` and by ``trst_n`` are given in the
+interface specification (section TAP).
 
 Scan chains
 ~~~~~~~~~~~
@@ -558,9 +558,9 @@ Scan protocol
 1. Hold ``rst_n``, ``presetn`` and ``trst_n`` high, with ``trst_n`` pulsed
    low first or the TAP taken through Test-Logic-Reset.
 2. Load SCAN (0010) with the instruction load above, ``tdi`` 0, 1, 0, 0 at
-   edges 5 to 8. Test mode is set at edge 10 and replaces each synchronized
-   reset by its port. Leave the TAP in Run-Test/Idle with ``tms`` low and
-   stop ``tck``.
+   edges 5 to 8. Test mode is set at the falling edge after edge 9 and
+   replaces each synchronized reset by its port. Leave the TAP in
+   Run-Test/Idle with ``tms`` low and stop ``tck``.
 3. Shift with ``scan_en`` held high, ``clk`` and ``pclk`` in phase at 10 ns.
    The chains shift on the rising edges. ``scan_in`` and the other ``clk`` and
    ``pclk`` inputs may change from a rising edge to 4 ns after it, and

@@ -593,7 +593,9 @@ TAP
 
 The TAP follows IEEE 1149.1. The instruction register is 4 bits, Capture-IR
 loads 0001, and Test-Logic-Reset and ``trst_n`` select IDCODE. Registers shift
-least significant bit first toward ``tdo``.
+least significant bit first toward ``tdo``. The block's ports are not chip
+pins, so the TAP has no boundary-scan register, and EXTEST and SAMPLE/PRELOAD
+are not implemented.
 
 .. list-table:: TAP edges
    :header-rows: 1
@@ -610,17 +612,16 @@ least significant bit first toward ``tdo``.
    * - instruction or data register shifted by one bit
      - every rising edge taken in Shift-IR or Shift-DR
    * - instruction, test mode and BIST mode updated, BIST start toggled
-     - rising edge that leaves Update-IR
+     - falling edge in Update-IR
    * - data register updated
      - none, because no data register has an update stage
    * - ``tdo`` changes
      - falling
 
-IEEE 1149.1 updates the instruction on the falling edge in Update-IR, so the
-update here comes half a ``tck`` period later, and a tester that stops ``tck``
-must give that rising edge first. At each falling edge ``tdo`` takes bit 0 of
-the instruction shift register in Shift-IR, bit 0 of the data register in
-Shift-DR and 0 in every other state.
+An update is complete once ``tck`` has fallen in Update-IR, so a tester may
+stop ``tck`` there. At each falling edge ``tdo`` takes bit 0 of the instruction
+shift register in Shift-IR, bit 0 of the data register in Shift-DR and 0 in
+every other state.
 
 .. list-table:: TAP reset
    :header-rows: 1
@@ -630,19 +631,19 @@ Shift-DR and 0 in every other state.
      - Result
    * - ``tms`` high at five rising edges
      - controller in Test-Logic-Reset from any state
-   * - first rising edge taken in Test-Logic-Reset, ``tms`` at either value
+   * - every falling edge in Test-Logic-Reset
      - instruction IDCODE, test mode 0, BIST mode 0
    * - ``trst_n`` low
      - at once and without ``tck``: controller in Test-Logic-Reset,
        instruction IDCODE, instruction shift register 0001, data register 0,
        test mode, BIST mode and the BIST start toggle 0, ``tdo`` 0
 
-From an unknown state, a tester that resets the TAP through ``tms`` alone
-must give six rising edges, five with ``tms`` high and one more at either
-value, before test mode and BIST mode are known to be 0. ``trst_n`` is
-asynchronous and needs no clock. Its minimum length is given under Resets at
-the ports. The two-flop synchronizers that bring done and the fail bits into
-``tck`` are not reset, and fill within two rising edges.
+Five ``tck`` cycles with ``tms`` high therefore clear test mode and BIST mode
+from any state, because the falling edge of the fifth cycle comes in
+Test-Logic-Reset. ``trst_n`` is asynchronous and needs no clock. Its minimum
+length is given under Resets at the ports. The two-flop synchronizers that
+bring done and the fail bits into ``tck`` are not reset, and fill within two
+rising edges.
 
 .. list-table:: Instructions
    :header-rows: 1

@@ -103,8 +103,8 @@ Length
 The start passes a three-flop synchronizer into ``clk``, and the BIST mode bit
 a two-flop one, so a start is never seen before its mode. The controller
 starts when the synchronized toggle differs from its own copy, which is one
-flop later. The count below is in rising ``clk`` edges from the rising ``tck``
-edge at which the TAP updates its instruction to MBIST.
+flop later. The count below is in rising ``clk`` edges from the falling ``tck``
+edge in Update-IR at which the TAP updates its instruction to MBIST.
 
 .. list-table:: Cycles to done
    :header-rows: 1
@@ -131,26 +131,30 @@ first synchronizer stage resolves late, done comes one cycle later. At
 1.125 GHz the test takes 3.42 us, against the specification's limit of 50,000
 cycles.
 
-An RTL simulation gave exactly this count. The bench of
-``scripts/bist_sim.sh`` was compiled with Verilator 5.046 on the RTL of commit
-3ffdbb8 in place of a netlist, with a monitor on the controller. The
-controller started at the fourth ``clk`` edge after the update, moved to
-group 2 at 2,560 edges after that, finished sequencing 1,280 edges later and
-set done at the 3,850th edge. The count was the same in the clean run and in
-13 runs with a fault in one macro each.
+An RTL simulation gave exactly this count. The bench of ``scripts/bist_sim.sh``
+was compiled with Verilator 5.046 on the RTL of commit 3ffdbb8 in place of a
+netlist, with a monitor on the controller. The controller started at the fourth
+``clk`` edge after the update, moved to group 2 at 2,560 edges after that,
+finished sequencing 1,280 edges later and set done at the 3,850th edge. The
+count was the same in the clean run and in 13 runs with a fault in one macro
+each. The same bench on the RTL of commit 9f63d3d, which moved the update from
+the rising edge that leaves Update-IR to the falling edge in Update-IR, saw the
+start toggle once per MBIST load, 20 ns earlier than before, and done again at
+the 3,850th edge after it.
 
-Done and the fail bits reach the TAP through two-flop ``tck`` synchronizers,
-so a Capture-DR of MBIST_STATUS shows their state at the rising ``tck`` edge
-two before the capture. A tester or bench that polls MBIST_STATUS therefore
-sees done only at the end of a whole status scan. At 25 MHz the MBIST_STATUS
-load takes 10 ``tck`` periods (450 ``clk`` cycles) and each status scan 19
-periods (856 cycles), with its capture at the third rising edge, 100 ns into
-the scan. Done at 3,850 cycles is first captured in the fifth status scan,
-which ends 4,730 cycles after the MBIST load (450 + 5 x 856). A count that
-starts at the beginning of the MBIST load adds the load's own 450 cycles and
-gives 5,180 or 5,181, with the phase between ``tck`` and ``clk``. The RTL
-bench counts that way, and so has ``scripts/bist_sim.sh`` since commit
-c2a2722.
+Done and the fail bits reach the TAP through two-flop ``tck`` synchronizers, so
+a Capture-DR of MBIST_STATUS shows their state at the rising ``tck`` edge two
+before the capture. A tester or bench that polls MBIST_STATUS therefore sees
+done only at the end of a whole status scan. At 25 MHz the MBIST_STATUS load
+takes 10 ``tck`` periods (450 ``clk`` cycles) and each status scan 19 periods
+(856 cycles), with its capture at the third rising edge, 100 ns into the scan.
+The update comes half a ``tck`` period (22 or 23 ``clk`` cycles) before the end
+of the MBIST load, so done is set about 3,828 cycles after that end. It is
+first captured in the fifth status scan, which ends 4,730 cycles after the
+MBIST load (450 + 5 x 856). A count that starts at the beginning of the MBIST
+load adds the load's own 450 cycles and gives 5,180 or 5,181, with the phase
+between ``tck`` and ``clk``. The RTL bench counts that way, and so has
+``scripts/bist_sim.sh`` since commit c2a2722.
 
 .. list-table:: Measured results
    :header-rows: 1
@@ -180,6 +184,12 @@ c2a2722.
    * - bench of ``scripts/bist_sim.sh`` on the RTL, clean and with a fault
        in each macro alone
      - RTL of commit 3ffdbb8
+     - 5,181 cycles from the start of the MBIST load, done set by the
+       controller at 3,850
+     - none, and in each fault run only the faulty macro's bit
+   * - bench of ``scripts/bist_sim.sh`` on the RTL, clean and with a fault
+       in each macro alone
+     - RTL of commit 9f63d3d
      - 5,181 cycles from the start of the MBIST load, done set by the
        controller at 3,850
      - none, and in each fault run only the faulty macro's bit
@@ -213,10 +223,10 @@ scan are given in the integration notes (section TAP).
      - MBIST_STATUS, 14 bits
      - keeps BIST mode as it was
 
-BIST mode is set at the rising ``tck`` edge that leaves Update-IR with MBIST.
-It stays set while the instruction register is updated with MBIST or
-MBIST_STATUS and clears when it is updated with any other instruction, in
-Test-Logic-Reset and on ``trst_n``. Clearing BIST mode stops a running test
+BIST mode is set at the falling ``tck`` edge in Update-IR with MBIST. It stays
+set while the instruction register is updated with MBIST or MBIST_STATUS and
+clears when it is updated with any other instruction, at the first falling edge
+in Test-Logic-Reset and on ``trst_n``. Clearing BIST mode stops a running test
 and leaves done and the fail bits as they were. MBIST also clears test mode.
 While BIST mode is set, the collars give every macro to the controller, and
 functional accesses to the macros are lost.
@@ -263,7 +273,7 @@ reset ends. BIST mode stays set in the TAP and the collars keep the macros,
 but no operation is issued and done stays 0. The tester must therefore follow
 these rules:
 
-* The ``tck`` edge that leaves Update-IR with MBIST comes at least four rising
+* The falling ``tck`` edge in Update-IR with MBIST comes at least four rising
   ``clk`` edges after ``rst_n`` rises.
 * ``rst_n`` stays high from that edge until the result has been read.
 * After a core reset that may have met the start, MBIST is loaded again,

@@ -710,8 +710,10 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions IDCODE, BYPASS, SCAN, MBIST and MBIST_STATUS. ``tdo`` changes on
-the falling edge of ``tck`` and is driven at all times. Opcodes and data
-registers are in the interface specification.
+the falling edge of ``tck`` and is driven at all times. The instruction
+register's update stage and the test and BIST mode bits take the falling edge
+too, so their paths from the controller have half a ``tck`` period (20 ns).
+Opcodes and data registers are in the interface specification.
 
 Clocking
 --------

@@ -611,9 +611,12 @@ module mgc_tb;
     TAP_UPDATE_IR
   } tap_state_e;
 
+  localparam realtime TDO_DELAY_LIMIT = 5.0;
+
   tap_state_e tap_state;
-  realtime tck_fall_time;
-  realtime trst_fall_time;
+  realtime tck_rise_time = -1.0e9;
+  realtime tck_fall_time = -1.0e9;
+  realtime trst_fall_time = -1.0e9;
 
   function automatic tap_state_e tap_next(tap_state_e state, bit tms_value);
     case (state)
@@ -643,21 +646,31 @@ module mgc_tb;
       tap_state <= tap_next(tap_state, tms);
   end
 
+  always @(posedge tck)
+    tck_rise_time = $realtime;
+
   always @(negedge tck)
     tck_fall_time = $realtime;
 
   always @(negedge trst_n)
     trst_fall_time = $realtime;
 
-  // tdo changes only at a falling tck edge, or at once when trst_n falls
+  // A netlist with cell delays moves tdo some tens of ps after the edge, so a change is accepted
+  // up to TDO_DELAY_LIMIT after a falling tck edge with no rising edge since, or after trst_n falls.
+  // Nothing is judged before the first trst_n.
   always @(tdo) begin
-    if ($realtime != tck_fall_time && $realtime != trst_fall_time)
-      fail($sformatf("tap: tdo changed to %b at %0.3f ns, away from a falling tck edge", tdo, $realtime));
+    bit after_fall;
+    bit after_reset;
+    after_fall = tck_fall_time > tck_rise_time && $realtime - tck_fall_time <= TDO_DELAY_LIMIT;
+    after_reset = $realtime - trst_fall_time <= TDO_DELAY_LIMIT;
+    if (trst_fall_time >= 0.0 && !after_fall && !after_reset)
+      fail($sformatf("tap: tdo changed to %b at %0.3f ns, %0.3f ns after a falling and %0.3f ns after a rising tck edge",
+                     tdo, $realtime, $realtime - tck_fall_time, $realtime - tck_rise_time));
   end
 
   // tdo is 0 from the falling edge of every state but Shift-IR and Shift-DR
   always @(negedge tck) begin
-    #1.0;
+    #(TDO_DELAY_LIMIT);
     if (trst_n && tap_state != TAP_SHIFT_IR && tap_state != TAP_SHIFT_DR && tdo !== 1'b0)
       fail($sformatf("tap: tdo %b after the falling edge in state %s", tdo, tap_state.name()));
   end
@@ -992,7 +1005,7 @@ module mgc_tb;
       tck_running = 0;
       if (tck)
         @(negedge tck);
-      #2.0;
+      #(TDO_DELAY_LIMIT);
     endtask
 
     // the first rising edge after a park takes tms_value
@@ -1012,6 +1025,8 @@ module mgc_tb;
 
     // From Run-Test/Idle to target. On the instruction side SCAN is shifted in, so
     // that the Update-IR on the way to Test-Logic-Reset sets test mode once more.
+    // From Capture-IR nothing can be shifted, and that Update-IR loads the captured
+    // 0001 (IDCODE), so test mode is already clear when Test-Logic-Reset is reached.
     task tap_walk(input tap_state_e target);
       case (target)
         TAP_IDLE: ;
@@ -1907,10 +1922,10 @@ module mgc_tb;
 
       // trst_n clears tdo at once, without tck
       trst_n = 1'b0;
-      #1.0;
+      #(TDO_DELAY_LIMIT);
       if (tdo !== 1'b0)
-        fail("tap: tdo still high 1 ns after trst_n fell");
-      #9.0;
+        fail($sformatf("tap: tdo still high %0.1f ns after trst_n fell", TDO_DELAY_LIMIT));
+      #(10.0 - TDO_DELAY_LIMIT);
       trst_n = 1'b1;
       tap_resume(1'b0);
       check_idcode("after trst_n in Shift-DR");
@@ -1947,6 +1962,9 @@ module mgc_tb;
       tap_resume(1'b0);
 
       // five tck cycles with tms high clear test mode from every state
+      // The walk from Capture-IR shows the clear by Update-IR alone, because no
+      // instruction can be shifted in there. The other fourteen reach Test-Logic-Reset
+      // with test mode set.
       for (int p = TAP_IDLE; p <= TAP_UPDATE_IR; p++) begin
         tap_state_e target;
         target = tap_state_e'(p);

@@ -513,6 +513,10 @@ edges 9 and 10, in Update-IR. A data register scan from Run-Test/Idle takes
 action and the TAP's reset by ``tms`` and by ``trst_n`` are given in the
 interface specification (section TAP).
 
+Five rising edges with ``tms`` high take the TAP to Test-Logic-Reset from any
+state. Test mode and BIST mode clear only at the falling edge after the fifth,
+so ``tck`` must fall once more before it is stopped.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -582,10 +586,10 @@ Scan protocol
    each chain is on ``scan_out`` as soon as ``scan_en`` is high, before the
    first shift edge.
 6. To leave, load IDCODE (0001) or BYPASS (1111), take the TAP through
-   Test-Logic-Reset or pulse ``trst_n``. Then assert ``rst_n`` and
-   ``presetn`` for their minimum lengths with ``clk`` and ``pclk`` running,
-   because the state after scan is arbitrary and the synchronized resets,
-   which have not seen a reset, take over again.
+   Test-Logic-Reset with the falling edge that follows, or pulse ``trst_n``.
+   Then assert ``rst_n`` and ``presetn`` for their minimum lengths with
+   ``clk`` and ``pclk`` running, because the state after scan is arbitrary
+   and the synchronized resets, which have not seen a reset, take over again.
 
 The macros have no bypass. In shift their clock gates are open and their
 enables follow the shifted data, so their contents are lost and their read

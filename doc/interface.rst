@@ -621,7 +621,9 @@ are not implemented.
 An update is complete once ``tck`` has fallen in Update-IR, so a tester may
 stop ``tck`` there. At each falling edge ``tdo`` takes bit 0 of the instruction
 shift register in Shift-IR, bit 0 of the data register in Shift-DR and 0 in
-every other state.
+every other state. A netlist with cell delays changes ``tdo`` some tens of
+picoseconds after the edge, so a checker should accept a change up to 5 ns
+after a falling edge of ``tck`` or of ``trst_n``, and at no other time.
 
 .. list-table:: TAP reset
    :header-rows: 1
@@ -638,12 +640,13 @@ every other state.
        instruction IDCODE, instruction shift register 0001, data register 0,
        test mode, BIST mode and the BIST start toggle 0, ``tdo`` 0
 
-Five ``tck`` cycles with ``tms`` high therefore clear test mode and BIST mode
-from any state, because the falling edge of the fifth cycle comes in
-Test-Logic-Reset. ``trst_n`` is asynchronous and needs no clock. Its minimum
-length is given under Resets at the ports. The two-flop synchronizers that
-bring done and the fail bits into ``tck`` are not reset, and fill within two
-rising edges.
+From any state, five rising edges with ``tms`` high bring the controller to
+Test-Logic-Reset, and test mode and BIST mode clear at the falling edge that
+follows the fifth of them. A tester that stops ``tck`` high after that rising
+edge leaves both modes as they were until ``tck`` falls. ``trst_n`` is
+asynchronous and needs no clock. Its minimum length is given under Resets at
+the ports. The two-flop synchronizers that bring done and the fail bits into
+``tck`` are not reset, and fill within two rising edges.
 
 .. list-table:: Instructions
    :header-rows: 1

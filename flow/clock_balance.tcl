@@ -149,3 +149,89 @@ proc balance_clocks {step estimate} {
   utl::info FLW 985 [format "Clock balance %s: %d delay buffers, taps at %.1f ps, the earliest %.1f ps early." \
     $step $added $target $worst]
 }
+
+proc driver_loads {output_pin} {
+  return [get_pins -of_objects [get_nets -of_objects $output_pin] -filter "direction==input"]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# clk leaf drivers with the mean arrival at their registers
+proc leaf_arrivals {} {
+  set arrivals {}
+  foreach driver [leaf_drivers] {
+    lassign $driver inst family input_pin output_pin
+    set tap [tap_above $inst]
+    if {$tap eq "NULL" || ![string match clk_tap_* [$tap getName]]} {
+      continue
+    }
+    lappend arrivals [list $inst $family $output_pin [mean_arrival [driver_loads $output_pin]]]
+  }
+  return $arrivals
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# The tree builder leaves the leaf drivers of one tap up to 80 ps apart, with
+# some a buffer level deeper than others. A driver whose registers are early
+# gets a small buffer in front of its clock input, one a round, and a late one
+# a larger size. The target is a high percentile rather than the latest driver,
+# so that a few late clusters don't set the insertion delay of every register.
+proc balance_leaves {step estimate} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set tolerance 12.0
+  set added 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set arrivals [leaf_arrivals]
+    set target [percentile [lmap entry $arrivals {lindex $entry 3}] 0.9]
+    set count 0
+    foreach entry $arrivals {
+      lassign $entry inst family output_pin mean
+      if {$target - $mean <= $tolerance} {
+        continue
+      }
+      set input [$inst findITerm [expr {$family eq "gate" ? "CLK" : "A"}]]
+      add_driver $block $buffer "[$inst getName]_skew$round" [$input getNet] [list $input]
+      incr count
+    }
+    if {!$count} {
+      break
+    }
+    incr added $count
+    detailed_placement
+    {*}$estimate
+  }
+
+  # late drivers one size up at a time
+  set arrivals [leaf_arrivals]
+  set target [percentile [lmap entry $arrivals {lindex $entry 3}] 0.9]
+  set resized 0
+  foreach entry $arrivals {
+    lassign $entry inst family output_pin mean
+    if {$mean - $target <= $tolerance} {
+      continue
+    }
+    set loads [driver_loads $output_pin]
+    set before [$inst getMaster]
+    best_size $inst [dict get $::clock_families $family] [list mean_arrival $loads] $target $output_pin
+    if {[$inst getMaster] ne $before} {
+      incr resized
+    }
+  }
+  detailed_placement
+  {*}$estimate
+
+  set values [lmap entry [leaf_arrivals] {lindex $entry 3}]
+  utl::info FLW 986 [format "Leaf balance %s: %d delay buffers, %d drivers resized, leaf means %.1f to %.1f ps, target %.1f ps." \
+    $step $added $resized [percentile $values 0.0] [percentile $values 1.0] $target]
+}

@@ -15,6 +15,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 balance_clocks "after the tree" {estimate_parasitics -placement}
+balance_leaves "after the tree" {estimate_parasitics -placement}
 
 report_worst_slack -max
 report_worst_slack -min

@@ -8,8 +8,9 @@ set ::clock_families {
   leaf {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 }
-# about 55 ps at the typical corner, against the limit of 60
-set ::clock_slew_limit 105.0
+# SS slews run about 1.5 times the typical corner's, so 90 ps here holds the
+# typical limit of 60 ps
+set ::clock_slew_limit 90.0
 
 proc median {values} {
   set sorted [lsort -real $values]
@@ -82,16 +83,21 @@ proc tap_median {pins} {
   return [median [lmap pin $pins {arrival $pin}]]
 }
 
-# Each tap is brought to the latest tap's median input at the leaf drivers,
-# by added buffers where it is far early and then by its size. The leaf
-# drivers themselves are sized by their load where they are made.
+proc driver_loads {output_pin} {
+  return [get_pins -of_objects [get_nets -of_objects $output_pin] -filter "direction==input"]
+}
+
+# Each tap is brought to the latest tap's median register arrival, by added
+# buffers where it is far early and then by its size. The registers, not the
+# leaf drivers' inputs, are measured, because the leaf balance below puts
+# delay between a tap and some of its leaf drivers on purpose.
 proc tap_inputs {} {
   set inputs [dict create]
   foreach driver [leaf_drivers] {
     lassign $driver inst family input_pin output_pin
     set tap [tap_above $inst]
     if {$tap ne "NULL"} {
-      dict lappend inputs [$tap getName] $input_pin
+      dict lappend inputs [$tap getName] {*}[driver_loads $output_pin]
     }
   }
   return $inputs
@@ -150,9 +156,6 @@ proc balance_clocks {step estimate} {
     $step $added $target $worst]
 }
 
-proc driver_loads {output_pin} {
-  return [get_pins -of_objects [get_nets -of_objects $output_pin] -filter "direction==input"]
-}
 
 proc mean_arrival {pins} {
   set sum 0.0
@@ -162,46 +165,103 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# clk leaf drivers with the mean arrival at their registers
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# clk leaf drivers: name {instance family output pin mean register arrival}
 proc leaf_arrivals {} {
-  set arrivals {}
+  set arrivals [dict create]
   foreach driver [leaf_drivers] {
     lassign $driver inst family input_pin output_pin
     set tap [tap_above $inst]
     if {$tap eq "NULL" || ![string match clk_tap_* [$tap getName]]} {
       continue
     }
-    lappend arrivals [list $inst $family $output_pin [mean_arrival [driver_loads $output_pin]]]
+    dict set arrivals [$inst getName] [list $inst $family $output_pin [mean_arrival [driver_loads $output_pin]]]
   }
   return $arrivals
 }
 
-proc percentile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
 }
 
-# The tree builder leaves the leaf drivers of one tap up to 80 ps apart, with
-# some a buffer level deeper than others. A driver whose registers are early
-# gets a small buffer in front of its clock input, one a round, and a late one
-# a larger size. The target is a high percentile rather than the latest driver,
-# so that a few late clusters don't set the insertion delay of every register.
+# the clock cells between a leaf driver and its tap, the driver first
+proc branch_of {inst} {
+  set branch [list $inst]
+  while {1} {
+    set driver [driver_term [[clock_input $inst] getNet]]
+    if {$driver eq "NULL"} {
+      return $branch
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clk_tap_[0-9]_[0-9]$} [$inst getName]]} {
+      return $branch
+    }
+    lappend branch $inst
+  }
+}
+
+proc clock_registers_mean {} {
+  set values {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
+    set value [arrival $pin]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+# The tree builder leaves the leaf drivers of one tap up to 80 ps apart, some a
+# buffer level deeper than others. Each round measures every leaf driver's
+# registers against a target fixed at the start, finds the highest cell of each
+# branch whose every driver below is early by more than the tolerance, and puts
+# a BUFx2 in front of it. Shared cells take the delay first, so that clock
+# reconvergence pessimism removes it for paths inside the branch. Late drivers
+# then go one size up at a time. The target is a high percentile rather than
+# the latest driver, so that a few late clusters don't set the insertion delay
+# of every register.
 proc balance_leaves {step estimate} {
   set block [ord::get_db_block]
   set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set tolerance 12.0
+  set arrivals [leaf_arrivals]
+  set target [percentile [lmap {name entry} $arrivals {lindex $entry 3}] 0.9]
+  set before [clock_registers_mean]
+
   set added 0
-  for {set round 1} {$round <= 4} {incr round} {
-    set arrivals [leaf_arrivals]
-    set target [percentile [lmap entry $arrivals {lindex $entry 3}] 0.9]
+  for {set round 1} {$round <= 6} {incr round} {
+    # least earliness below each clock cell
+    set early [dict create]
+    set parent [dict create]
+    dict for {name entry} $arrivals {
+      set margin [expr {$target - [lindex $entry 3]}]
+      set branch [branch_of [lindex $entry 0]]
+      for {set index 0} {$index < [llength $branch]} {incr index} {
+        set cell [[lindex $branch $index] getName]
+        if {![dict exists $early $cell] || [dict get $early $cell] > $margin} {
+          dict set early $cell $margin
+        }
+        dict set parent $cell [expr {$index + 1 < [llength $branch] ? [[lindex $branch $index+1] getName] : ""}]
+      }
+    }
+
+    # highest early cell of each branch
     set count 0
-    foreach entry $arrivals {
-      lassign $entry inst family output_pin mean
-      if {$target - $mean <= $tolerance} {
+    dict for {cell margin} $early {
+      if {$margin <= $tolerance} {
         continue
       }
-      set input [$inst findITerm [expr {$family eq "gate" ? "CLK" : "A"}]]
-      add_driver $block $buffer "[$inst getName]_skew$round" [$input getNet] [list $input]
+      set above [dict get $parent $cell]
+      if {$above ne "" && [dict get $early $above] > $tolerance} {
+        continue
+      }
+      set inst [$block findInst $cell]
+      set input [clock_input $inst]
+      add_driver $block $buffer "${cell}_skew$round" [$input getNet] [list $input]
       incr count
     }
     if {!$count} {
@@ -210,28 +270,32 @@ proc balance_leaves {step estimate} {
     incr added $count
     detailed_placement
     {*}$estimate
+    set arrivals [leaf_arrivals]
   }
 
   # late drivers one size up at a time
-  set arrivals [leaf_arrivals]
-  set target [percentile [lmap entry $arrivals {lindex $entry 3}] 0.9]
   set resized 0
-  foreach entry $arrivals {
+  dict for {name entry} $arrivals {
     lassign $entry inst family output_pin mean
     if {$mean - $target <= $tolerance} {
       continue
     }
-    set loads [driver_loads $output_pin]
-    set before [$inst getMaster]
-    best_size $inst [dict get $::clock_families $family] [list mean_arrival $loads] $target $output_pin
-    if {[$inst getMaster] ne $before} {
+    set original [$inst getMaster]
+    best_size $inst [dict get $::clock_families $family] [list mean_arrival [driver_loads $output_pin]] $target $output_pin
+    if {[$inst getMaster] ne $original} {
       incr resized
     }
   }
   detailed_placement
   {*}$estimate
 
-  set values [lmap entry [leaf_arrivals] {lindex $entry 3}]
-  utl::info FLW 986 [format "Leaf balance %s: %d delay buffers, %d drivers resized, leaf means %.1f to %.1f ps, target %.1f ps." \
-    $step $added $resized [percentile $values 0.0] [percentile $values 1.0] $target]
+  set after [clock_registers_mean]
+  utl::info FLW 986 [format "Leaf balance %s: target %.1f ps, %d delay buffers, %d drivers resized." \
+    $step $target $added $resized]
+  foreach label {before after} {
+    set values [set $label]
+    utl::info FLW 987 [format "Leaf balance %s, clk registers %s: %.1f, %.1f, %.1f, %.1f and %.1f ps at 0, 1, 50, 99 and 100%%." \
+      $step $label [percentile $values 0.0] [percentile $values 0.01] [percentile $values 0.5] \
+      [percentile $values 0.99] [percentile $values 1.0]]
+  }
 }

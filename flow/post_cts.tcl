@@ -16,6 +16,11 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 balance_clocks "after the tree" {estimate_parasitics -placement}
 balance_leaves "after the tree" {estimate_parasitics -placement}
+balance_clocks "after the leaf balance" {estimate_parasitics -placement}
+
+# The balance moves the registers' mean arrival, which the port budgets count from.
+source $::env(MGC_FLOW_SDC)
+estimate_parasitics -placement
 
 report_worst_slack -max
 report_worst_slack -min

@@ -288,6 +288,79 @@ read from the kit's Liberty tables. Run 12 is the run that covers each row.
      - Corrected in the run record, which gives the measured count and area.
      - run 12
 
+Leaf balance
+------------
+
+The leaf balance below the taps (Clock structure) was reviewed before its
+first full run, from the statement of work, the architecture plan and the
+change with the log of its one experiment on run 15's clock-tree database.
+Run 16 is the run that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The experiment was judged by the 1st to 99th percentile of the
+       register arrivals, while the earliest and latest registers did not
+       move, and setup and hold on that already repaired database got worse
+       (-87.1 to -118.5 ps, +11.4 to -21.9 ps).
+     - serious
+     - The step reports the arrivals at 0, 1, 50, 99 and 100% before and
+       after, the FF figures come from a run with the FF libraries alone, and
+       setup and hold are judged only where repair follows the balance.
+     - run 16, clock tree and global route
+   * - L2
+     - A chain in front of each early leaf driver lies off the path that two
+       drivers of one branch share, so clock reconvergence pessimism cannot
+       remove it. Two neighbouring drivers with four BUFx2 each lose about
+       9.8 ps of setup at SS and 5.5 ps of hold at FF with no skew gained.
+     - serious
+     - Each round delays the highest clock cell whose every leaf driver below
+       is early, so shared branches take the delay first (1,096 buffers where
+       the first form placed 2,760).
+     - run 16, clock tree
+   * - L3
+     - The target was taken again each round from arrivals that the step had
+       just moved, and ended above the 99th percentile of the arrivals before
+       it (461.9 ps), which raised every register's insertion by 26.4 ps.
+     - serious
+     - The target is the 90th percentile of the leaf drivers' means before the
+       first round (444.4 ps in the second experiment).
+     - run 16, clock tree
+   * - L4
+     - The port budgets, the ``pclk`` tap and the macro clocks did not move
+       with the ``clk`` registers, so input paths looked about 26 ps better
+       than sign-off would find them, ``clk`` fell 26 ps behind ``pclk`` in
+       shift mode, and register-to-SRAM setup lost as much.
+     - serious
+     - The tap balance runs again after the leaf balance on register
+       arrivals, which brings ``pclk`` and every tap to the moved arrival, and
+       the flow constraints are read again. A macro gate moves with its
+       branch where a shared cell above it is delayed. Register-to-SRAM
+       setup is reported at the clock tree.
+     - run 16, ``pclk`` arrival and SRAM setup
+   * - L5
+     - The sizing steps held clock slews to 105 ps at SS, which is 65 to
+       70 ps at the typical corner in the kit's ``BUFx2`` to ``BUFx8`` and
+       ``ICG`` tables, against 60 ps.
+     - minor
+     - The limit is 90 ps at SS.
+     - run 16, clock-pin slew in the clock report
+   * - L6
+     - The tap balance at global route measured each tap at its leaf
+       drivers' inputs, which now sit behind delay cells on purpose, so such
+       a tap looked up to 98 ps late and every other tap would be delayed to
+       it.
+     - minor
+     - Taps are measured at their registers.
+     - run 16, global route
+
 Mutants
 -------
 

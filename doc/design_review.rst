@@ -361,6 +361,52 @@ Run 16 is the run that covers each row.
      - Taps are measured at their registers.
      - run 16, global route
 
+TAP update edge
+---------------
+
+The move of the TAP's instruction, mode bits and BIST start to the falling
+edge of ``tck`` was reviewed with the leaf balance. The review worked the
+half-period paths, the crossings into ``clk``, ``trst_n`` near an edge, entry to
+and exit from SCAN, the scan and case analysis of the four modes and the
+four-state check, and found no fault in the RTL. Its three findings were in
+the bench and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The bench's ``tdo`` monitor required ``tdo`` to change in the same time
+       step as the falling ``tck`` edge, so a netlist simulated with cell
+       delays would fail the first shifted bit.
+     - minor
+     - A change is accepted up to 5 ns after a falling edge with no rising
+       edge since. Copies of the TAP with ``tdo`` 60 ps and 3 ns late pass,
+       and copies with ``tdo`` on the rising edge or 8 ns late fail.
+     - ``+test=bist``
+   * - T2
+     - From Capture-IR, five cycles with ``tms`` high pass through Update-IR
+       with the captured 0001, which loads IDCODE before Test-Logic-Reset, so
+       that walk cannot show a missing Test-Logic-Reset clear.
+     - minor
+     - The walk stays as a check of the clear after five cycles, and the
+       claim is made for the other 14 states only, which fail on a TAP
+       without the Test-Logic-Reset clear.
+     - ``+test=bist``
+   * - T3
+     - Five cycles with ``tms`` high reach Test-Logic-Reset at the fifth
+       rising edge, and the modes clear only at the falling edge after it, so
+       a tester that stops ``tck`` high keeps test mode.
+     - minor
+     - The interface specification and the integration notes say that
+       ``tck`` must fall once more.
+     - documents
+
 Mutants
 -------
 

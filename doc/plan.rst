@@ -851,10 +851,23 @@ it. ``tck`` is never timed against the other two clocks and gets the tree
 builder's tree alone.
 
 After the tree, and again on global-route parasitics, each tap is balanced to
-the latest ``clk`` tap's median arrival at its leaf drivers: a tap that is
-more than 25 ps early gets one ``BUFx12`` after it (``pclk`` may get
-several), and then every tap takes the size from ``BUFx4f`` to ``BUFx24``
-that brings it closest.
+the latest ``clk`` tap's median arrival at its registers: a tap that is more
+than 25 ps early gets one ``BUFx12`` after it (``pclk`` may get several), and
+then every tap takes the size from ``BUFx4f`` to ``BUFx24`` that brings it
+closest.
+
+The tree builder leaves the leaf drivers of one tap up to 80 ps apart, because
+it puts some a buffer level deeper than others. After the tap balance, every
+``clk`` leaf driver is measured at its registers against the 90th percentile
+of those means, taken once. In up to six rounds, the highest clock cell whose
+every leaf driver below is more than 12 ps early gets a ``BUFx2`` in front of
+it, so a shared branch takes the delay once and clock reconvergence pessimism
+removes it for the paths inside the branch. A driver more than 12 ps late
+takes a larger size. The taps are then balanced again, which also brings
+``pclk`` to the moved ``clk`` arrival, and the constraints are read again,
+because the port budgets count from the registers' mean arrival. Clock slews
+in these steps are held to 90 ps at the slow corner, about 60 ps at the
+typical one.
 
 Floorplan
 ---------

@@ -2105,9 +2105,11 @@ module mgc_tb;
       check_idcode("after an IR scan with no shift, which updates the captured 0001");
 
       // march on all thirteen macros
+      // The march starts at the falling tck edge in Update-IR, half a tck period
+      // before the instruction load returns, so the clock count starts first.
       start = cycle;
-      tap_instruction(IR_MBIST);
       clocks_start = macro_clock_edges();
+      tap_instruction(IR_MBIST);
       tap_instruction(IR_MBIST_STATUS);
       data = '0;
       while (!data[0]) begin

@@ -125,15 +125,16 @@ module mgc_tracker
   // The held count takes bank writes off a cycle late. The head slot therefore also counts as
   // drained when its one held beat was written in the previous cycle, so that its completion is
   // not delayed. Other slots can complete a cycle later.
-  // Both flags below are loaded from the next state of the slot table, so they equal the
-  // table's own terms in every cycle. The release and the time-out then select a flop per slot
-  // rather than an AND over sixteen done bits spread across the four channels.
+  // keys_complete is loaded from the next state of the slot table, so it equals the table's own
+  // terms in every cycle, and the release and the time-out select a flop per slot rather than an
+  // AND over sixteen done bits. The held count is compared after its own register, to keep the
+  // compare and that AND off the count's adders.
   logic        head_written;
-  logic [31:0] keys_drained;
-  logic [31:0] keys_draining;
+  logic [31:0] keys_complete;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_status
-    assign slot_complete[slot] = keys_drained[slot] || (keys_draining[slot] && head_written && head_ptr == 5'(slot));
+    assign slot_complete[slot] = keys_complete[slot]
+                              && ((held[slot] == 6'd0) || (held[slot] == 6'd1 && head_written && head_ptr == 5'(slot)));
   end
 
   assign slot_valid = allocated;
@@ -759,8 +760,7 @@ module mgc_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      keys_drained <= '0;
-      keys_draining <= '0;
+      keys_complete <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         logic every_done;
@@ -781,8 +781,7 @@ module mgc_tracker
           keys_done = allocated[slot] && every_done;
         end
         keys_done = keys_done && !(free_valid && free_slot == 5'(slot));
-        keys_drained[slot] <= keys_done && (held_next[slot] == 6'd0);
-        keys_draining[slot] <= keys_done && (held_next[slot] == 6'd1);
+        keys_complete[slot] <= keys_done;
       end
     end
   end

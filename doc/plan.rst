@@ -186,14 +186,18 @@ slot is complete when the done bits of keys 0 to n-1 are all set and that count
 is zero (design review, R1). Completion is sticky until the slot is freed.
 
 Each slot has a completion flop, set while the slot is allocated with every
-key done. It is loaded from the next state of the allocation and the done bits,
-so it changes in the same cycle as those terms would and adds no cycle to the
-pipeline below. A slot is complete when its flop is set and its held count
-register reads zero, or one at the head slot as described under Pipeline. The
-AND over the sixteen done bits of the four channels therefore ends at the
-completion flop rather than at the release's issue decision, and the held count
-is compared after its register, so the compare is not added to the count's
-adders.
+key done, and two pair flops, each holding the AND of the slot's done bits on
+channels 0 and 1 or on channels 2 and 3 with their pending done updates
+applied. The pair flops are loaded from the next done state and from the
+classify registers that the updates are taken from, and the completion flop
+from the pair flops and the next state of the allocation. Completion therefore
+changes in the same cycle as those terms would and adds no cycle to the
+pipeline below. A slot is complete when its completion flop is set and its held
+count register reads zero, or one at the head slot as described under
+Pipeline. The slot decode of the done updates and the AND over the sixteen done
+bits of the four channels end at these flops rather than at the release's issue
+decision, and the held count is compared after its register, so the compare is
+not added to the count's adders.
 
 Pipeline
 ~~~~~~~~

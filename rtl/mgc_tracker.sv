@@ -750,6 +750,32 @@ module mgc_tracker
     end
   end
 
+  // done pairs
+  // Pair 0 holds the AND of the slot's done bits on channels 0 and 1, and pair 1 on channels 2
+  // and 3, with their pending updates applied. Both are loaded a cycle ahead, from the next done
+  // state and the classify registers that the updates are loaded from, so the slot decode and
+  // most of the AND over sixteen done bits end here rather than at keys_complete.
+  logic [1:0][31:0] pair_done;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_pair
+    logic [3:0][3:0] closing;
+
+    always_comb begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int key = 0; key < 4; key++) begin
+          closing[channel][key] = key_done[channel] && class_slot[channel] == 5'(slot) && class_key[channel][3:2] == 2'(key);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        pair_done[pair][slot] <= (&(done_next[2 * pair][4 * slot +: 4] | closing[2 * pair]))
+                              && (&(done_next[2 * pair + 1][4 * slot +: 4] | closing[2 * pair + 1]));
+      end
+    end
+  end
+
   // completion flags
   // A slot allocated in this cycle starts with only its unused keys done, so it has every key
   // done only for a key count of zero. The allocation and the free are therefore applied after
@@ -765,16 +791,7 @@ module mgc_tracker
       for (int slot = 0; slot < SLOTS; slot++) begin
         logic every_done;
         logic keys_done;
-        every_done = 1'b1;
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-          logic [3:0] quad;
-          for (int key = 0; key < 4; key++) begin
-            quad[key] = done[channel][4 * slot + key]
-                     || (update_done[channel] && update_done_slot[channel] == 5'(slot) && update_done_key[channel] == 2'(key));
-          end
-          every_done = every_done && (&quad);
-        end
-        every_done = every_done || (expiry_state == EXPIRY_FINISH && expiry_any && expiry_slot == 5'(slot));
+        every_done = (pair_done[0][slot] && pair_done[1][slot]) || (expiry_state == EXPIRY_FINISH && expiry_any && expiry_slot == 5'(slot));
         if (alloc_valid && alloc_ptr == 5'(slot)) begin
           keys_done = alloc_empty;
         end else begin

@@ -185,13 +185,19 @@ counts its beats that are held between classification and their bank write. A
 slot is complete when the done bits of keys 0 to n-1 are all set and that count
 is zero (design review, R1). Completion is sticky until the slot is freed.
 
-Completion is kept in two flops a slot: one for a slot that is allocated with
-every key done and no beat held, and one for the same with exactly one beat
-held. Both are loaded from the next state of the allocation, the done bits and
-the held count, so they change in the same cycle as those terms would and add
-no cycle to the pipeline below. The release and the time-out therefore select a
-flop by the head pointer, and the AND over the sixteen done bits of the four
-channels ends at these flops rather than at the release's issue decision.
+Each slot has a completion flop, set while the slot is allocated with every
+key done, and two pair flops, each holding the AND of the slot's done bits on
+channels 0 and 1 or on channels 2 and 3 with their pending done updates
+applied. The pair flops are loaded from the next done state and from the
+classify registers that the updates are taken from, and the completion flop
+from the pair flops and the next state of the allocation. Completion therefore
+changes in the same cycle as those terms would and adds no cycle to the
+pipeline below. A slot is complete when its completion flop is set and its held
+count register reads zero, or one at the head slot as described under
+Pipeline. The slot decode of the done updates and the AND over the sixteen done
+bits of the four channels end at these flops rather than at the release's issue
+decision, and the held count is compared after its register, so the compare is
+not added to the count's adders.
 
 Pipeline
 ~~~~~~~~

@@ -407,6 +407,69 @@ the bench and the documents.
        ``tck`` must fall once more.
      - documents
 
+Splitter enable and tracker completion
+--------------------------------------
+
+Two RTL changes after freeze (``lkpN_ready`` off the splitter's clock-gate
+enables, and the tracker's completion split over pair flops a cycle ahead) were
+reviewed from the statement of work, the architecture plan, the
+specification and the change, with run 15's placed paths. Side-by-side
+simulations of each changed module against its earlier form, with random
+ready patterns, resets, time-outs and slot reuse, gave identical outputs in
+every cycle, so the review found no functional fault. Its findings are on
+timing and on the latency margin, and run 16 is the run that judges them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The splitter's worst ``lkpN_ready`` path now ends at 96 data
+       multiplexer selects a channel where it ended at about four gate
+       copies, with 72 ps less slack at synthesis. Only the leaf driver's
+       lead of about 45 ps is won back, so the path may still miss, by a
+       recomputed -125 ps, after placement.
+     - serious
+     - Judged by placement and the clock tree of run 16, where every
+       ``lkpN_ready`` path is reported. A registered ready with a skid
+       register needs about 388 flops, and only 101 places are free in the
+       32 chains of 640.
+     - run 16, placed timing and clock tree
+   * - P2
+     - At least 8 of run 14's 72 failing tracker endpoints lie outside the
+       completion flags, and the held count's update starts at the same slot
+       decode (615 to 669 ps at synthesis), so with the 254 to 263 ps that
+       placement added to the old path it would miss by about 35 to 90 ps.
+     - serious
+     - Open. Run 16 lists every failing tracker endpoint. A written count per
+       slot computed a cycle ahead (net 80 flops) is the next step if the
+       held count misses.
+     - run 16, placed timing
+   * - P3
+     - The plan's latency table leaves margin below the 11 cycles of the
+       specification, yet ``+test=latency`` gave 11 on the RTL before the
+       change, and 9 after it only because the bench's random draws moved
+       with the splitter's ready sampling. A register added on the completion
+       path would exceed the limit in that case.
+     - minor
+     - Open. The latency figure comes from one random draw; a directed
+       worst case is to be added to the bench, and no cycle is added to the
+       completion path.
+     - ``+test=latency``
+   * - P4
+     - A copy of the tracker whose pair flops leave out the pending done
+       update completes a slot one cycle late and passes every bench run,
+       because the latency stays within 11 cycles.
+     - minor
+     - Open. Listed as a bench weakness; no run checks the exact completion
+       cycle.
+     - none
+
 Mutants
 -------
 

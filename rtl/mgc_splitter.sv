@@ -52,20 +52,15 @@ module mgc_splitter
 
     logic lookup_clk;
 
-    // The gate opens for every pending key, and the register takes new data unless the lookup on
-    // the port is still waiting, to keep lkp_ready (a late input) off the gate enable, which is
-    // timed one leaf driver ahead. With the gate open, that condition equals load.
     mgc_clock_gate u_gate (
       .clk     (clk),
-      .enable  (pending),
+      .enable  (load),
       .scan_en (scan_en),
       .gclk    (lookup_clk)
     );
 
     always_ff @(posedge lookup_clk) begin
-      if (lkp_ready[channel] || !lkp_valid[channel]) begin
-        lkp_data[channel] <= {batch_desc[4 * channel + 32'(sent[channel][1:0])], batch_gen, batch_slot, key};
-      end
+      lkp_data[channel] <= {batch_desc[4 * channel + 32'(sent[channel][1:0])], batch_gen, batch_slot, key};
     end
   end
 

@@ -435,11 +435,13 @@ timing and on the latency margin, and run 16 is the run that judges them.
        lead of about 45 ps is won back, so the path may still miss, by a
        recomputed -125 ps, after placement.
      - serious
-     - Judged by placement and the clock tree of run 16, where every
-       ``lkpN_ready`` path is reported. A registered ready with a skid
-       register needs about 388 flops, and only 101 places are free in the
-       32 chains of 640.
-     - run 16, placed timing and clock tree
+     - Confirmed by run 16's placement: 217 splitter endpoints failed, worst
+       -171.8 ps from ``lkp1_ready`` through a buffer tree of 263 ps to the
+       data multiplexers. The change was reverted, so the gate enable again
+       takes ``lkpN_ready`` and its timing after the tree stays open (C2). A
+       registered ready with a skid register needs about 388 flops, and only
+       101 places are free in the 32 chains of 640.
+     - run 16, placed timing
    * - P2
      - At least 8 of run 14's 72 failing tracker endpoints lie outside the
        completion flags, and the held count's update starts at the same slot

@@ -288,6 +288,190 @@ read from the kit's Liberty tables. Run 12 is the run that covers each row.
      - Corrected in the run record, which gives the measured count and area.
      - run 12
 
+Leaf balance
+------------
+
+The leaf balance below the taps (Clock structure) was reviewed before its
+first full run, from the statement of work, the architecture plan and the
+change with the log of its one experiment on run 15's clock-tree database.
+Run 16 is the run that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The experiment was judged by the 1st to 99th percentile of the
+       register arrivals, while the earliest and latest registers did not
+       move, and setup and hold on that already repaired database got worse
+       (-87.1 to -118.5 ps, +11.4 to -21.9 ps).
+     - serious
+     - The step reports the arrivals at 0, 1, 50, 99 and 100% before and
+       after, the FF figures come from a run with the FF libraries alone, and
+       setup and hold are judged only where repair follows the balance.
+     - run 16, clock tree and global route
+   * - L2
+     - A chain in front of each early leaf driver lies off the path that two
+       drivers of one branch share, so clock reconvergence pessimism cannot
+       remove it. Two neighbouring drivers with four BUFx2 each lose about
+       9.8 ps of setup at SS and 5.5 ps of hold at FF with no skew gained.
+     - serious
+     - Each round delays the highest clock cell whose every leaf driver below
+       is early, so shared branches take the delay first (1,096 buffers where
+       the first form placed 2,760).
+     - run 16, clock tree
+   * - L3
+     - The target was taken again each round from arrivals that the step had
+       just moved, and ended above the 99th percentile of the arrivals before
+       it (461.9 ps), which raised every register's insertion by 26.4 ps.
+     - serious
+     - The target is the 90th percentile of the leaf drivers' means before the
+       first round (444.4 ps in the second experiment).
+     - run 16, clock tree
+   * - L4
+     - The port budgets, the ``pclk`` tap and the macro clocks did not move
+       with the ``clk`` registers, so input paths looked about 26 ps better
+       than sign-off would find them, ``clk`` fell 26 ps behind ``pclk`` in
+       shift mode, and register-to-SRAM setup lost as much.
+     - serious
+     - The tap balance runs again after the leaf balance on register
+       arrivals, which brings ``pclk`` and every tap to the moved arrival, and
+       the flow constraints are read again. A macro gate moves with its
+       branch where a shared cell above it is delayed. Register-to-SRAM
+       setup is reported at the clock tree.
+     - run 16, ``pclk`` arrival and SRAM setup
+   * - L5
+     - The sizing steps held clock slews to 105 ps at SS, which is 65 to
+       70 ps at the typical corner in the kit's ``BUFx2`` to ``BUFx8`` and
+       ``ICG`` tables, against 60 ps.
+     - minor
+     - The limit is 90 ps at SS.
+     - run 16, clock-pin slew in the clock report
+   * - L6
+     - The tap balance at global route measured each tap at its leaf
+       drivers' inputs, which now sit behind delay cells on purpose, so such
+       a tap looked up to 98 ps late and every other tap would be delayed to
+       it.
+     - minor
+     - Taps are measured at their registers.
+     - run 16, global route
+
+TAP update edge
+---------------
+
+The move of the TAP's instruction, mode bits and BIST start to the falling
+edge of ``tck`` was reviewed with the leaf balance. The review worked the
+half-period paths, the crossings into ``clk``, ``trst_n`` near an edge, entry to
+and exit from SCAN, the scan and case analysis of the four modes and the
+four-state check, and found no fault in the RTL. Its three findings were in
+the bench and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The bench's ``tdo`` monitor required ``tdo`` to change in the same time
+       step as the falling ``tck`` edge, so a netlist simulated with cell
+       delays would fail the first shifted bit.
+     - minor
+     - A change is accepted up to 5 ns after a falling edge with no rising
+       edge since. Copies of the TAP with ``tdo`` 60 ps and 3 ns late pass,
+       and copies with ``tdo`` on the rising edge or 8 ns late fail.
+     - ``+test=bist``
+   * - T2
+     - From Capture-IR, five cycles with ``tms`` high pass through Update-IR
+       with the captured 0001, which loads IDCODE before Test-Logic-Reset, so
+       that walk cannot show a missing Test-Logic-Reset clear.
+     - minor
+     - The walk stays as a check of the clear after five cycles, and the
+       claim is made for the other 14 states only, which fail on a TAP
+       without the Test-Logic-Reset clear.
+     - ``+test=bist``
+   * - T3
+     - Five cycles with ``tms`` high reach Test-Logic-Reset at the fifth
+       rising edge, and the modes clear only at the falling edge after it, so
+       a tester that stops ``tck`` high keeps test mode.
+     - minor
+     - The interface specification and the integration notes say that
+       ``tck`` must fall once more.
+     - documents
+
+Splitter enable and tracker completion
+--------------------------------------
+
+Two RTL changes after freeze (``lkpN_ready`` off the splitter's clock-gate
+enables, and the tracker's completion split over pair flops a cycle ahead) were
+reviewed from the statement of work, the architecture plan, the
+specification and the change, with run 15's placed paths. Side-by-side
+simulations of each changed module against its earlier form, with random
+ready patterns, resets, time-outs and slot reuse, gave identical outputs in
+every cycle, so the review found no functional fault. Its findings are on
+timing and on the latency margin, and run 16 is the run that judges them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The splitter's worst ``lkpN_ready`` path now ends at 96 data
+       multiplexer selects a channel where it ended at about four gate
+       copies, with 72 ps less slack at synthesis. Only the leaf driver's
+       lead of about 45 ps is won back, so the path may still miss, by a
+       recomputed -125 ps, after placement.
+     - serious
+     - Confirmed by run 16's placement: 217 splitter endpoints failed, worst
+       -171.8 ps from ``lkp1_ready`` through a buffer tree of 263 ps to the
+       data multiplexers. The change was reverted, so the gate enable again
+       takes ``lkpN_ready`` and its timing after the tree stays open (C2). A
+       registered ready with a skid register needs about 388 flops, and only
+       101 places are free in the 32 chains of 640.
+     - run 16, placed timing
+   * - P2
+     - At least 8 of run 14's 72 failing tracker endpoints lie outside the
+       completion flags, and the held count's update starts at the same slot
+       decode (615 to 669 ps at synthesis), so with the 254 to 263 ps that
+       placement added to the old path it would miss by about 35 to 90 ps.
+     - serious
+     - Open. Run 16 lists every failing tracker endpoint. A written count per
+       slot computed a cycle ahead (net 80 flops) is the next step if the
+       held count misses.
+     - run 16, placed timing
+   * - P3
+     - The plan's latency table leaves margin below the 11 cycles of the
+       specification, yet ``+test=latency`` gave 11 on the RTL before the
+       change, and 9 after it only because the bench's random draws moved
+       with the splitter's ready sampling. A register added on the completion
+       path would exceed the limit in that case.
+     - minor
+     - Open. The latency figure comes from one random draw; a directed
+       worst case is to be added to the bench, and no cycle is added to the
+       completion path.
+     - ``+test=latency``
+   * - P4
+     - A copy of the tracker whose pair flops leave out the pending done
+       update completes a slot one cycle late and passes every bench run,
+       because the latency stays within 11 cycles.
+     - minor
+     - Open. Listed as a bench weakness; no run checks the exact completion
+       cycle.
+     - none
+
 Mutants
 -------
 

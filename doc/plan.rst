@@ -185,13 +185,19 @@ counts its beats that are held between classification and their bank write. A
 slot is complete when the done bits of keys 0 to n-1 are all set and that count
 is zero (design review, R1). Completion is sticky until the slot is freed.
 
-Completion is kept in two flops a slot: one for a slot that is allocated with
-every key done and no beat held, and one for the same with exactly one beat
-held. Both are loaded from the next state of the allocation, the done bits and
-the held count, so they change in the same cycle as those terms would and add
-no cycle to the pipeline below. The release and the time-out therefore select a
-flop by the head pointer, and the AND over the sixteen done bits of the four
-channels ends at these flops rather than at the release's issue decision.
+Each slot has a completion flop, set while the slot is allocated with every
+key done, and two pair flops, each holding the AND of the slot's done bits on
+channels 0 and 1 or on channels 2 and 3 with their pending done updates
+applied. The pair flops are loaded from the next done state and from the
+classify registers that the updates are taken from, and the completion flop
+from the pair flops and the next state of the allocation. Completion therefore
+changes in the same cycle as those terms would and adds no cycle to the
+pipeline below. A slot is complete when its completion flop is set and its held
+count register reads zero, or one at the head slot as described under
+Pipeline. The slot decode of the done updates and the AND over the sixteen done
+bits of the four channels end at these flops rather than at the release's issue
+decision, and the held count is compared after its register, so the compare is
+not added to the count's adders.
 
 Pipeline
 ~~~~~~~~
@@ -710,8 +716,10 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions IDCODE, BYPASS, SCAN, MBIST and MBIST_STATUS. ``tdo`` changes on
-the falling edge of ``tck`` and is driven at all times. Opcodes and data
-registers are in the interface specification.
+the falling edge of ``tck`` and is driven at all times. The instruction
+register's update stage and the test and BIST mode bits take the falling edge
+too, so their paths from the controller have half a ``tck`` period (20 ns).
+Opcodes and data registers are in the interface specification.
 
 Clocking
 --------
@@ -849,10 +857,23 @@ it. ``tck`` is never timed against the other two clocks and gets the tree
 builder's tree alone.
 
 After the tree, and again on global-route parasitics, each tap is balanced to
-the latest ``clk`` tap's median arrival at its leaf drivers: a tap that is
-more than 25 ps early gets one ``BUFx12`` after it (``pclk`` may get
-several), and then every tap takes the size from ``BUFx4f`` to ``BUFx24``
-that brings it closest.
+the latest ``clk`` tap's median arrival at its registers: a tap that is more
+than 25 ps early gets one ``BUFx12`` after it (``pclk`` may get several), and
+then every tap takes the size from ``BUFx4f`` to ``BUFx24`` that brings it
+closest.
+
+The tree builder leaves the leaf drivers of one tap up to 80 ps apart, because
+it puts some a buffer level deeper than others. After the tap balance, every
+``clk`` leaf driver is measured at its registers against the 90th percentile
+of those means, taken once. In up to six rounds, the highest clock cell whose
+every leaf driver below is more than 12 ps early gets a ``BUFx2`` in front of
+it, so a shared branch takes the delay once and clock reconvergence pessimism
+removes it for the paths inside the branch. A driver more than 12 ps late
+takes a larger size. The taps are then balanced again, which also brings
+``pclk`` to the moved ``clk`` arrival, and the constraints are read again,
+because the port budgets count from the registers' mean arrival. Clock slews
+in these steps are held to 90 ps at the slow corner, about 60 ps at the
+typical one.
 
 Floorplan
 ---------

@@ -7,17 +7,20 @@ channels, gathers the values that return out of order into eight banked reassemb
 scheduler. It is one flat block in ASAP7 at 1.125 GHz with thirteen SRAM macros, full scan with clock
 gating, March C- memory BIST and an IEEE 1149.1 TAP.
 
-<img src="runs/09_final.png" width="220" alt="routed layout without fill cells: eight banks in four lane pairs, entry files and header store at the west, keep-out at the northeast corner">
+<img src="runs/15_final.png" width="220" alt="final layout of run 15 without fill cells: the header store and the eight banks in two rows, the keep-out at the northeast corner">
 
-The design is **not signed off**. Run 9 took the frozen RTL through routing, fill and GDS, and `signoff run`
-in full gave SIGNOFF OPEN, every failing item on the pending list (runs/09_first_routed_pass.rst). The
-stock clock tree was then replaced by the project's own clock structure: an H-tree trunk to 16 taps, clock
-gates copied at the leaf level and macro clocks raised one level (doc/plan.rst, Clock structure). On run
-10's placement it cut `clk` skew from 191.8 to 86.4 ps at SS on placement estimates, with every port
-interface within 44.4 ps (runs/13_clock_structure.rst). Run 14 rebuilt the current commit from synthesis
-to global route with no overflow, setup -79.3 ps and hold -17.1 ps on the flow constraints after the
-tree (runs/14_full_flow_clock_structure.rst). No routed database of the current commit exists, and the
-sign-off command has not run on it.
+The design is **not signed off**. Run 15 built the clock structure from an empty build folder through
+detailed route, the ECO stage, fill and GDS, and `make signoff` gave SIGNOFF FAIL with setup, hold, slew,
+port skew and drop open and three checks failed (runs/15_full_flow_route_signoff.rst): func setup -137.0 ps
+at SS on packer paths, hold -18.8 ps on three scan input ports, VDD drop 2.51% against 2.4% (an estimate,
+since the SRAMs have typical views only), `crossings` on the two reset ports, and `record` because the run
+was made without `--record`. Scan shift, BIST on all thirteen macros and the four-state check passed on that
+final netlist, and the hand-off views were built from it and read back. The current commit adds three
+reviewed changes that run 16 took to global route only: the tracker's completion over pair flops, which
+brings placed WNS from -100.7 to -24.8 ps, the TAP's updates on the falling edge of `tck` as IEEE 1149.1
+requires, and a leaf balance below the clock taps, which puts every port interface within 13.1 ps of its
+clock's mean at the clock tree (runs/16_tracker_tap_leaf_balance.rst). The current commit has not been
+routed or signed off.
 
 ## RTL freeze
 
@@ -39,21 +42,21 @@ to 58.39%.
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 17 of 17 items; 99.7% lines, 99.5% branches; 30 of 30 and 19 of 20 | sign-off run 9 (e48b0ad) | met |
 | Netlist bench (gatesim) | passes on the synthesized and final netlists | every run passes from three random starts and from all ones, on both | sign-off run 9 | met |
 | Equivalence | final netlist equal to the synthesized one | 1007 outputs, 20,388 registers, their clocks and resets, 1961 macro inputs proved | sign-off run 9 | met |
-| Final netlist against the RTL | proved | run 9: 7 outputs, 10,373 registers and 575 macro inputs not proved, 917 RTL registers without a named partner. With register names kept (ea5e14d) the synthesized netlist proved: 1,007 outputs, 20,579 of 20,583 registers (4 on random runs), 1,961 macro inputs | sign-off run 9; `rtl` check on the synthesized netlist of ea5e14d through a scratch configuration | open until a final netlist of ea5e14d is checked |
-| BIST within 50,000 cycles | all 13 macros | 4,730 cycles to done as polled; all 13 fail bits with injected faults | `scripts/bist_sim.sh`, run 9's final netlist | met |
-| Scan shift through every chain | each chain shifts end to end | 32 chains of 633 to 634, 64 bits through each, 698 shift cycles | `scripts/scan_shift_sim.sh`, run 9's final netlist | met |
+| Final netlist against the RTL | proved | proved by the sign-off `rtl` check on the final netlist | sign-off run 15 (1b170b3) | met |
+| BIST within 50,000 cycles | all 13 macros | 3,850 cycles in the controller, done seen 5,181 cycles after the start of the MBIST load; every macro's fail bit raised by its own fault | `scripts/bist_sim.sh`, run 15's final netlist | met |
+| Scan shift through every chain | each chain shifts end to end | 32 chains of 635 to 636 flops, 20,347 flops in place after load and unload, 715 capture points | `scripts/scan_shift_sim.sh`, run 15's final netlist | met |
 | No control output unknown after reset | four-state simulation | 47 control outputs known | `scripts/four_state_sim.sh`, run 9's final netlist | met |
-| Clock | 888 ps; setup and hold in every mode at SS and FF | func setup -330.4 ps at SS (4,562 endpoints), hold -124.2 ps at FF; shift setup -199.9 ps, hold -384.0 ps. At global route in run 10: func setup -373.0 ps, hold -141.2 ps; shift setup met, hold -12.0 ps at SS and -52.7 ps at FF | sign-off run 9; own STA on run 10's global route (9560ac6 constraints) | open |
-| Placed timing | WNS no worse than -44 ps (func, SS) | best -63.3 ps (TNS -604 ps) in run 7; -118.9 ps in run 10; after the tracker change -49.6 ps on one placement (c8fba59) and -100.7 ps in run 14 | runs/07, runs/08, runs/10 (c9d2286, 5c88a95, deb94e3) | open after three RTL rounds; limited by wires between the tracker's slot table and its readers |
-| Port-register skew | within 5% of the period (44.4 ps) of the mean | run 9: up to 84.9 ps at SS, `clk` skew 191.8 ps. Run 13 at the clock tree on placement estimates: worst -37.8 ps, `clk` skew 86.4 ps at SS and 57.0 ps at FF | sign-off run 9, `scripts/clock_report.tcl` on run 13 | open until extracted |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 206 pins over 320 ps at SS, 5 over 23 fF, 37 ports without a buffer; clock-pin slew 161 ps at TT against 60 | sign-off run 9 | open |
-| Routing | M2 to M7, no violation, no antenna | 0 violations after 8 router iterations; no antenna violation; sign-off routing check passes | run 9 (8851cee) | met |
+| Clock | 888 ps; setup and hold in every mode at SS and FF | func, capture and bist setup -137.0 ps at SS (1,624 endpoints, packer); hold -18.8 ps at SS, -7.5 ps at FF on 3 scan_in ports; shift setup -1.9 ps; every mode meets setup at FF | sign-off run 15 (1b170b3) | open |
+| Placed timing | WNS no worse than -44 ps (func, SS) | -24.8 ps (18 endpoints, TNS -175.9 ps) after the tracker's pair flops; -100.7 ps in runs 14 and 15 | run 16 (48b712b) | met |
+| Port-register skew | within 5% of the period (44.4 ps) of the mean | one register 49.7 ps from the `clk` mean at SS (2,176 of 2,177 within); run 16 at the clock tree: every interface within 13.1 ps | sign-off run 15; `scripts/clock_report.tcl` on run 16 | open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 119 pins over 320 ps at SS, none over capacitance, every port buffered; clock-pin slew 68.3 ps at TT on 65 pins against 60 | sign-off run 15 | open |
+| Routing | M2 to M7, no violation, no antenna | 0 violations after 7 router iterations (56 min, peak 23.9 GB on 8 threads), and again after the ECO stage's reroute | sign-off run 15 | met |
 | DRC, LVS | the kit's deck; every pin on its net | DRC deck clean (stock-block rules aside); 0 shorts, 0 opens of 132,466 nets | sign-off run 9 | met |
 | Keep-out | no cell, no wire below M5 | none | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 9 | met |
-| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 3.197%, VSS 2.627% at 75.9 mW (estimate: the SRAMs have typical views only); after the grid change the project's own drop map reads VDD 2.22% and VSS 1.54% on run 10's placement | sign-off run 9 (deae64d); runs/12_power_grid_drop.rst | open |
+| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 2.51% at 78.3 mW (estimate: the SRAMs have typical views only) | sign-off run 15 | open |
 | Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | 3.209 to 3.229 and 1.204 to 1.212 mW | `scripts/check_macro_power.py`, run 9 | met |
 | Cells | about 50,000 (locked ceiling 150,000 logic cells) | 96,202 logic cells, 105,046 at synthesis, 131,334 placed | sign-off run 9 | over the estimate, within the ceiling |
-| Outline | 1.6:1, west and east long, 53% utilization | run 9: 58.39% in the final layout. Fixed at freeze: die 200.556 x 320.760 um (1.5994), the frozen area filling 53.03%; 53.14% after global routing | `scripts/check_floorplan.tcl`, runs 9 and 10 (deb94e3) | met at global route; no final layout on it yet |
+| Outline | 1.6:1, west and east long, 53% utilization | die 200.556 x 320.760 um (1.5994); the final layout fills 52.67% of the core less the keep-out | `scripts/check_floorplan.tcl`, run 15 | met |
 | SLVT share | at most 35% of cells | 6.4% (8,351 of 131,334) | `scripts/check_floorplan.tcl`, run 9 | met |
 | Scan chains | 32 chains of at most 640, within 2%, lockup latches between domains | 32 chains of 633 to 634 (20,275 flops), 1 lockup latch | run 9 | met |
 
@@ -78,8 +81,7 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, KLayout, Rumur (Debian package
 `rumur`, for `make model` only) and the sign-off command `signoff`, which judges every check.
 
-The test command, which CI runs, is (40 minutes for commit 79dee15 from a clean clone with an empty HOME,
-eight flow threads and other jobs beside it):
+The test command, which CI runs, is (28 minutes for the content of commit 53316f6 from a clean clone with an empty HOME, four flow threads and other jobs beside it):
 
     make ci
 

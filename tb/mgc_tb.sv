@@ -286,6 +286,10 @@ module mgc_tb;
   int unsigned latency_worst;
   int unsigned latency_samples;
   bit latency_watch;
+  ref_batch latency_batch [$];
+  longint unsigned latency_first [$];
+  longint unsigned latency_prior_end [$];
+  longint unsigned egress_end_cycle;
 
   assign egr_tready = egress_ready & rst_n;
 
@@ -331,16 +335,11 @@ module mgc_tb;
           ref_batch batch;
           batch = model.response(egress_data, egress_keep);
           if (batch != null && latency_watch) begin
-            longint unsigned last_beat;
-            int unsigned latency;
-            last_beat = batch.last_beat_cycle();
-            latency = int'(egress_first_cycle - last_beat);
-            latency_samples++;
-            if (latency > latency_worst)
-              latency_worst = latency;
-            $display("latency: request %0d, %0d keys, last response beat at cycle %0d, first egress beat at cycle %0d, %0d cycles",
-                     batch.serial, batch.keys, last_beat, egress_first_cycle, latency);
+            latency_batch.push_back(batch);
+            latency_first.push_back(egress_first_cycle);
+            latency_prior_end.push_back(egress_end_cycle);
           end
+          egress_end_cycle = cycle;
           egress_data.delete();
           egress_keep.delete();
           egress_waiting = 0;
@@ -1204,13 +1203,197 @@ module mgc_tb;
       check_counters();
     endtask
 
-    // one batch at a time, with the last beat placed on purpose
+    // release latency samples
+    // Every case keeps its batch's beats apart at the crossbar, the write queues and the banks, except
+    // the batches marked crowded. A sample whose last response beat came before the response ahead
+    // had left the egress stream is contended too. Contended samples are printed and left out.
+    bit crowded [int unsigned];
+    string latency_worst_case;
+
+    task take_latency(input string name);
+      if (latency_batch.size() == 0)
+        fail($sformatf("latency: %s gave no sample", name));
+      while (latency_batch.size() > 0) begin
+        ref_batch batch;
+        longint unsigned first;
+        longint unsigned prior_end;
+        longint unsigned last_beat;
+        int unsigned latency;
+        batch = latency_batch.pop_front();
+        first = latency_first.pop_front();
+        prior_end = latency_prior_end.pop_front();
+        last_beat = batch.last_beat_cycle();
+        latency = int'(first - last_beat);
+        if (crowded.exists(batch.serial) || prior_end > last_beat) begin
+          string reason;
+          reason = crowded.exists(batch.serial) ? "every channel busy" : "response ahead still leaving";
+          $display("latency: %s, request %0d, %0d keys, last response beat at cycle %0d, first egress beat at cycle %0d, %0d cycles, contended (%s)",
+                   name, batch.serial, batch.keys, last_beat, first, latency, reason);
+          continue;
+        end
+        latency_samples++;
+        if (latency > latency_worst) begin
+          latency_worst = latency;
+          latency_worst_case = name;
+        end
+        $display("latency: %s, request %0d, %0d keys, last response beat at cycle %0d, first egress beat at cycle %0d, %0d cycles",
+                 name, batch.serial, batch.keys, last_beat, first, latency);
+      end
+    endtask
+
+    // keys of group 1 are held until the rest of the batch has been written, and then answered together
+    task latency_case(input string name, input bit [127:0] descriptors [$]);
+      group_open[1] = 0;
+      push_batch(descriptors);
+      wait_accepted(model.requests + 1, name);
+      wait_sent(name);
+      repeat (30) @(posedge clk);
+      group_open[1] = 1;
+      wait_quiet(name);
+      take_latency(name);
+    endtask
+
+    // every key answered in the first cycle after its lookup, against the release's header and entry prefetch
+    task latency_prompt(input string name, input bit [127:0] descriptors [$]);
+      int unsigned slot;
+      slot = model.next_slot;
+      for (int k = 0; k < descriptors.size(); k++)
+        fixed_delay[{2'(model.slot_uses[slot] % 4), 5'(slot), 4'(k)}] = 1;
+      push_batch(descriptors);
+      wait_quiet(name);
+      take_latency(name);
+    endtask
+
+    function string key_place(int unsigned key);
+      return $sformatf("key %0d on channel %0d", key, (key + model.next_slot) % CHANNELS);
+    endfunction
+
     task test_latency();
+      bit [127:0] descriptors [$];
+      int unsigned key_counts [4] = '{1, 4, 5, 16};
+      int unsigned line_counts [4] = '{1, 2, 3, 5};
+      int unsigned prompt_counts [3] = '{1, 4, 5};
+
       set_traffic(100, 100, 100, 0, 2, 3, 0);
       latency_watch = 1;
-      for (int r = 0; r < 18; r++) begin
-        bit [127:0] descriptors [$];
+      latency_worst_case = "none";
+
+      // last beat of a 4-line hit, alone, on each channel
+      foreach (key_counts[i]) begin
+        int unsigned keys;
+        keys = key_counts[i];
+        for (int turn = 0; turn < CHANNELS; turn++) begin
+          descriptors.delete();
+          for (int k = 0; k < keys - 1; k++)
+            descriptors.push_back(value_lines(3));
+          descriptors.push_back(value_lines(4, 1));
+          latency_case({"4-line hit last, ", key_place(keys - 1)}, descriptors);
+        end
+      end
+
+      // single-beat hit last
+      for (int turn = 0; turn < CHANNELS; turn++) begin
+        descriptors.delete();
+        for (int k = 0; k < 3; k++)
+          descriptors.push_back(value_lines(2));
+        descriptors.push_back(value_lines(1, 1));
+        latency_case({"1-line hit last, ", key_place(3)}, descriptors);
+      end
+
+      // last event writes no line: a miss, an error, a zero-length hit and a redirect
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int turn = 0; turn < CHANNELS; turn++) begin
+          int unsigned keys;
+          string label;
+          keys = kind == 3 ? 16 : 4;
+          descriptors.delete();
+          for (int k = 0; k < keys - 1; k++)
+            descriptors.push_back(value_lines(kind == 3 ? 4 : 2));
+          case (kind)
+            0: begin
+              descriptors.push_back(value(0, CHANNEL_MISS, 1));
+              label = "miss last";
+            end
+            1: begin
+              descriptors.push_back(value(0, CHANNEL_ERROR, 1));
+              label = "error last";
+            end
+            2: begin
+              descriptors.push_back(value(0, CHANNEL_HIT, 1));
+              label = "zero-length hit last";
+            end
+            default: begin
+              // 60 lines are taken, so 5 lines redirect
+              descriptors.push_back(value_lines(5, 1));
+              label = "redirect last";
+            end
+          endcase
+          latency_case({label, ", ", key_place(keys - 1)}, descriptors);
+        end
+      end
+
+      // Last beats of several keys in one cycle are written in one cycle, so the held count drops by more
+      // than one and the head slot's bypass for a single held write does not apply. Equal odd or
+      // 2-line values allocated in channel order keep the beats of one cycle on different banks.
+      foreach (line_counts[i]) begin
+        int unsigned lines;
+        lines = line_counts[i];
+        descriptors.delete();
+        for (int k = 0; k < 4; k++)
+          descriptors.push_back(value_lines(lines, 1));
+        latency_case($sformatf("four %0d-line hits together", lines), descriptors);
+        descriptors.delete();
+        for (int k = 0; k < 12; k++)
+          descriptors.push_back(value_lines(3));
+        for (int k = 0; k < 4; k++)
+          descriptors.push_back(value_lines(lines, 1));
+        latency_case($sformatf("four %0d-line hits together behind 12 keys", lines), descriptors);
+      end
+      for (int turn = 0; turn < CHANNELS; turn++) begin
+        descriptors.delete();
+        descriptors.push_back(value_lines(2, 1));
+        descriptors.push_back(value_lines(2, 1));
+        latency_case({"two 2-line hits together, ", key_place(1)}, descriptors);
+      end
+
+      // answered at once
+      // Key 4 shares a channel with key 0, so it can be answered at once only behind a single beat.
+      // Four values of 4 lines would meet on banks 0 to 3, so the longer values have 3 lines.
+      foreach (prompt_counts[i]) begin
+        int unsigned keys;
+        keys = prompt_counts[i];
+        for (int lines = 1; lines <= (keys == 5 ? 1 : 3); lines += 2) begin
+          descriptors.delete();
+          for (int k = 0; k < keys; k++)
+            descriptors.push_back(value_lines(lines));
+          latency_prompt($sformatf("answered at once, %0d-line values", lines), descriptors);
+        end
+      end
+
+      // Behind a 64-line response, the held key is answered later in each round. Rounds whose last
+      // beat comes before the response ahead has left are contended and only printed.
+      for (int delay = 4; delay < 28; delay++) begin
         group_open[1] = 0;
+        descriptors.delete();
+        for (int k = 0; k < 16; k++)
+          descriptors.push_back(value_lines(4));
+        push_batch(descriptors);
+        descriptors.delete();
+        descriptors.push_back(value_lines(4, 1));
+        push_batch(descriptors);
+        wait_accepted(model.requests + 2, "latency behind a response");
+        crowded[model.responses[0].serial] = 1;
+        while (!egress_waiting)
+          @(posedge clk);
+        repeat (delay) @(posedge clk);
+        group_open[1] = 1;
+        wait_quiet("latency behind a response");
+        take_latency($sformatf("behind a 64-line response, last key opened %0d cycles after its first beat", delay));
+      end
+
+      // random values, the last key held
+      for (int r = 0; r < 18; r++) begin
+        descriptors.delete();
         case (r % 6)
           0: begin
             for (int k = 0; k < 16; k++)
@@ -1223,8 +1406,12 @@ module mgc_tb;
             descriptors.push_back(value(0, CHANNEL_MISS, 1));
           end
           3: begin
-            push_full_batch();
-            descriptors.delete();
+            for (int p = 0; p < 8; p++) begin
+              int unsigned split;
+              split = $urandom_range(7, 1);
+              descriptors.push_back(value_lines(split));
+              descriptors.push_back(value_lines(8 - split, p == 7));
+            end
           end
           4: descriptors.push_back(value(0, CHANNEL_HIT, 1));
           default: begin
@@ -1233,17 +1420,22 @@ module mgc_tb;
             descriptors.push_back(value_lines(16, 1));
           end
         endcase
-        if (descriptors.size() > 0)
-          push_batch(descriptors);
-        wait_accepted(model.requests + 1, "latency");
-        wait_sent("latency");
-        repeat (30) @(posedge clk);
-        group_open[1] = 1;
-        wait_quiet("latency");
+        latency_case($sformatf("random %0d", r % 6), descriptors);
       end
+
+      // a full batch whose values arrive together on every channel
+      for (int r = 0; r < 3; r++) begin
+        push_full_batch();
+        wait_accepted(model.requests + 1, "latency crowd");
+        crowded[model.responses[0].serial] = 1;
+        wait_quiet("latency crowd");
+        take_latency("full batch, every channel busy");
+      end
+
       latency_watch = 0;
       if (latency_samples == 0)
         fail("latency: no sample taken");
+      $display("latency: worst %0d cycles over %0d samples, %s", latency_worst, latency_samples, latency_worst_case);
       $display("FIGURE release_latency_cycles %0d", latency_worst);
       check_counters();
     endtask
@@ -2554,6 +2746,7 @@ module mgc_tb;
     latency_worst = 0;
     latency_samples = 0;
     latency_watch = 0;
+    egress_end_cycle = 0;
     response_beats = 0;
     collision_cycles = 0;
     since_fall = 0;

@@ -459,18 +459,31 @@ timing and on the latency margin, and run 16 is the run that judges them.
        with the splitter's ready sampling. A register added on the completion
        path would exceed the limit in that case.
      - minor
-     - Open. The latency figure comes from one random draw; a directed
-       worst case is to be added to the bench, and no cycle is added to the
-       completion path.
-     - ``+test=latency``
+     - The run is directed. Each case has one batch alone in the block and
+       places its last event on purpose: a hit last at 1, 4, 5 and 16 keys on
+       every channel, a miss, an error, a zero-length hit and a redirect last,
+       two or four keys' last beats written in one cycle, every key answered
+       in the first cycle after its lookup, and a sweep behind a 64-line
+       response. The random cases stay, each with its last key held back.
+       The worst is 10 cycles, with several keys' last beats written in one
+       cycle, because the head slot's bypass covers a single held write
+       (specification, Release latency). The earlier 11 came from a random
+       16-key batch whose values met at the crossbar, which is contention.
+       Such samples are still printed but left out of the figure. Copies of
+       the RTL with one and two registers in front of the release's
+       completion input gave 11 and 12.
+     - ``+test=latency``, figure 10 (sign-off bench, commit 2206200)
    * - P4
      - A copy of the tracker whose pair flops leave out the pending done
        update completes a slot one cycle late and passes every bench run,
        because the latency stays within 11 cycles.
      - minor
-     - Open. Listed as a bench weakness; no run checks the exact completion
-       cycle.
-     - none
+     - No fix. The goal bounds the latency at 11 cycles, and neither
+       specification requires an exact completion cycle, so a completion one
+       cycle later within that bound is legal. With that copy the cases whose last event writes no
+       line took 9 cycles in place of 8, the others were unchanged because
+       they wait for the held count, and the figure stayed 10.
+     - none; the per-case lines of ``+test=latency`` show the change
 
 Mutants
 -------

@@ -247,8 +247,9 @@ completion. The table follows the last beat of a batch without contention.
 
 The held count takes each bank write off one cycle after the write. The head
 slot does not wait for that, because it also counts as drained when its one held
-beat was written in the cycle before, so only slots behind the head can complete
-a cycle later, while the head slot streams. A last beat that writes no line (a
+beat was written in the cycle before. Slots behind the head, and a head slot
+whose last two or more held beats are written in the same cycle, complete a
+cycle later. A last beat that writes no line (a
 miss, an error or a dropped beat) completes its slot one cycle earlier. The fill pointer is read in the classify stage and
 forwarded from the allocations whose table writes are still pending, so first
 beats of one slot in consecutive cycles see each other's lines. A beat that
@@ -1074,9 +1075,30 @@ Release latency
 ~~~~~~~~~~~~~~~
 
 The latency goal under Rates counts from a batch's last response beat to its
-first egress beat without contention. The pipeline under Normal operation
-takes 9 cycles of the 11 allowed, and the other 2 are margin for a register
-that timing closure may add on the path.
+first egress beat without contention. A batch is without contention when its
+beats meet no other beat at the crossbar, a write queue or a bank, no release
+read of another slot takes their banks, and the response ahead has left the
+egress stream by the last response beat, with ``egr_tready`` high. Waits on
+those resources (interface specification, Requests that meet) are not part
+of the goal. The goal is a bound, and the cycle counts that the design
+takes, given below, are not requirements.
+
+.. list-table:: Release latency without contention
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Last event of the batch
+     - Cycles
+   * - a miss, an error, a zero-length hit or a redirect
+     - 8
+   * - a hit whose last beat is the slot's only write in its cycle
+     - 9
+   * - last beats of two or more keys written in the same cycle
+     - 10
+
+The last row is the worst case, because the head slot's bypass covers a
+single held write only. One register added on the completion path would give
+11 cycles, and a second would exceed the goal.
 
 Departures from the plan
 ------------------------
@@ -1128,6 +1150,9 @@ architecture) where the plan could not work as written or left a hazard open.
        key not done.
      - The release learns every key's status from the entry files alone, and
        no entry of the slot can be written after its time-out entries.
-   * - The release latency is 9 cycles against the 8 planned.
+   * - The release latency is 9 cycles against the 8 planned, and 10 when the
+       last beats of several keys are written in one cycle.
      - The header and key table beats pass the same two stages as the payload
-       groups, so that all three share one output queue in issue order.
+       groups, so that all three share one output queue in issue order. The
+       held count is compared after its register, and only a single held
+       write is bypassed at the head slot.

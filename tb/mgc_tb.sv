@@ -284,6 +284,7 @@ module mgc_tb;
   bit egress_gap_watch;
   bit egress_gap_armed;
   int unsigned latency_worst;
+  int unsigned latency_contended_worst;
   int unsigned latency_samples;
   bit latency_watch;
   ref_batch latency_batch [$];
@@ -1229,6 +1230,8 @@ module mgc_tb;
           reason = crowded.exists(batch.serial) ? "every channel busy" : "response ahead still leaving";
           $display("latency: %s, request %0d, %0d keys, last response beat at cycle %0d, first egress beat at cycle %0d, %0d cycles, contended (%s)",
                    name, batch.serial, batch.keys, last_beat, first, latency, reason);
+          if (latency > latency_contended_worst)
+            latency_contended_worst = latency;
           continue;
         end
         latency_samples++;
@@ -1436,6 +1439,7 @@ module mgc_tb;
       if (latency_samples == 0)
         fail("latency: no sample taken");
       $display("latency: worst %0d cycles over %0d samples, %s", latency_worst, latency_samples, latency_worst_case);
+      $display("latency: worst contended sample %0d cycles", latency_contended_worst);
       $display("FIGURE release_latency_cycles %0d", latency_worst);
       check_counters();
     endtask
@@ -2744,6 +2748,7 @@ module mgc_tb;
     egress_gap_watch = 0;
     egress_gap_armed = 0;
     latency_worst = 0;
+    latency_contended_worst = 0;
     latency_samples = 0;
     latency_watch = 0;
     egress_end_cycle = 0;

@@ -16,6 +16,14 @@ if {![grt::have_routes]} {
 }
 estimate_parasitics -global_routing
 
+# Run 15's repairs worked on global-route estimates, and sign-off's extraction
+# then read setup 41 ps and hold 29 ps worse. The routed nets' extracted
+# parasitics (eco_extract.tcl, the kit's one rule set) are read at both
+# corners, and nets that the repairs change fall back to the global-route
+# estimate.
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+
 # The flow's constraints leave scan_en and the test controls free, so one
 # session times the paths of every sign-off mode. Note that they false-path
 # the clk to pclk hold checks of scan shift, which the clock balance step
@@ -48,9 +56,13 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# slew and capacitance
+# Slew and capacitance keep a margin, because the detailed route that follows
+# the repairs moves wires.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+
+# setup
+repair_timing -setup -setup_margin 0 -max_passes 20
 
 # hold at both corners
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -21,7 +21,11 @@ foreach net {VDD VSS} {
 }
 
 # Bumps sit on a 50 um checkerboard from (25, 25) um. Each feeds every strap of
-# its own net under its 20 um pad, at the bump's height.
+# its own net along the strap's length under its 20 um pad. A single point at
+# the bump's height would crowd a bump's whole current into one strap width,
+# which the pad's contact to the strap does not do.
+set step 1.6
+set points 12
 set sources [dict create VDD {} VSS {}]
 set half [expr {$pad / 2.0 * $dbu}]
 for {set column 0} {$first + $column * $pitch + $pad / 2.0 <= [$die xMax] / double($dbu)} {incr column} {
@@ -32,8 +36,12 @@ for {set column 0} {$first + $column * $pitch + $pad / 2.0 <= [$die xMax] / doub
     set fed 0
     foreach strap [dict get $straps $net] {
       lassign $strap x0 y0 x1 y1
-      if {$x1 > $x - $half && $x0 < $x + $half && $y0 <= $y && $y <= $y1} {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {$y / double($dbu)}]]
+      set reach [expr {($points - 1) / 2.0 * $step * $dbu}]
+      if {$x1 > $x - $half && $x0 < $x + $half && $y0 <= $y - $reach && $y + $reach <= $y1} {
+        for {set point 0} {$point < $points} {incr point} {
+          set offset [expr {($point - ($points - 1) / 2.0) * $step}]
+          dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {$y / double($dbu) + $offset}]]
+        }
         incr fed
       }
     }

@@ -355,8 +355,11 @@ Bumps sit on a 50 um grid from (25, 25) um, 20 um pads with ``VDD`` and
 ``VSS`` in a checkerboard and ``VDD`` at (25, 25). Every bump whose pad lies
 within the die is used. On the fixed outline that is four columns (x 25 to
 175) by six rows (y 25 to 275), 12 bumps a net. Each bump feeds every M9 strap
-of its own net under its pad, and these feed points are the drop analysis'
-sources. The chip's bump grid must therefore put the block's southwest die
+of its own net along the strap's length under its pad. The drop analysis
+models that contact as twelve feed points 1.6 um apart on each such strap, 24
+a bump, and a single point a strap would crowd a bump's current into two
+1.6 um squares (run 15's layout read 2.51% on ``VDD`` that way, and 1.65%
+with the points along the pad). The chip's bump grid must therefore put the block's southwest die
 corner 25 um west and south of a bump site.
 
 Drop share

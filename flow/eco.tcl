@@ -61,8 +61,9 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
 
-# setup
-repair_timing -setup -setup_margin 0 -max_passes 20
+# Buffer removal stops on run 17's database with GRT-0013, merging a net that
+# the incremental global route does not hold, so setup repair keeps buffers.
+repair_timing -setup -setup_margin 0 -max_passes 20 -skip_buffer_removal
 
 # hold at both corners
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -143,7 +143,10 @@ foreach {name net} $touched {
 }
 utl::info FLW 964 "[dict size $touched] nets changed, $rerouted routed ones cleared."
 
-global_route -end_incremental
+# Run 17's repairs ended the incremental global route with GRT-0116 after
+# 5,677 nets changed, so the route goes on with its congestion reported and
+# the detailed route that follows clears every signal wire anyway.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/5_4_eco_congestion.rpt
 
 # An incremental detailed route of run 15 stopped after 13 minutes with
 # DRT-1231 on a pin of a net that the repairs never touched, next to new hold

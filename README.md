@@ -19,8 +19,12 @@ final netlist, and the hand-off views were built from it and read back. The curr
 reviewed changes that run 16 took to global route only: the tracker's completion over pair flops, which
 brings placed WNS from -100.7 to -24.8 ps, the TAP's updates on the falling edge of `tck` as IEEE 1149.1
 requires, and a leaf balance below the clock taps, which puts every port interface within 13.1 ps of its
-clock's mean at the clock tree (runs/16_tracker_tap_leaf_balance.rst). The current commit has not been
-routed or signed off.
+clock's mean at the clock tree (runs/16_tracker_tap_leaf_balance.rst). Run 17 routed that database
+(0 violations, 56 min, 23.8 GB peak on 8 threads), and its ECO stage now repairs on extracted parasitics:
+it reached setup -50.2 ps at SS and hold +14.3 ps before its reroute, then stopped on a congested
+incremental global route, so the current commit has no final layout or sign-off
+(runs/17_route_and_extracted_eco.rst). The drop analysis now feeds each strap along its bump pad, and
+the crossing entries no longer hold one that matches nothing; both pass on run 15's layout.
 
 ## RTL freeze
 
@@ -53,7 +57,7 @@ to 58.39%.
 | Routing | M2 to M7, no violation, no antenna | 0 violations after 7 router iterations (56 min, peak 23.9 GB on 8 threads), and again after the ECO stage's reroute | sign-off run 15 | met |
 | DRC, LVS | the kit's deck; every pin on its net | DRC deck clean (stock-block rules aside); 0 shorts, 0 opens of 132,466 nets | sign-off run 9 | met |
 | Keep-out | no cell, no wire below M5 | none | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 9 | met |
-| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 2.51% at 78.3 mW (estimate: the SRAMs have typical views only) | sign-off run 15 | open |
+| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 1.65%, VSS 1.60% (estimate: the SRAMs have typical views only) | `signoff run --only ir` on run 15's layout, feed points of commit d24bed5 | met on run 15's layout; not yet on a full sign-off run |
 | Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | 3.209 to 3.229 and 1.204 to 1.212 mW | `scripts/check_macro_power.py`, run 9 | met |
 | Cells | about 50,000 (locked ceiling 150,000 logic cells) | 96,202 logic cells, 105,046 at synthesis, 131,334 placed | sign-off run 9 | over the estimate, within the ceiling |
 | Outline | 1.6:1, west and east long, 53% utilization | die 200.556 x 320.760 um (1.5994); the final layout fills 52.67% of the core less the keep-out | `scripts/check_floorplan.tcl`, run 15 | met |

@@ -143,15 +143,17 @@ foreach {name net} $touched {
 }
 utl::info FLW 964 "[dict size $touched] nets changed, $rerouted routed ones cleared."
 
-# Run 17's repairs ended the incremental global route with GRT-0116 after
-# 5,677 nets changed, so the route goes on with its congestion reported and
-# the detailed route that follows clears every signal wire anyway.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/5_4_eco_congestion.rpt
+# The incremental global route reroutes only the changed nets around the fixed
+# routes of the rest, and on run 17's database it ended with GRT-0116 after
+# 5,677 nets changed. It is closed here with its congestion reported, and
+# every signal net is then routed again from the start, as in the global route
+# stage, which must end without overflow before the detailed route.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/5_4_eco_congestion_incremental.rpt
 
 # An incremental detailed route of run 15 stopped after 13 minutes with
 # DRT-1231 on a pin of a net that the repairs never touched, next to new hold
-# cells. Every signal wire is therefore cleared and the router works from the
-# global routes, which keeps the nets' guides and costs one full route.
+# cells. Every signal wire is therefore cleared and the router works from new
+# global routes, which costs one full route.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -160,6 +162,8 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 965 "$cleared signal nets cleared for the detailed route."
+global_route -congestion_report_file $::env(REPORT_DIR)/5_4_eco_congestion.rpt
+
 detailed_route -output_drc $::env(REPORT_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # fill cells and supplies

@@ -16,6 +16,14 @@ if {![grt::have_routes]} {
 }
 estimate_parasitics -global_routing
 
+# Run 15's repairs worked on global-route estimates, and sign-off's extraction
+# then read setup 41 ps and hold 29 ps worse. The routed nets' extracted
+# parasitics (eco_extract.tcl, the kit's one rule set) are read at both
+# corners, and nets that the repairs change fall back to the global-route
+# estimate.
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+
 # The flow's constraints leave scan_en and the test controls free, so one
 # session times the paths of every sign-off mode. Note that they false-path
 # the clk to pclk hold checks of scan shift, which the clock balance step
@@ -48,9 +56,14 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# slew and capacitance
+# Slew and capacitance keep a margin, because the detailed route that follows
+# the repairs moves wires.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+
+# Buffer removal stops on run 17's database with GRT-0013, merging a net that
+# the incremental global route does not hold, so setup repair keeps buffers.
+repair_timing -setup -setup_margin 0 -max_passes 20 -skip_buffer_removal
 
 # hold at both corners
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -130,12 +143,17 @@ foreach {name net} $touched {
 }
 utl::info FLW 964 "[dict size $touched] nets changed, $rerouted routed ones cleared."
 
-global_route -end_incremental
+# The incremental global route reroutes only the changed nets around the fixed
+# routes of the rest, and on run 17's database it ended with GRT-0116 after
+# 5,677 nets changed. It is closed here with its congestion reported, and
+# every signal net is then routed again from the start, as in the global route
+# stage, which must end without overflow before the detailed route.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/5_4_eco_congestion_incremental.rpt
 
 # An incremental detailed route of run 15 stopped after 13 minutes with
 # DRT-1231 on a pin of a net that the repairs never touched, next to new hold
-# cells. Every signal wire is therefore cleared and the router works from the
-# global routes, which keeps the nets' guides and costs one full route.
+# cells. Every signal wire is therefore cleared and the router works from new
+# global routes, which costs one full route.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -144,6 +162,8 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 965 "$cleared signal nets cleared for the detailed route."
+global_route -congestion_report_file $::env(REPORT_DIR)/5_4_eco_congestion.rpt
+
 detailed_route -output_drc $::env(REPORT_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # fill cells and supplies

@@ -217,7 +217,7 @@ Clock structure
 The clock structure of the specification (Clocking, Clock structure) replaced
 the stock tree after runs 9 and 10. It was reviewed before it was built, from
 the statement of work, the architecture plan and the change alone, with delays
-read from the kit's Liberty tables. Run 12 is the run that covers each row.
+read from the kit's Liberty tables. Run 13 is the run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -236,21 +236,21 @@ read from the kit's Liberty tables. Run 12 is the run that covers each row.
      - serious
      - Macro gates are ``ICGx8DC`` and hang one leaf-tree level above the
        leaf drivers, so the macros are clocked ahead of the registers.
-     - run 12, macro clock arrival and hold at the SRAM inputs
+     - run 13, macro clock arrival and hold at the SRAM inputs
    * - C2
      - An enable from deep logic loses one leaf driver and the buffering of
        its enable net to up to 15 copies, and still misses setup by about
        135 to 175 ps against run 10's -373 ps.
      - serious
-     - Open. The enables are reported after the tree; a register on an
-       enable that misses must come from the RTL (Placed timing).
-     - run 12, setup at clock gate enables
+     - Open. The enables are reported after the tree, and a register on an
+       enable that misses must come from the RTL.
+     - run 13, setup at clock gate enables
    * - C3
      - Double width is not a legal wire width on M4 to M7 in the kit, and
        double spacing lies below the spacing that a wide neighbour needs.
      - serious
      - Trunk nets use minimum width with 0.072 um spacing.
-     - run 12, routing of the trunk nets
+     - run 13, routing of the trunk nets
    * - C4
      - Grouping by count alone gives leaf loads of 8 to 28 fF, 26 ps of
        spread in the leaf drivers at the slow corner, and the change's skew
@@ -259,20 +259,20 @@ read from the kit's Liberty tables. Run 12 is the run that covers each row.
      - Each leaf driver is sized by its group (``ICGx2`` to ``ICGx5``,
        ``BUFx2`` to ``BUFx5``), and the taps are balanced after the tree and
        at global route.
-     - run 12, clock report
+     - run 13, clock report
    * - C5
      - A 24-register group over 20 um drives about 20 fF, where ``ICGx4``
        reaches 41.5 ps of slew at the typical corner and 60 ps at 30 fF.
      - minor
      - Groups of more than 15 registers get ``ICGx5`` or ``BUFx5``.
-     - run 12, clock-pin slew
+     - run 13, clock-pin slew
    * - C6
      - A 50 ps skew target lets a port register sit nearly 50 ps from its
        clock's mean, against the 44.4 ps of the specification.
      - minor
      - The port-register offsets are reported by the clock report at every
        run and must stay inside 44.4 ps.
-     - run 12, clock report interfaces
+     - run 13, clock report interfaces
    * - C7
      - The ``pclk`` trunk copy has one stage more than stated, and each of
        its stages drives one load where the ``clk`` trunk's drive two.
@@ -281,12 +281,12 @@ read from the kit's Liberty tables. Run 12 is the run that covers each row.
        and the tap balance adds buffers until ``pclk`` meets the ``clk``
        taps. The suggested stock tree for ``pclk`` was not taken, because the
        APB handshake paths into ``clk`` are timed for hold in shift mode.
-     - run 12, ``pclk`` arrival against ``clk``
+     - run 13, ``pclk`` arrival against ``clk``
    * - C8
      - The copies' area was given as 0.9% of the cell area and is about 1.6%.
      - minor
      - Corrected in the run record, which gives the measured count and area.
-     - run 12
+     - run 13
 
 Leaf balance
 ------------
@@ -448,9 +448,9 @@ timing and on the latency margin, and run 16 is the run that judges them.
        decode (615 to 669 ps at synthesis), so with the 254 to 263 ps that
        placement added to the old path it would miss by about 35 to 90 ps.
      - serious
-     - Open. Run 16 lists every failing tracker endpoint. A written count per
-       slot computed a cycle ahead (net 80 flops) is the next step if the
-       held count misses.
+     - Closed at placement. With the pair flops no tracker endpoint fails in
+       run 16, and the worst placed path lies in the packer (-24.8 ps). The
+       routed result is given with the sign-off run.
      - run 16, placed timing
    * - P3
      - The plan's latency table leaves margin below the 11 cycles of the

@@ -4,14 +4,17 @@ Design review
 The architecture plan was reviewed before design work by reviewers who had no
 part in it, working concrete cases through it. Findings R1 to R11 come from
 that review, cases S1 to S5 from a second review of the plan, M1 and M2
-from the protocol models, and C1 to C8 from the review of the clock structure
-(Clock structure below). Each row gives the failing case, its severity, the
+from the protocol models, C1 to C8 from the review of the clock structure
+(Clock structure below), L1 to L6 from the review of the leaf balance, T1 to
+T3 from the review of the TAP update edge, and P1 to P4 from the review of the
+splitter and tracker changes. Each row gives the failing case, its severity, the
 fix and the bench run or sign-off check that covers it. Bench runs are written
 as their plusargs.
 
-Results are from the sign-off bench check at commit bf9d2b9, which passed all
-16 items, and from the mutant check on the same commit. A covering check that
-has not been run is marked so.
+Results are from commit bf9d2b9 unless a row names a later run. Run 18's
+sign-off (commit 3fa6424) passed the bench with 17 of 17 items, and the
+coverage and mutant checks. A covering check that has not been run is marked
+so.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +46,8 @@ has not been run is marked so.
      - ``+test=short``, ``+test=workload``, sign-off goals
      - passed (bench, commit bf9d2b9): workload 3.502 response and 0.909 egress
        beats a cycle, 3-line and 5-line mix 3.474 and 0.898, 12-byte values
-       1.602 and 0.501. Sign-off goals check not run yet.
+       1.602 and 0.501. The goals check passed in run 18's sign-off, at 3.482
+       response and 0.910 egress beats a cycle.
    * - R3
      - With one head buffer the next slot's 16 entries are fetched after the
        current slot's last read, which adds 6 cycles a batch (2.91 response and
@@ -72,8 +76,8 @@ has not been run is marked so.
      - four-state reset simulation (Icarus), ``+test=resets``
      - ``+test=resets`` passed (bench, commit bf9d2b9). The four-state
        simulation (``scripts/four_state_sim.sh``) passed on the placed
-       netlists of commits bf9d2b9 and 4b39fee and on run 9's final netlist,
-       with ``tck`` stopped and ``trst_n`` clearing the TAP (47 control
+       netlists of commits bf9d2b9 and 4b39fee and on the final netlists of runs
+       9 and 18, with ``tck`` stopped and ``trst_n`` clearing the TAP (47 control
        outputs known).
    * - R6
      - A write during a core reset flips the APB toggle, ends with ``pslverr``
@@ -110,8 +114,10 @@ has not been run is marked so.
        0.958 to 0.962 and 0.674 mW by Liberty on the workload, so
        ``power.macro_mw`` is 1.41, 0.25 and 0.53 mW, and the macro power
        check passed (3.209 to 3.229, 1.208 to 1.212 and 1.204 mW). The
-       sign-off power fell from 94.7 to 75.9 mW. The drop still misses (VDD
-       3.197% against 2.4%).
+       sign-off power fell from 94.7 to 75.9 mW. In run 18 the check passed
+       at 3.209 to 3.228 mW a bank and 1.203 to 1.211 mW each other macro,
+       sign-off power was 79.6 mW, and static drop was 1.79% on ``VDD`` and
+       1.62% on ``VSS`` against 2.4% (estimates).
    * - R9
      - With key k on channel k mod 4, batches of 5 keys put 2 keys in 5 on
        channel 0 and hold the block to about 2 beats a cycle.
@@ -136,8 +142,9 @@ has not been run is marked so.
      - sign-off size at the first synthesis, outline at RTL freeze
      - measured at synthesis (runs/01_first_synthesis.rst): 142,500 cells at
        the first synthesis and 106,310 after clock gating (bf9d2b9), against
-       the plan's 54,500; the outline was sized from the measured area. Sign-off
-       size check not run yet.
+       the plan's 54,500; the outline was sized from the measured area. The
+       sign-off size check passed in run 9 with 96,202 logic cells, and run
+       18's sign-off counted 96,195.
    * - S1
      - A zero-length hit in a slot whose 64 lines are full takes 0 lines, but
        its single beat still goes to a bank and lands on line 0 of the next
@@ -174,8 +181,8 @@ has not been run is marked so.
      - Reset synchronizers sample assertion as well as release, and the
        minimum lengths let both sides clear before either releases.
      - ``+test=resets``, sign-off crossings
-     - ``+test=resets`` passed (bench, commit bf9d2b9). Sign-off crossings not
-       run yet.
+     - ``+test=resets`` passed (bench, commit bf9d2b9). Sign-off crossings
+       passed 11 of 11 items in run 18.
    * - S5
      - The plan's offset could mean the tracker's line position or the byte
        position in the packed payload, which differ whenever a length is not a
@@ -351,7 +358,8 @@ Run 16 is the run that covers each row.
        ``ICG`` tables, against 60 ps.
      - minor
      - The limit is 90 ps at SS.
-     - run 16, clock-pin slew in the clock report
+     - run 16, clock-pin slew in the clock report. Open in run 18 at 86.6 ps
+       at the typical corner on 63 pins.
    * - L6
      - The tap balance at global route measured each tap at its leaf
        drivers' inputs, which now sit behind delay cells on purpose, so such
@@ -449,8 +457,9 @@ timing and on the latency margin, and run 16 is the run that judges them.
        placement added to the old path it would miss by about 35 to 90 ps.
      - serious
      - Closed at placement. With the pair flops no tracker endpoint fails in
-       run 16, and the worst placed path lies in the packer (-24.8 ps). The
-       routed result is given with the sign-off run.
+       run 16, and the worst placed path lies in the packer (-24.8 ps). In
+       run 18's sign-off the 360 endpoints that miss setup at SS are all in
+       the packer (-71.8 ps).
      - run 16, placed timing
    * - P3
      - The plan's latency table leaves margin below the 11 cycles of the
@@ -472,7 +481,8 @@ timing and on the latency margin, and run 16 is the run that judges them.
        Such samples are still printed but left out of the figure. Copies of
        the RTL with one and two registers in front of the release's
        completion input gave 11 and 12.
-     - ``+test=latency``, figure 10 (sign-off bench, commit 2206200)
+     - ``+test=latency``, figure 10 (sign-off bench, commit 2206200, and run
+       18's sign-off)
    * - P4
      - A copy of the tracker whose pair flops leave out the pending done
        update completes a slot one cycle late and passes every bench run,
@@ -500,7 +510,8 @@ At commit 3ffdbb8 the draw held a second survivor in the BIST collar of bank
 it. With that count the check caught 30 of 30 mutants over all modules and 19
 of 20 in control logic, and the one survivor is the skid register mutant below.
 In the same run the bench passed 17 of 17 items, with 99.7% of lines and 99.5% of
-branches covered.
+branches covered. Run 18's sign-off gave the same mutant result, with the skid
+register mutant (93) the one survivor.
 
 .. list-table::
    :header-rows: 1
@@ -604,5 +615,5 @@ simulations took 6.6 s together. Built with that check's own Verilator options
 ``+test=drain`` alone, first at cycle 1040, with 45 next-slot responses wrong.
 With seeds 1 to 8 on the direct build the design counted 42 to 46 held-back
 rounds, and the wrong version gave 45 to 49 wrong responses. The mutant check
-has not been run with the new run, and only this design's crossbar arbitration
-has been exercised.
+of run 18's sign-off ran with the new run. Only this design's crossbar
+arbitration has been exercised.

@@ -14,4 +14,5 @@ hand-off to chip integration.
    integration
    mbist
    design_review
+   deliverables
    protocol_models

@@ -83,8 +83,8 @@ alternate between M4 and M6.
      -
 
 The spans follow from the floorplan script on the fixed outline. The east
-pins stop 2 um below the keep-out. Run 9's floorplan check found all 2,354
-pins on their edges and layers, on that run's smaller outline. Every port
+pins stop 2 um below the keep-out. The floorplan check of run 18 found all
+2,354 pins on their edges and layers on the fixed outline. Every port
 but the clocks and resets is launched or sampled on the rising edge of its
 clock, except ``tdo``, which is launched on the falling edge of ``tck``.
 
@@ -95,8 +95,8 @@ The keep-out is the 30 x 30 um square at the northeast corner of the core,
 x 168.40 to 198.40 and y 288.60 to 318.60. It holds no rows and no cells, and
 the routing obstructions on M1 to M4 run on from it to the north and east die
 edges, so the chip can reach the process monitor from either edge below M5.
-Run 9's final layout had no cell and no wire or via below M5 in the keep-out
-(``scripts/check_keepout.py``).
+Run 18's final layout had no cell and no wire or via below M5 in the
+keep-out (``scripts/check_keepout.py``).
 
 The block's cells use M1, its signal routing M2 to M7 and its power grid M1,
 M2 and M5 to M9, all over its whole outline.
@@ -151,13 +151,15 @@ Clocks
 In function, capture and BIST the three clocks are asynchronous to each other,
 and the block synchronizes every crossing itself. In scan shift the tester
 drives ``clk`` and ``pclk`` at 100 MHz in phase from one source, and the shift
-mode times them as one clock. The ``pclk`` tree is matched to the mean
-insertion delay of the ``clk`` registers for that reason (run 10 on
-global-route parasitics at SS: ``pclk`` 600.8 ps, gated ``clk`` registers
-612.5 ps, ungated 589.8 ps). Both clocks are defined at their pins with no
-source latency, so the chip must deliver their shift edges aligned at the
-block's pins. Any skew between them adds to the shift-mode hold, which is not
-closed yet. No port uses a divided or forwarded clock.
+mode times them as one clock. The ``pclk`` tap is balanced to the arrival at
+the ``clk`` registers for that reason. In run 18's sign-off the ``pclk`` mean
+was 364.4 ps at SS, 28.2 ps before the ``clk`` mean. Both clocks are defined
+at their pins with no source latency, so the chip must deliver their shift
+edges aligned at the block's pins. Any skew between them adds to the
+shift-mode hold, which is not closed. Run 18 missed shift hold by 15.0 ps at
+SS and 23.0 ps at FF on 38 endpoints, the scan inputs into ``pclk`` flops and
+the APB handshake (``held_addr`` to ``addr_c``). No port uses a divided or
+forwarded clock.
 
 Resets
 ------
@@ -252,39 +254,31 @@ an output changes no earlier than the edge. Inputs are timed with a
      - tester, as in the scan protocol below
 
 The neighbour's clock must therefore be aligned with the mean arrival at the
-block's port registers, not with the edge at the ``clk`` pin. Run 9's clock
-report put the mean ``clk`` arrival 516.7 ps after the pin at SS and 303.2 ps
-at FF. The port
-registers themselves are not yet within the specification's 5% of the period
-(44.4 ps) of that mean. Run 9's clock report, func mode, gave these worst
-offsets, late positive:
+block's port registers, not with the edge at the ``clk`` pin. The clock
+report of run 18's sign-off, func mode on extracted parasitics, gave these
+arrivals after the clock pins:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 30 40 30
 
-   * - Interface
-     - Registers
+   * - Registers
      - SS
      - FF
-   * - Request stream
-     - 513
-     - -24.8 ps
-     - not reported
-   * - Egress stream
-     - 578
-     - +77.4 ps
-     - +73.5 ps
-   * - Lookup channels
-     - 385
-     - -74.1 ps
-     - -44.7 ps
-   * - Response channels
-     - 640
-     - -49.6 ps
-     - not reported
+   * - ``clk``
+     - 365.8 to 436.2 ps, mean 392.6 ps
+     - 223.2 to 280.5 ps
+   * - ``pclk``
+     - mean 364.4 ps
+     - not recorded
+   * - ``tck``
+     - 151.1 ps
+     - not recorded
 
-Until they are closed, a neighbour loses up to the offset of its interface.
+Every port-register interface lay within 20.6 ps of its clock's mean at SS
+(worst the lookup channels), inside the specification's 5% of the period
+(44.4 ps). A neighbour loses up to that offset at its interface. Run 18's
+record gives no offset for each interface.
 
 Partner requirements
 --------------------
@@ -359,7 +353,8 @@ of its own net along the strap's length under its pad. The drop analysis
 models that contact as twelve feed points 1.6 um apart on each such strap, 24
 a bump, and a single point a strap would crowd a bump's current into two
 1.6 um squares (run 15's layout read 2.51% on ``VDD`` that way, and 1.65%
-with the points along the pad). The chip's bump grid must therefore put the block's southwest die
+with the points along the pad). Run 18's sign-off used the points along each
+pad. The chip's bump grid must therefore put the block's southwest die
 corner 25 um west and south of a bump site.
 
 Drop share
@@ -374,12 +369,11 @@ is the chip's share and adds to the block's. A chip that fed the block through
 a chip-level grid instead of bumps directly above it would add that grid's
 drop too, and must take it from its own share.
 
-The block does not meet its share yet on a sign-off figure. Run 9's sign-off
-gave 3.197% on ``VDD`` and 2.627% on ``VSS`` at the workload's 75.9 mW, worst
-at (132.2, 242.7) um at the north end of the bank array, on that run's smaller
-core. On the fixed outline only the project's own drop map has measured it,
-on run 10's global-routed database with global-route parasitics (run 12). The
-grid was strengthened beside the macros after that measurement.
+Run 18's sign-off gave 1.79% on ``VDD`` and 1.62% on ``VSS`` at the
+workload's 79.6 mW, which is 2.24% and 2.02% at 1.25 times the power. These
+are estimates, because the macros have typical views only. The analysis
+covers the functional workload only, and neither scan shift nor BIST has been
+analysed.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -390,7 +384,7 @@ grid was strengthened beside the macros after that measurement.
      - ``VSS``
      - ``VDD`` at 1.25 times
      - ``VSS`` at 1.25 times
-   * - run 9, sign-off, final layout
+   * - run 9, sign-off, previous outline and grid
      - 3.197%
      - 2.627%
      - 4.00%
@@ -405,16 +399,26 @@ grid was strengthened beside the macros after that measurement.
      - 1.54%
      - 2.78%
      - 1.93%
+   * - run 15, sign-off, one feed point a strap
+     - 2.51%
+     - not recorded
+     - 3.14%
+     - not recorded
+   * - run 15, feed along each pad
+     - 1.65%
+     - 1.60%
+     - 2.06%
+     - 2.00%
+   * - run 18, sign-off, feed along each pad
+     - 1.79%
+     - 1.62%
+     - 2.24%
+     - 2.02%
    * - limit
      - 2.4%
      - 2.4%
      - 3%
      - 3%
-
-With the current grid the block would use about 2.8% of its 3% on ``VDD``
-and 1.9% on ``VSS``. These are not sign-off figures, and no layout with the
-current grid has been routed in detail. The analysis covers the functional
-workload only, and neither scan shift nor BIST has been analysed.
 
 Macros
 ------
@@ -451,8 +455,8 @@ power is an estimate. The macros are placed in orientation R0 or MY and never
 rotated, because their pins are on M4. Each wrapper gates its macro's clock
 with the access enable. The drop analysis charges each macro its power in
 the specification, at least 3.2 mW a bank and 1.2 mW each other macro at the
-workload (run 9: 3.209 to 3.229 mW and 1.204 to 1.212 mW,
-``scripts/check_macro_power.py``).
+workload (run 18: 3.209 to 3.228 mW a bank and 1.203 to 1.211 mW each other
+macro, ``scripts/check_macro_power.py``).
 
 Test access
 -----------
@@ -536,17 +540,17 @@ ANDed with ``scan_en``.
    :widths: 50 50
 
    * - Figure
-     - Run 9, final netlist
+     - Run 18, final netlist
    * - Chains
      - 32, on ``scan_in[31:0]`` and ``scan_out[31:0]``
    * - Scan flops
-     - 20,275
+     - 20,379
    * - Flops a chain
-     - 633 to 634, against the specification's 640
+     - 636 to 637, against the specification's 640
    * - Lockup latches
      - 1
    * - Shift cycles a load
-     - 634 (6.34 us at 10 ns)
+     - 637 (6.37 us at 10 ns)
 
 ``SDFHx1`` has only a QN output, so every stage inverts. Without a repair
 inverter in the path, the flop at position p (0 next to ``scan_in``) holds the
@@ -555,9 +559,10 @@ delivers its bits complemented at ``scan_out``. The chain description
 (``mgc_chains.txt``, written by ``scripts/write_chains.py``) lists every
 chain's flops in order with their clocks and lockup latches, and whether the
 chain inverts, counting any inverter in the scan path. The scan shift
-simulation of run 9 shifted 64 random bits through every chain of the final
-netlist with that inversion (``scripts/scan_shift_sim.sh``, 698 shift cycles).
-The chain lengths on the fixed outline are not yet measured.
+simulation (``scripts/scan_shift_sim.sh``) reads that description, loads every
+chain of the final netlist and checks every flop in place after the load and
+the unload. It passed on run 18's final netlist with 715 capture points
+checked.
 
 Scan protocol
 ~~~~~~~~~~~~~
@@ -656,9 +661,10 @@ written from the ``func`` constraints and that corner's SPEF.
      - parasitics extracted from the routed layout. The kit has one set of
        extraction rules, so both files carry the same parasitics.
    * - SDC
-     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc`` and the
-       three files they source
-     - one constraint file per mode
+     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``
+     - one file a mode, written by the timer from the loaded design, with
+       every budget as a number and a reference pin, propagated clocks and no
+       driving cells
    * - Chains
      - ``mgc_chains.txt``
      - the chain description, as written at global placement
@@ -666,19 +672,39 @@ written from the ``func`` constraints and that corner's SPEF.
 The views have limits that the chip must know. The Liberty covers the ``func``
 mode only, so the test modes must be timed flat from the netlist, the SPEF and
 the mode constraints. The LEF blocks the keep-out on every layer, although
-the chip may route into it below M5. The port constraints take the mean clock
-arrival from the ``at_mean_arrival`` procedure of the sign-off environment,
-so they read only where that procedure is installed. The chain description in the views
-comes from the globally placed database, while the scan shift simulation
-writes its own from the final database. The two have not been compared.
+the chip may route into it below M5. The SDC files in the views need nothing
+of the build machine, but the mode files in ``constraints/`` still take the
+mean arrival from the sign-off environment. The chain description in the views
+comes from the globally placed database, and the scan shift simulation reads
+the same description and checks it against the final netlist.
+
+The read-back of the views on run 15's clock tree database found these
+limits of the Liberty model:
+
+- It has no OCV derates, because the timer's model writer sets them aside.
+  Flat timing with the derates of the constraints was 12.3 to 35.4 ps larger
+  at the compared ports.
+- Its clock-to-output on ``clk`` holds the block's insertion delay in clock
+  tree path arcs, which count only on a propagated clock. A chip that times
+  the model with ideal clocks loses the insertion delay.
+- Its output arcs leave out the wire from an output buffer to its pin
+  (``lkp2_data[95]`` 4.7 ps at SS and 5.6 ps at FF below flat timing, with
+  its buffer 73 um from the pin).
+- Its area is the die's 64,330.3 um2, and the supply pins are in the LEF and
+  not in the model or the netlist.
+
+Run 15 then wrote the views from its final database with ``make views``, and
+``make views-check`` passed at both corners, the Liberty within 5 ps of flat
+timing at all 33 ports and the GDS labels on their LEF pins. The read-back of
+the views of run 18's final database is recorded in the run 18 record.
 
 Status
 ------
 
-The design is not signed off, and the views have not yet been built from a
-signed-off database. Run 9's views were written by hand from its final
-database with the commands of ``make views``, and no tool has read them back.
-No final layout of the fixed outline exists yet. The items below are open.
+The design is not signed off. Run 18 built the latest final layout on the
+fixed outline, and ``make signoff`` of commit 3fa6424 ran on its final
+database. The views are written from that layout, so a chip that takes them
+takes a block with the open items below.
 
 .. list-table::
    :header-rows: 1
@@ -688,32 +714,30 @@ No final layout of the fixed outline exists yet. The items below are open.
      - Latest figure
      - Run
    * - Setup and hold in every mode
-     - func setup -330.4 ps at SS, hold -124.2 ps at FF. Shift setup
-       -199.9 ps, hold -384.0 ps at SS.
-     - run 9 sign-off
-   * - Setup and hold at global route
-     - func setup -373.0 ps, hold -141.2 ps. Shift hold -12.0 ps at SS and
-       -52.7 ps at FF.
-     - run 10, not a sign-off figure
+     - func, capture and bist setup -71.8 ps at SS on 360 packer endpoints.
+       func hold -1.9 ps at FF (``scan_in[28]``). Shift hold -15.0 ps at SS
+       and -23.0 ps at FF on 38 endpoints. Shift setup met.
+     - run 18 sign-off, open
    * - Port-register offsets
-     - up to 84.9 ps at SS against 44.4 ps (436 of 2,174 registers over)
-     - run 9 sign-off
+     - every interface within 20.6 ps of its clock's mean at SS, against
+       44.4 ps
+     - run 18 sign-off, met
    * - Slew, capacitance, port buffers
-     - 206 pins over 320 ps at SS, 5 over 23 fF, 37 ports without a buffer
-     - run 9 sign-off
+     - 84 pins over 320 ps at SS, clock-pin slew 86.6 ps at TT on 63 pins
+       against 60 ps. No capacitance violation, every port buffered.
+     - run 18 sign-off, open
    * - Static drop
-     - ``VDD`` 3.197%, ``VSS`` 2.627% against 2.4%
-     - run 9 sign-off
+     - ``VDD`` 1.79%, ``VSS`` 1.62% at 79.6 mW against 2.4% (estimates)
+     - run 18 sign-off, met
    * - Final netlist against the RTL
-     - not proved in run 9. The synthesized netlist with register names kept
-       was proved, and no final netlist of it exists yet.
-     - run 9, commit ea5e14d
-   * - Utilization on the fixed outline
-     - 53.14% after global routing, no final layout
-     - run 10
-   * - Chain lengths on the fixed outline
-     - not yet measured
-     -
-   * - Views read back by another tool
-     - not yet done
-     -
+     - proved, with 6 of 64,724 compare points resting on random simulation
+     - run 18 sign-off
+   * - Utilization of the core less the keep-out
+     - 52.65%
+     - run 18
+   * - Chain lengths
+     - 636 to 637 flops
+     - run 18
+   * - Views read back
+     - passed at both corners for run 15's views
+     - run 15

@@ -196,11 +196,16 @@ between ``tck`` and ``clk``. The RTL bench counts that way, and so has
      - 5,181 cycles from the start of the MBIST load, done set by the
        controller at 3,850
      - none, and in each fault run only the faulty macro's bit
+   * - ``scripts/bist_sim.sh``, clean and with a fault in each macro alone,
+       run 18
+     - final netlist of run 18 (RTL of commit 48b712b)
+     - 5,181 cycles from the start of the MBIST load
+     - none, and in each of the 13 fault runs only the faulty macro's bit
 
 The fault runs make one bit of one word of every macro model read as 1, which
-each macro's fail bit must report. No other fault has been simulated. The
-netlist of run 9 is not signed off, and no netlist on the frozen outline has
-been simulated yet.
+each macro's fail bit must report. No other fault has been simulated. Run
+18's final netlist on the fixed outline passed clean and with a fault in each
+macro. It is not signed off.
 
 Both RTL bench runs also count the rising edges at the macro clock pins from
 the MBIST update to the IDCODE update that ends BIST mode. Each macro model
@@ -211,8 +216,9 @@ and 640 at the header store. A copy of the RTL whose bank collars held the
 macro enable at 1 in BIST mode counted 48,288 at the banks, and both runs
 failed. On the synthesized netlist of the frozen RTL, built with the bench
 outside the sign-off command, both runs gave the same counts and passed from
-all ones and from three random starts. The sign-off netlist check has not run
-with the count, and no final netlist has been counted.
+all ones and from three random starts. Run 18's sign-off netlist check ran
+both BIST runs with the count on the synthesized and final netlists, and both
+passed. ``scripts/bist_sim.sh`` does not count the edges.
 
 TAP access
 ----------
@@ -325,8 +331,9 @@ Timing and power
 ----------------
 
 The ``bist`` timing mode times the test at 888 ps with BIST mode held at 1 and
-``scan_en`` at 0. It is not closed yet. In run 9's sign-off run it missed
-setup by 330.4 ps at SS and hold by 124.2 ps at FF, and the macro paths in it
-rest on the macros' typical-only views, so they are estimates. The static drop
+``scan_en`` at 0. It is not closed. In run 18's sign-off run it missed setup
+by 71.8 ps at SS on the packer endpoints, as the func and capture modes did,
+and the macro paths in it rest on the macros' typical-only views, so they are
+estimates. The static drop
 has been analysed at the functional workload only, not with the eight banks
 accessed in every cycle as in group 1.

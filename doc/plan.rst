@@ -327,7 +327,8 @@ Rates
 
 The sustained load is 16-key batches with every response channel busy. The
 testbench measures it in the workload run, and the sign-off goals hold the
-figures as follows. The measured figures are kept in the design review.
+figures as follows. The measured figures are given with the targets in the
+README.
 
 .. list-table:: Rate and latency goals
    :header-rows: 1
@@ -874,7 +875,8 @@ takes a larger size. The taps are then balanced again, which also brings
 ``pclk`` to the moved ``clk`` arrival, and the constraints are read again,
 because the port budgets count from the registers' mean arrival. Clock slews
 in these steps are held to 90 ps at the slow corner, about 60 ps at the
-typical one.
+typical one. Run 18's final layout missed the typical figure on 63 clock pins,
+at up to 86.6 ps.
 
 Floorplan
 ---------
@@ -958,7 +960,8 @@ R8).
 
 The power at the workload is estimated at about 60 mW, half of it in the
 macros, with the bank array the hot spot at about 2.3 W/mm2 (estimates). Power
-and drop are fixed at RTL freeze from the measured layout.
+and drop are fixed at RTL freeze from the measured layout. Run 18's sign-off
+measured 79.6 mW at the workload.
 
 Sizes and margins
 -----------------
@@ -1017,8 +1020,8 @@ standard cells of 18,266.6 um2, 9,350 taps of 272.6 um2 and the macros'
 keep-out. The RTL is frozen on that layout. At 53% the same instances need
 62,135 um2 of core with the keep-out, which at 1.6:1 and the flow's 2.16 um
 margin gives a core of 196.236 x 316.440 um and a die of 200.556 x 320.760 um
-(53.03%). That outline is fixed in ``flow/outline.mk``. On it the instances
-fill 53.14% of the core after global routing (run 10).
+(53.03%). That outline is fixed in ``flow/outline.mk``. Run 18's final layout
+fills 52.65% of it, with fill and decap cells left out.
 
 Credits
 ~~~~~~~
@@ -1049,6 +1052,8 @@ Scan chains
 32 chains of at most 640 flops hold 20,480 flops. The estimate of 16,800
 flops gives about 525 a chain, so the flop count can grow by about 20% before a
 chain passes 640. One load takes at most 640 shift cycles, 6.4 us at 10 ns.
+Run 18's final netlist holds 20,379 scan flops in chains of 636 to 637, so
+three places remain below 640, and a load takes 637 shift cycles.
 
 BIST length
 ~~~~~~~~~~~

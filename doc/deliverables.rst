@@ -75,13 +75,14 @@ and every figure through the SRAM macros rests on their typical-only views.
        lines.
    * - Hand-off views
      - ``make views`` and ``make views-check``, in ``build/views/``
-     - 15
-     - Run 15's views were read back at both corners, with the Liberty within
-       5 ps of flat timing at all 33 compared ports and the GDS labels on
-       their LEF pins. The read-back of run 18's views is recorded in the run
-       18 record.
-     - The Liberty covers the ``func`` mode only and has no OCV derates.
-       Macro timing and power are estimates from typical-only views.
+     - 18
+     - Read back at both corners. The LEF matches the die and its 2,354
+       signal pins, the Liberty's area and pins match the LEF, the Liberty
+       lies within 2.5 ps of flat timing at all 33 compared ports, and the
+       GDS carries its 2,356 pin labels on their LEF pin shapes.
+     - The Liberty covers the ``func`` mode only and has no OCV derates
+       (flat timing with them is 9.0 to 35.5 ps slower). Macro timing and
+       power are estimates from typical-only views.
    * - Integration notes
      - ``doc/integration.rst``
      - 18

@@ -255,30 +255,84 @@ an output changes no earlier than the edge. Inputs are timed with a
 
 The neighbour's clock must therefore be aligned with the mean arrival at the
 block's port registers, not with the edge at the ``clk`` pin. The clock
-report of run 18's sign-off, func mode on extracted parasitics, gave these
-arrivals after the clock pins:
+report of run 18 (``scripts/clock_report.tcl``, func mode on the sign-off
+run's extracted parasitics) gave these mean arrivals after the clock pins,
+and the offset of each interface's farthest register from its clock's mean,
+late positive:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 22 13 13 13 13 13 13
 
    * - Registers
-     - SS
-     - FF
-   * - ``clk``
-     - 365.8 to 436.2 ps, mean 392.6 ps
-     - 223.2 to 280.5 ps
-   * - ``pclk``
-     - mean 364.4 ps
-     - not recorded
-   * - ``tck``
-     - 151.1 ps
-     - not recorded
+     - Count
+     - Mean, SS
+     - Spread, SS
+     - Worst offset, SS
+     - Mean, FF
+     - Worst offset, FF
+   * - ``clk``, all
+     - 20,318
+     - 392.5 ps
+     - 132.8 ps
+     -
+     - 241.6 ps
+     -
+   * - request
+     - 513
+     - 382.9 ps
+     - 28.4 ps
+     - -16.7 ps
+     - 236.5 ps
+     - -11.2 ps
+   * - egress
+     - 578
+     - 390.4 ps
+     - 24.2 ps
+     - 12.8 ps
+     - 238.9 ps
+     - -6.9 ps
+   * - lookup
+     - 385
+     - 395.8 ps
+     - 34.8 ps
+     - 20.6 ps
+     - 243.6 ps
+     - 12.9 ps
+   * - response
+     - 640
+     - 392.5 ps
+     - 30.9 ps
+     - -15.9 ps
+     - 242.5 ps
+     - -12.0 ps
+   * - scan
+     - 32
+     - 393.7 ps
+     - 45.3 ps
+     - 18.9 ps
+     - 243.8 ps
+     - 17.5 ps
+   * - ``pclk``, APB
+     - 35
+     - 363.4 ps
+     - 5.6 ps
+     - 3.3 ps
+     - 230.1 ps
+     - -2.7 ps
+   * - ``tck``, TAP
+     - 1
+     - 163.3 ps
+     - 0.0 ps
+     - 12.2 ps
+     - 94.2 ps
+     - 8.1 ps
 
-Every port-register interface lay within 20.6 ps of its clock's mean at SS
-(worst the lookup channels), inside the specification's 5% of the period
-(44.4 ps). A neighbour loses up to that offset at its interface. Run 18's
-record gives no offset for each interface.
+The ``clk`` row counts the SRAM clock pins, which are clocked early on
+purpose, so its spread is wider than that of the registers (365.8 to 436.2
+ps at SS). Every interface lies within the specification's 5% of the period
+(44.4 ps) of its clock's mean, and a neighbour loses up to its interface's
+worst offset.
 
 Partner requirements
 --------------------
@@ -695,8 +749,9 @@ limits of the Liberty model:
 
 Run 15 then wrote the views from its final database with ``make views``, and
 ``make views-check`` passed at both corners, the Liberty within 5 ps of flat
-timing at all 33 ports and the GDS labels on their LEF pins. The read-back of
-the views of run 18's final database is recorded in the run 18 record.
+timing at all 33 ports and the GDS labels on their LEF pins. Run 18's views
+passed the same read-back at both corners, the Liberty within 2.5 ps of flat
+timing at every compared port.
 
 Status
 ------

@@ -139,3 +139,39 @@ The BIST simulation passed clean (``fail bits 0000000000000``) and with a
 fault in each of the 13 macros, each raising its own fail bit alone. Both
 four-state cases with the TAP reset held or pulsed kept all 47 control outputs
 known, and the two cases without a reset left 14 and 15 unknown, as they must.
+
+The sign-off command's clock figures (func) put the mean arrival of
+``pclk`` at 364.4 ps at SS, 28.2 ps before the ``clk`` mean of 392.6 ps, and
+of ``tck`` at 151.1 ps. Its LVS is a trace of the GDS's metal and vias to the
+cells' pins, because the kit has no LVS deck, and found 0 shorts and 0 opens
+of 130,565 nets. Static drop at 1.25 times the workload's power scales to
+2.24% and 2.02%, against 3%.
+
+Hand-off views
+--------------
+
+``make views`` wrote the views from this database, and ``make views-check``
+read them back at both corners::
+
+   pass  LEF size 200.556 x 320.760 um, die 200.556 x 320.760 um
+   pass  2354 LEF signal pins on the die edge, off it
+   pass  Liberty area 64330.344 um2, LEF 64330.343 um2
+   pass  model against flat timing within 5.0 ps at 33 ports, outside
+   pass  2356 GDS pin labels against 2356 LEF pins, unlabelled [], unknown []
+   pass  GDS labels on their LEF pin shapes, off them []
+
+The largest difference between the Liberty model and flat timing of the
+netlist with the same SPEF and constraints was 2.5 ps at SS and 2.3 ps at FF,
+both at the clock-to-output of ``lkp2_data[95]``, whose output buffer sits
+away from its pin. Flat timing with the sign-off derates is 14.0 to 35.5 ps
+slower than the model at SS and 9.0 to 20.8 ps at FF, because the model
+carries no OCV.
+
+Not run
+-------
+
+The ECO stage does not yet repair the slew that its own reroute leaves, nor
+time the shift-mode hold paths between ``pclk`` and ``clk`` and from the scan
+inputs into ``pclk`` flops. Memory against thread count was measured at 8
+threads only. The global route after the ECO was run without ``-verbose``,
+so its congestion table was not printed.

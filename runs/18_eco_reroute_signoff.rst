@@ -175,3 +175,17 @@ time the shift-mode hold paths between ``pclk`` and ``clk`` and from the scan
 inputs into ``pclk`` flops. Memory against thread count was measured at 8
 threads only. The global route after the ECO was run without ``-verbose``,
 so its congestion table was not printed.
+
+Release run
+-----------
+
+Release 1.0 hands over this database. ``signoff run signoff/mgc.toml
+--release`` ran on it from a checkout of commit 72ef115 (the run record and
+the pending list, with no stage key or check setting changed since commit
+3fa6424) and held every open item against the release bars::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL mgc (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The three failed checks are the open items of ``signoff/pending``, with the
+figures above. The release is therefore not signed off.

@@ -27,6 +27,21 @@ have typical views only) and the port-register offsets included. Scan shift thro
 all thirteen macros and the four-state check passed on the final netlist. The open items and their
 figures are in `signoff/pending`.
 
+Release 1.0 hands over run 18's database. `signoff run signoff/mgc.toml --release` on it gave SIGNOFF
+FAIL with `slack`, `clocks` and `electrical` failed on the open items and 26 checks passed
+(runs/18_eco_reroute_signoff.rst, Release run). The hand-off views were built from it and read back at
+both corners, and doc/deliverables.rst says what was run and what was not for each deliverable.
+
+Setup has had three attempts that each gained but did not close it: the ECO stage on global-route
+estimates (run 15, -137.0 ps), the tracker's pair flops (run 16, placed -100.7 to -24.8 ps) and the ECO
+stage on extracted parasitics with a full reroute (run 18, -71.8 ps). What limits it is the packer's lane
+placement, about 880 ps of data path from a lane register through the byte shifter into the output and
+queue registers, with a launch clock up to 61 ps later than its capture clock. The next step rotates
+each line at the staging register and places it by word selects, which cuts that path by about 110 ps at
+synthesis with no added cycle. It has not run through the flow and is not in this release. The shift
+hold and slew misses have a known cause each (paths that the flow's constraints leave out of hold repair,
+and no repair after the ECO stage's reroute) and no attempt at a fix yet.
+
 ## RTL freeze
 
 The RTL is frozen as of commit 263b328 (its `rtl/` is that of commit cb194d4, which run 9 implements). From
@@ -75,9 +90,10 @@ The open items are listed in `signoff/pending`.
 | `tb/`, `model/` | top-level self-checking testbench, reference model, macro models, Murphi protocol models |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture`, `bist`, and `flow.sdc` for the implementation flow |
 | `flow/` | ORFS configuration (`config.mk` to placement, `backend.mk` from the clock tree on) and the project's floorplan, macro placement, pin, power grid, scan swap, stitch, clock tree, repair, routing and view scripts |
-| `scripts/` | own checks: floorplan, scan and SLVT targets, keep-out wiring, chain description, clock report, netlist simulations, macro power |
+| `scripts/` | own checks: floorplan, scan and SLVT targets, keep-out wiring, chain description, clock report, netlist simulations, macro power, view read-back, drop map, bump feed points |
 | `signoff/` | sign-off configuration; `mgc.limits.toml` holds the specification's locked limits |
-| `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
+| `doc/` | specification (`plan.rst`), interface, integration notes, memory BIST, deliverables, design review, protocol models |
+| `tests/cases/` | netlist testbenches for scan shift, BIST and the four-state check, the chain tables, and the bad inputs that the own checks are seen to fail on |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Building and testing

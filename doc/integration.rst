@@ -794,5 +794,5 @@ takes a block with the open items below.
      - 636 to 637 flops
      - run 18
    * - Views read back
-     - passed at both corners for run 15's views
-     - run 15
+     - passed at both corners, the Liberty within 2.5 ps of flat timing
+     - run 18

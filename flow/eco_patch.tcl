@@ -1,0 +1,70 @@
+source [file dirname [info script]]/eco_common.tcl
+
+report_corners "clock drivers"
+remove_fillers
+snapshot
+global_route -start_incremental
+
+# repairs on the rerouted database
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -max_passes 20 -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# delay cells for what hold repair leaves
+set delay_cell HB4xp67_ASAP7_75t_L
+set setup_room 100
+for {set round 1} {$round <= 3} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {[get_property $pin slack_max] > $setup_room} {
+      dict set endpoints [get_full_name $pin] $pin
+    }
+  }
+  if {![dict size $endpoints]} {
+    break
+  }
+  foreach {name pin} $endpoints {
+    set stem [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+    insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
+      -buffer_name eco_patch_hold_$stem -net_name eco_patch_hold_${stem}_net
+  }
+  utl::info FLW 978 "Round $round: $delay_cell in front of [dict size $endpoints] hold endpoints."
+}
+
+source [file dirname [info script]]/port_buffers.tcl
+
+report_corners "repaired"
+
+lassign [clear_changed] moved changed cleared
+utl::info FLW 979 "Repairs: $moved cells new or moved, $changed nets changed, $cleared routed nets cleared."
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/5_5_eco_patch_congestion.rpt
+
+# A pin without an access point (DRT-1231) stops the router. The caught error
+# holds only the message number, so the pin is read from the session's log, the
+# nets of the cells within 3 um of it are cleared and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORT_DIR)/5_5_eco_patch_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set log [open $::env(LOG)]
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} [read $log]]
+  close $log
+  if {$attempt == 3 || ![llength $found]} {
+    utl::error FLW 990 "Detailed route of the patch stopped: $message"
+  }
+  set instance_name [lindex $found end]
+  set instance [$block findInst $instance_name]
+  if {$instance eq "NULL"} {
+    utl::error FLW 991 "Detailed route of the patch stopped at $instance_name, which is not in the database: $message"
+  }
+  set cleared [clear_wires [neighbour_nets [list $instance] [expr {3 * $dbu}]]]
+  utl::warn FLW 992 "Attempt $attempt stopped at a pin of $instance_name; $cleared nets around it cleared."
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(OUTPUT)

@@ -41,6 +41,20 @@ lassign [clear_changed] moved changed cleared
 utl::info FLW 979 "Repairs: $moved cells new or moved, $changed nets changed, $cleared routed nets cleared."
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/5_5_eco_patch_congestion.rpt
 
+# With only the changed nets and their neighbours cleared (33,328 nets), the
+# router stopped twice on DRT-1231 as its second iteration began, each time at
+# a pin of a net that it had not been given, as in run 15. Every signal wire is
+# cleared, as in the ECO stage, and the router follows the global routes, which
+# the incremental route kept for every unchanged net.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 993 "$cleared signal nets cleared for the detailed route."
+
 # A pin without an access point (DRT-1231) stops the router. The caught error
 # holds only the message number, so the pin is read from the session's log, the
 # nets of the cells within 3 um of it are cleared and the route runs again.

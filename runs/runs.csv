@@ -21,3 +21,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 16_tracker_tap_leaf_balance (global route),48b712b,global route,-139.3,-71608.1,8.2,0 (global route),,,,leaf balance 1087 delay buffers; flow constraints after the tree's repair; 12997 hold buffers; func at SS after the tree -76.1 ps; interfaces within 13.1 ps of their clock mean at SS
 17_route_and_extracted_eco (ECO session),2935d8a,ECO repairs (stopped before reroute),-50.2,,14.3,0 (global route before ECO),0 (router),,,detailed route 56 min peak 23.8 GB on 8 threads; ECO on extracted parasitics: 122 slew 228 setup 669 hold buffers; stopped with GRT-0116 at the incremental global route
 18_eco_reroute_signoff,3fa6424,GDS and sign-off timing,-71.8,-5410,-23.0,0 (full global route after the ECO),0 (router after the ECO),18023.1,128018,ECO of c02abe9 on run 17 routed database: full global route then detailed route 51 min peak 27.6 GB on 8 threads; SIGNOFF FAIL on record only with slack clocks electrical open; func hold -1.9 ps at FF; shift hold -23.0 ps at FF; drop 1.79% VDD 1.62% VSS
+19_packer_lane_placement,f82fdd6,detailed placement,-162.4,-64087.5,8.7,,,,107254,branch packer-timing (line rotation at the staging register) from synthesis on 8 threads; func at SS on placement parasitics (make flow-timing); 1086 endpoints; table_beat_buffer select tree across the packer; not merged

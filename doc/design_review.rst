@@ -6,8 +6,9 @@ part in it, working concrete cases through it. Findings R1 to R11 come from
 that review, cases S1 to S5 from a second review of the plan, M1 and M2
 from the protocol models, C1 to C8 from the review of the clock structure
 (Clock structure below), L1 to L6 from the review of the leaf balance, T1 to
-T3 from the review of the TAP update edge, and P1 to P4 from the review of the
-splitter and tracker changes. Each row gives the failing case, its severity, the
+T3 from the review of the TAP update edge, P1 to P4 from the review of the
+splitter and tracker changes, and D1 to D9 from the review of the leaf-driver
+sizing and the ECO patch stage. Each row gives the failing case, its severity, the
 fix and the bench run or sign-off check that covers it. Bench runs are written
 as their plusargs.
 
@@ -494,6 +495,99 @@ timing and on the latency margin, and run 16 is the run that judges them.
        line took 9 cycles in place of 8, the others were unchanged because
        they wait for the held count, and the figure stayed 10.
      - none; the per-case lines of ``+test=latency`` show the change
+
+Leaf drivers and the patch stage
+--------------------------------
+
+Two clock changes were reviewed from the statement of work, the architecture
+plan and the changes with their logs, before either reached sign-off: the
+leaf-driver sizing by estimated load with 20 um groups and no dummy loads
+(Clock structure, on branch ``clock-leaf-load`` until run 21 reaches
+sign-off), and the ECO patch stage, which removes dummy loads from
+register clock nets, upsizes or splits leaf drivers whose registers see too
+much slew, times the shift-mode hold paths between ``pclk`` and ``clk``, and
+repairs the reroute with an incremental route. Delays come from the kit's
+Liberty tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first patch run stopped in ``repair_design`` with RSZ-0074 on a
+       clock gate's enable net whose stored global route reached three of
+       its four pins, after the clock step had moved one of the gates.
+     - serious
+     - The clock step ends with a full global route, and the patch session
+       estimates the nets it changes from placement, with every other net
+       on its extracted parasitics.
+     - run 20, patch stage
+   * - D2
+     - Removing a 12.4 fF dummy load from a ``BUFx2`` with three registers
+       brings them 30 ps earlier at SS and 13 ps at FF, and some ladder steps
+       (``BUFx4f`` to ``BUFx5``, ``BUFx6f`` to ``BUFx8``) make a driver slower.
+       Hold at SS fell from -16.2 to -18.8 ps with 51 endpoints failing.
+     - serious
+     - The patch's hold repair runs after the clock step, and the sign-off
+       run reads skew and port offsets again.
+     - run 20, patch stage and sign-off clocks
+   * - D3
+     - A caught router error holds only its message number, so the retry on
+       DRT-1231 could never find the pin.
+     - serious
+     - The pin is read from the session's log.
+     - not exercised by run 20 (no DRT-1231)
+   * - D4
+     - The patch times changed clock nets on parasitics extracted before the
+       change, so a split net still carries the far half's wire.
+     - minor
+     - None in the stage. The sign-off run extracts the patched database.
+     - run 20, sign-off
+   * - D5
+     - The ratio of slew at SS to TT is 1.5 to 1.6 where the driver dominates
+       and near 1 where the wire does, so 70 ps at SS can pass a wire-bound
+       pin at 60 to 70 ps at TT.
+     - minor
+     - The limit is 66 ps at SS, from run 18's worst wire-bound pin (108.3 ps
+       at SS, 86.6 ps at TT).
+     - run 20, sign-off clock-pin slew at TT
+   * - D6
+     - Only ``SDF`` cells counted as registers, ``BUFx4`` and ``BUFx10`` were
+       missing from the ladder, and a driver below the top size could be
+       split.
+     - minor
+     - Every cell other than a buffer, inverter, clock gate, delay cell or
+       macro is a clock sink, the ladder holds every ``BUF`` size, and only a
+       driver at the top size is split.
+     - run 20, patch log
+   * - D7
+     - The patch's message numbers 980 to 982 repeated those of the clock
+       structure, and the ECO stage's key does not hold its output's name,
+       so a build stamped before the rename has no ``5_4_eco.odb``.
+     - minor
+     - New numbers 990 to 992. The patch stage stops when its input is
+       missing, and run 20's input was copied from run 18's ECO output of
+       the same key.
+     - run 20 record
+   * - D8
+     - With 20 um groups the clock gates have 1,310 copies in place of 1,017,
+       each enable drives 10 gates on average (8 before), and setup after the
+       tree fell from -139.3 to -144.5 ps with ENA endpoints among the worst.
+     - minor
+     - None yet. A copy count limit or a duplicated enable register is the
+       candidate.
+     - run 21, global route and later
+   * - D9
+     - The plan still gave 30 um groups and sizes by register count.
+     - minor
+     - The plan gives the load estimate and the size table, with the change
+       on its branch (commit 15099cd).
+     - documents
 
 Mutants
 -------

@@ -9,7 +9,7 @@ gating, March C- memory BIST and an IEEE 1149.1 TAP.
 
 <img src="runs/18_final.png" width="220" alt="final layout of run 18 without fill cells: the header store and the eight banks in two rows, the keep-out at the northeast corner">
 
-The design is **not signed off**. Run 18 is the latest final layout: the RTL of commit 48b712b (the
+The design is **not signed off**. Run 18 is the latest final layout with a whole sign-off run (run 20 below adds the patch stage to it): the RTL of commit 48b712b (the
 tracker's completion over pair flops, the TAP's updates on the falling edge of `tck`) through the clock
 structure with its leaf balance, detailed route, the ECO stage on extracted parasitics with a full
 reroute, fill and GDS, and `make signoff` of commit 3fa6424 (runs/18_eco_reroute_signoff.rst). The sign-off
@@ -32,15 +32,23 @@ FAIL with `slack`, `clocks` and `electrical` failed on the open items and 26 che
 (runs/18_eco_reroute_signoff.rst, Release run). The hand-off views were built from it and read back at
 both corners, and doc/deliverables.rst says what was run and what was not for each deliverable.
 
-Setup has had three attempts that each gained but did not close it: the ECO stage on global-route
-estimates (run 15, -137.0 ps), the tracker's pair flops (run 16, placed -100.7 to -24.8 ps) and the ECO
-stage on extracted parasitics with a full reroute (run 18, -71.8 ps). What limits it is the packer's lane
-placement, about 880 ps of data path from a lane register through the byte shifter into the output and
-queue registers, with a launch clock up to 61 ps later than its capture clock. The next step rotates
-each line at the staging register and places it by word selects, which cuts that path by about 110 ps at
-synthesis with no added cycle. It has not run through the flow and is not in this release. The shift
-hold and slew misses have a known cause each (paths that the flow's constraints leave out of hold repair,
-and no repair after the ECO stage's reroute) and no attempt at a fix yet.
+Setup has had four attempts that each missed it: the ECO stage on global-route estimates (run 15,
+-137.0 ps), the tracker's pair flops (run 16, placed -100.7 to -24.8 ps), the ECO stage on extracted
+parasitics with a full reroute (run 18, -71.8 ps), and a packer change that rotates each line at the staging
+register and places it by word selects (run 19). That change gained about 110 ps at synthesis but placed
+at -162.4 ps, against -24.8 ps for the current RTL, because the release unit's select reaches every word of
+a line across the packer, so it is not merged (runs/19_packer_lane_placement.rst). What limits setup is
+the packer's lane placement, about 880 ps of data path from a lane register through the byte shifter into
+the output and queue registers, with a launch clock up to 61 ps later than its capture clock.
+
+A patch stage after the ECO stage (run 20, runs/20_eco_patch.rst, now part of `make flow-final`) takes
+the tree builder's dummy loads off the register clock nets, upsizes or splits the leaf clock drivers whose
+registers see too much slew, times the shift-mode hold paths between `pclk` and `clk`, and repairs slew,
+setup and hold on the rerouted database with one more full detailed route. On run 18's database it took
+setup to -41.0 ps at SS (77 endpoints), func hold to -7.1 ps and shift hold to -10.8 ps at FF, and slew to
+21 pins at SS. Those figures come from the sign-off command's timing checks alone (`--only
+corners,parasitics,slack,electrical`), because the session ended before a whole `make signoff` could run
+on it; the clocks check and every other check were not run on run 20.
 
 ## RTL freeze
 
@@ -66,10 +74,10 @@ to 58.39%.
 | BIST within 50,000 cycles | all 13 macros | done 5,181 cycles after the start of the MBIST load; every macro's fail bit raised by its own fault alone | `scripts/bist_sim.sh`, run 18's final netlist | met |
 | Scan shift through every chain | each chain shifts end to end | 32 chains of 636 to 637 flops, 20,379 flops in place after load and unload, 715 capture points | `scripts/scan_shift_sim.sh`, run 18's final netlist | met |
 | No control output unknown after reset | four-state simulation | 47 control outputs known with `trst_n` held and pulsed, `tck` stopped | `scripts/four_state_sim.sh`, run 18's final netlist | met |
-| Clock | 888 ps; setup and hold in every mode at SS and FF | func, capture and bist setup -71.8 ps at SS (360 packer endpoints); func hold -1.9 ps at FF (one scan input); shift hold -23.0 ps at FF (38 endpoints); shift setup met; every mode meets setup at FF | sign-off run 18 (3fa6424) | open |
+| Clock | 888 ps; setup and hold in every mode at SS and FF | func, capture and bist setup -71.8 ps at SS (360 packer endpoints); func hold -1.9 ps at FF (one scan input); shift hold -23.0 ps at FF (38 endpoints); shift setup met; every mode meets setup at FF. Run 20: setup -41.0 ps (77 endpoints), func hold -7.1 ps, shift hold -10.8 ps at FF | sign-off run 18 (3fa6424); timing checks only on run 20 (f5fda21) | open |
 | Placed timing | project target: WNS no worse than -44 ps (func, SS) | -24.8 ps (18 endpoints) | run 16 (48b712b) | met |
 | Port-register skew | within 5% of the period (44.4 ps) of the mean | every interface within 20.6 ps at SS (26.3 ps in the command's own figure) | sign-off run 18 (3fa6424) | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 84 pins over 320 ps at SS (worst 434.4 ps), none over capacitance, every port buffered; clock-pin slew 86.6 ps at TT on 63 pins against 60 | sign-off run 18 (3fa6424) | open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 84 pins over 320 ps at SS (worst 434.4 ps), none over capacitance, every port buffered; clock-pin slew 86.6 ps at TT on 63 pins against 60. Run 20: 21 pins at SS (worst 364.4 ps), clock-pin slew not measured | sign-off run 18 (3fa6424); electrical check only on run 20 (f5fda21) | open |
 | Routing | M2 to M7, no violation | 0 violations after 8 router iterations (51 min, peak 27.6 GB on 8 threads) in the ECO stage's reroute; the kit has no antenna rules | sign-off run 18 (3fa6424) | met |
 | DRC, LVS | the kit's deck; every pin on its net | DRC deck clean but for 17 rules that stock blocks break too (139 of 693 windows); 0 shorts, 0 opens of 130,565 nets | sign-off run 18 (3fa6424) | met |
 | Keep-out | no cell, no wire below M5 | none | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 18 | met |
@@ -119,7 +127,7 @@ keep-out, pin sides, macro orientation, scan flops and routing layers), and
 | `make model` | the Murphi models (about three minutes, outside CI) |
 | `make flow-place`, `make flow-timing` | the flow through detailed placement and its func-mode timing report |
 | `make lint` | Verilator lint of the RTL with `-Wall`, the kit's model of the clock gate cell and the waivers in `rtl/lint.vlt` |
-| `make flow-final` | the flow through clock tree, routing, the ECO stage, fill and GDS |
+| `make flow-final` | the flow through clock tree, routing, the ECO stage and its patch stage, fill and GDS |
 | `make scan-sim`, `make bist-sim`, `make four-state-sim` | the project's own netlist simulations on the final database |
 | `make clock-report` | insertion delay, skew and interface spread for each mode and corner (`scripts/clock_report.tcl`) |
 | `make views` | hand-off views of the final database in `build/views`: GDS, LEF, netlist, SPEF and Liberty at each corner, an SDC for each mode written by the timer with the budgets as numbers and no driving cells, and the chain description, then runs `make views-check` |
@@ -130,8 +138,8 @@ Each flow stage is keyed by a hash of its inputs, so it runs again only when an 
 
 Stage times on 8 threads, from runs 16 to 18: synthesis 5 minutes, floorplan 5, global placement with
 scan stitching 14, detailed placement 11, clock tree 29, global route 23, detailed route 68 with a peak of
-24.3 GB, the ECO stage with its extraction, full reroute and fill 84 with a peak of 27.6 GB, and the final
-stage 9. The sign-off command takes about 70 minutes beside the netlist simulations. `make flow-final`
+24.3 GB, the ECO stage with its extraction, full reroute and fill 84 with a peak of 27.6 GB, the patch stage 76
+(run 20, its detailed route 47 minutes with a peak of 27.8 GB), and the final stage 9. The sign-off command takes about 70 minutes beside the netlist simulations. `make flow-final`
 needs a machine with 48 GB; no swap was used in runs 15 to 18. Memory against thread count was measured
 at 8 threads only. Run 18's database was built by these targets in three sessions with the same stage
 keys (run 16 to global route, run 17 detailed route, run 18 the ECO stage, the final stage and `make

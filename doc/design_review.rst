@@ -541,7 +541,9 @@ Liberty tables.
        DRT-1231 could never find the pin.
      - serious
      - The pin is read from the session's log.
-     - not exercised by run 20 (no DRT-1231)
+     - run 20: the retry read both pins and routed again, but the router
+       stopped the same way each time, so the patch now clears every signal
+       wire before its detailed route
    * - D4
      - The patch times changed clock nets on parasitics extracted before the
        change, so a split net still carries the far half's wire.

@@ -132,6 +132,6 @@ Not run
 
 The clocks check (clock-pin slew at TT, port-register offsets), the clock
 report, the other sign-off checks (function, logic, layout, drop, DRC and
-LVS) and the netlist simulations were not run on this database. The session
-ended before a whole ``make signoff`` could finish, so these figures are the
-timing checks of a partial run only.
+LVS) and the netlist simulations were not run on this database. No whole
+``make signoff`` has run on it yet, so these figures are the timing checks of
+a partial run only.

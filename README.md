@@ -47,8 +47,8 @@ registers see too much slew, times the shift-mode hold paths between `pclk` and 
 setup and hold on the rerouted database with one more full detailed route. On run 18's database it took
 setup to -41.0 ps at SS (77 endpoints), func hold to -7.1 ps and shift hold to -10.8 ps at FF, and slew to
 21 pins at SS. Those figures come from the sign-off command's timing checks alone (`--only
-corners,parasitics,slack,electrical`), because the session ended before a whole `make signoff` could run
-on it; the clocks check and every other check were not run on run 20.
+corners,parasitics,slack,electrical`). A whole `make signoff` has not yet run on it, so the clocks
+check and every other check were not run on run 20.
 
 ## RTL freeze
 

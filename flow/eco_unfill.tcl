@@ -1,0 +1,3 @@
+read_db $::env(DATABASE)
+remove_fillers
+write_db $::env(OUTPUT)

@@ -54,12 +54,12 @@ foreach {name arrival} $arrivals {
     insert_buffer -load_pins [list [get_pins $name/CLK]] -buffer_cell $skew_buffer \
       -buffer_name eco_trim_skew_$stem -net_name eco_trim_skew_${stem}_clock
     [$block findNet eco_trim_skew_${stem}_clock] setSigType CLOCK
-    utl::info FLW 984 [format "%s clocked %.1f ps before the port register mean of %.1f ps; buffer added." \
+    utl::info FLW 1014 [format "%s clocked %.1f ps before the port register mean of %.1f ps; buffer added." \
       $name [expr {$mean - $arrival}] $mean]
     incr delayed
   }
 }
-utl::info FLW 985 [format "%d clk port registers, mean clock arrival %.1f ps at SS, %d delayed." \
+utl::info FLW 1015 [format "%d clk port registers, mean clock arrival %.1f ps at SS, %d delayed." \
   [dict size $arrivals] $mean $delayed]
 
 # delay cells at hold endpoints under the margin
@@ -89,7 +89,7 @@ for {set round 1} {$round <= 3} {incr round} {
     insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
       -buffer_name eco_trim_hold_${round}_$stem -net_name eco_trim_hold_${round}_${stem}_net
   }
-  utl::info FLW 980 "Round $round: $delay_cell in front of [dict size $endpoints] hold endpoints."
+  utl::info FLW 1010 "Round $round: $delay_cell in front of [dict size $endpoints] hold endpoints."
 }
 
 report_corners "repaired"
@@ -104,14 +104,14 @@ foreach instance [$block getInsts] {
 }
 set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 lassign [clear_changed] moved changed cleared
-utl::info FLW 981 "Repairs: $moved cells new or moved, $changed nets changed, $cleared routed nets cleared."
+utl::info FLW 1011 "Repairs: $moved cells new or moved, $changed nets changed, $cleared routed nets cleared."
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/5_5_eco_trim_congestion.rpt
 
 # An incremental detailed route that stops on a pin without an access point
 # (DRT-1231) is followed by a route of every signal net along the global
 # routes, which is how the patch stage routes.
 if {[catch {detailed_route -output_drc $::env(REPORT_DIR)/5_5_eco_trim_drc.rpt -verbose 1} message]} {
-  utl::warn FLW 982 "Incremental detailed route stopped: $message"
+  utl::warn FLW 1012 "Incremental detailed route stopped: $message"
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -119,7 +119,7 @@ if {[catch {detailed_route -output_drc $::env(REPORT_DIR)/5_5_eco_trim_drc.rpt -
       incr cleared
     }
   }
-  utl::info FLW 983 "$cleared signal nets cleared for a full detailed route."
+  utl::info FLW 1013 "$cleared signal nets cleared for a full detailed route."
   detailed_route -output_drc $::env(REPORT_DIR)/5_5_eco_trim_drc.rpt -verbose 1
 }
 

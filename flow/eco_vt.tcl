@@ -86,7 +86,7 @@ proc worst_setup {} {
   }
   return $worst
 }
-utl::info FLW 963 [format "Worst setup from registers and data inputs: %.1f ps at SS." [worst_setup]]
+utl::info FLW 1003 [format "Worst setup from registers and data inputs: %.1f ps at SS." [worst_setup]]
 
 # slower cells on failing hold paths
 # A path that misses hold has its stage with the most setup slack moved one
@@ -125,7 +125,7 @@ for {set round 1} {$round <= 4} {incr round} {
     dict incr swaps $name -1
     dict set held $name 1
   }
-  utl::info FLW 964 [format "Hold round %d: %d cells one flavor slower, hold %.1f ps at FF." $round [dict size $chosen] \
+  utl::info FLW 1004 [format "Hold round %d: %d cells one flavor slower, hold %.1f ps at FF." $round [dict size $chosen] \
     [sta::worst_slack -min -corner fast]]
 }
 set slvt_ceiling 30.0
@@ -158,7 +158,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       $instance swapMaster [flavor_master [$instance getMaster] 1]
       dict incr swaps $name
     }
-    utl::info FLW 960 [format "Pass %d round %d: %d cells one flavor faster, setup %.1f ps at SS." $pass $round \
+    utl::info FLW 1000 [format "Pass %d round %d: %d cells one flavor faster, setup %.1f ps at SS." $pass $round \
       [dict size $chosen] [worst_setup]]
   }
 
@@ -177,13 +177,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       }
     }
   }
-  utl::info FLW 961 "Pass $pass: $reverted swaps undone for hold."
+  utl::info FLW 1001 "Pass $pass: $reverted swaps undone for hold."
   if {!$reverted} {
     break
   }
 }
 
-utl::info FLW 962 [format "%d cells faster, %d slower; SLVT %.1f%% of standard cells." \
+utl::info FLW 1002 [format "%d cells faster, %d slower; SLVT %.1f%% of standard cells." \
   [llength [lmap {name count} $swaps {expr {$count > 0 ? $name : [continue]}}]] \
   [llength [lmap {name count} $swaps {expr {$count < 0 ? $name : [continue]}}]] [standard_cell_share _SL]]
 report_corners "swapped"

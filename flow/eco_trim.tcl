@@ -17,41 +17,48 @@ repair_design -slew_margin 10 -cap_margin 10
 # repaired below with the rest.
 set skew_limit 40
 set skew_buffer BUFx2_ASAP7_75t_L
-set registers {}
+set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[regexp {^(rst_n|presetn|trst_n|tms|tdi|p.*)$} [get_full_name $port]]} {
-    continue
-  }
-  foreach pin [all_fanout -from $port -endpoints_only -flat] {
-    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  if {![regexp {^(rst_n|presetn|trst_n|tms|tdi|p.*)$} [get_full_name $port]]} {
+    lappend inputs $port
   }
 }
+set outputs {}
 foreach port [all_outputs] {
-  if {[regexp {^(tdo|irq|p.*)$} [get_full_name $port]]} {
+  if {![regexp {^(tdo|irq|p.*)$} [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+set registers {}
+set ends [lmap path_end [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+  get_property $path_end endpoint
+}]
+set starts [lmap path_end [find_timing_paths -path_delay max -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
+  get_property $path_end startpoint
+}]
+foreach pin [concat $ends $starts] {
+  if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
     continue
   }
-  foreach pin [all_fanin -to $port -startpoints_only -flat] {
-    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  foreach cell_pin [get_pins -of_objects $cell] {
+    if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+      dict set registers [get_full_name $cell] $cell_pin
+    }
   }
 }
 set arrivals {}
-foreach name [dict keys $registers] {
-  set instance [$block findInst $name]
-  if {$instance eq "NULL" || [$instance findITerm CLK] eq "NULL"} {
-    continue
+foreach {name clock_pin} $registers {
+  if {[lmap clock [get_property $clock_pin clocks] {get_full_name $clock}] eq "clk"} {
+    dict set arrivals $name [list [get_property $clock_pin arrival_max_rise] $clock_pin]
   }
-  set clock_pin [get_pins $name/CLK]
-  if {[lmap clock [get_property $clock_pin clocks] {get_full_name $clock}] ne "clk"} {
-    continue
-  }
-  dict set arrivals $name [get_property $clock_pin arrival_max_rise]
 }
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / max([dict size $arrivals], 1)}]
+set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $arrivals {lindex $entry 0}]] / max([dict size $arrivals], 1)}]
 set delayed 0
-foreach {name arrival} $arrivals {
+foreach {name entry} $arrivals {
+  lassign $entry arrival clock_pin
   if {$arrival < $mean - $skew_limit} {
     set stem [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
-    insert_buffer -load_pins [list [get_pins $name/CLK]] -buffer_cell $skew_buffer \
+    insert_buffer -load_pins [list $clock_pin] -buffer_cell $skew_buffer \
       -buffer_name eco_trim_skew_$stem -net_name eco_trim_skew_${stem}_clock
     [$block findNet eco_trim_skew_${stem}_clock] setSigType CLOCK
     utl::info FLW 1014 [format "%s clocked %.1f ps before the port register mean of %.1f ps; buffer added." \

@@ -60,7 +60,7 @@ foreach {name entry} $arrivals {
     set stem [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
     insert_buffer -load_pins [list $clock_pin] -buffer_cell $skew_buffer \
       -buffer_name eco_trim_skew_$stem -net_name eco_trim_skew_${stem}_clock
-    [$block findNet eco_trim_skew_${stem}_clock] setSigType CLOCK
+    [[[$block findInst $name] findITerm CLK] getNet] setSigType CLOCK
     utl::info FLW 1014 [format "%s clocked %.1f ps before the port register mean of %.1f ps; buffer added." \
       $name [expr {$mean - $arrival}] $mean]
     incr delayed

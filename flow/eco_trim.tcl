@@ -42,25 +42,26 @@ foreach pin [concat $ends $starts] {
   }
   foreach cell_pin [get_pins -of_objects $cell] {
     if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
-      dict set registers [get_full_name $cell] $cell_pin
+      dict set registers [get_full_name $cell] [list $cell_pin [sta::sta_to_db_inst $cell]]
     }
   }
 }
 set arrivals {}
-foreach {name clock_pin} $registers {
+foreach {name entry} $registers {
+  lassign $entry clock_pin instance
   if {[lmap clock [get_property $clock_pin clocks] {get_full_name $clock}] eq "clk"} {
-    dict set arrivals $name [list [get_property $clock_pin arrival_max_rise] $clock_pin]
+    dict set arrivals $name [list [get_property $clock_pin arrival_max_rise] $clock_pin $instance]
   }
 }
 set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $arrivals {lindex $entry 0}]] / max([dict size $arrivals], 1)}]
 set delayed 0
 foreach {name entry} $arrivals {
-  lassign $entry arrival clock_pin
+  lassign $entry arrival clock_pin instance
   if {$arrival < $mean - $skew_limit} {
     set stem [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
     insert_buffer -load_pins [list $clock_pin] -buffer_cell $skew_buffer \
       -buffer_name eco_trim_skew_$stem -net_name eco_trim_skew_${stem}_clock
-    [[[$block findInst $name] findITerm CLK] getNet] setSigType CLOCK
+    [[$instance findITerm CLK] getNet] setSigType CLOCK
     utl::info FLW 1014 [format "%s clocked %.1f ps before the port register mean of %.1f ps; buffer added." \
       $name [expr {$mean - $arrival}] $mean]
     incr delayed

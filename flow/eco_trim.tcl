@@ -19,7 +19,7 @@ set skew_limit 40
 set skew_buffer BUFx2_ASAP7_75t_L
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {![regexp {^(rst_n|presetn|trst_n|tms|tdi|p.*)$} [get_full_name $port]]} {
+  if {![regexp {^(rst_n|presetn|trst_n|scan_en|tms|tdi|p.*)$} [get_full_name $port]]} {
     lappend inputs $port
   }
 }
@@ -40,9 +40,13 @@ foreach pin [concat $ends $starts] {
   if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
     continue
   }
+  set instance [sta::sta_to_db_inst $cell]
+  if {![is_clock_sink [$instance getMaster]]} {
+    continue
+  }
   foreach cell_pin [get_pins -of_objects $cell] {
     if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
-      dict set registers [get_full_name $cell] [list $cell_pin [sta::sta_to_db_inst $cell]]
+      dict set registers [get_full_name $cell] [list $cell_pin $instance]
     }
   }
 }
@@ -54,6 +58,10 @@ foreach {name entry} $registers {
   }
 }
 set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $arrivals {lindex $entry 0}]] / max([dict size $arrivals], 1)}]
+set early [llength [lmap {name entry} $arrivals {expr {[lindex $entry 0] < $mean - $skew_limit ? $name : [continue]}}]]
+if {[dict size $arrivals] > 5000 || $early > 20} {
+  utl::error FLW 1016 "[dict size $arrivals] port registers with $early early ones; the port trace is wrong."
+}
 set delayed 0
 foreach {name entry} $arrivals {
   lassign $entry arrival clock_pin instance

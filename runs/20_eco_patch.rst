@@ -127,11 +127,36 @@ scan-input paths to SI pins that the patch read as met on its own parasitics
 (hold 9.0 ps at SS, one endpoint at FF), and the slew misses are again new
 wires of the final route.
 
+Whole sign-off run
+------------------
+
+``make signoff FLOW_THREADS=8`` then ran on the same database at commit
+7d62a79, whose flow stamps matched, so no stage ran again. The sign-off
+command took 68 minutes beside the netlist simulations and gave SIGNOFF OPEN
+with 25 checks passed and ``slack``, ``clocks`` and ``electrical`` open::
+
+   SIGNOFF OPEN mgc (not signed off): 25 passed; open: slack, clocks, electrical
+   fail port_skew/func/SS/clk: 0.045469 ns (at most 0.0444), u_splitter.lkp_valid[1]$_DFF_P_/CLK at 0.3462, mean 0.3916; 1 of 2176 port registers over
+   fail slew/func/TT: 62.894 ps (at most 60), u_req_ingress.batch_desc[834]$_DFF_P_/CLK; 10 of 20464 pins over
+
+``slack`` and ``electrical`` gave the figures above. Static drop was 1.79%
+on VDD and 1.60% on VSS against 2.4% (estimates, since the SRAMs have
+typical views only), and DRC, LVS, equivalence to the synthesized netlist and
+to the RTL, crossings and the netlist bench passed. Scan shift through all 32
+chains, BIST on all thirteen macros, the four-state check, the floorplan and
+keep-out checks (52.73% utilization, SLVT 7.7%) and the macro power check
+passed on the final netlist.
+
+The clock step took clock-pin slew at TT from 86.6 ps on 63 pins to 62.9 ps
+on 10. Removing the dummy loads also made some registers earlier, and the
+clock report now reads ``clk`` from 304.2 to 433.5 ps at SS (mean 391.6 ps,
+spread 129.3 ps; run 18 365.8 to 436.2 ps). One lookup register,
+``u_splitter.lkp_valid[1]``, is now 45.5 ps before the port-register mean,
+1.1 ps outside the 44.4 ps budget that run 18 met.
+
 Not run
 -------
 
-The clocks check (clock-pin slew at TT, port-register offsets), the clock
-report, the other sign-off checks (function, logic, layout, drop, DRC and
-LVS) and the netlist simulations were not run on this database. No whole
-``make signoff`` has run on it yet, so these figures are the timing checks of
-a partial run only.
+The flow itself was not run again from a clean checkout for this record. The
+database is run 18's ECO output through the patch stage, and that one input
+was copied by hand under its new name, as described above.

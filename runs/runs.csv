@@ -23,4 +23,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 18_eco_reroute_signoff,3fa6424,GDS and sign-off timing,-71.8,-5410,-23.0,0 (full global route after the ECO),0 (router after the ECO),18023.1,128018,ECO of c02abe9 on run 17 routed database: full global route then detailed route 51 min peak 27.6 GB on 8 threads; SIGNOFF FAIL on record only with slack clocks electrical open; func hold -1.9 ps at FF; shift hold -23.0 ps at FF; drop 1.79% VDD 1.62% VSS
 19_packer_lane_placement,f82fdd6,detailed placement,-162.4,-64087.5,8.7,,,,107254,branch packer-timing (line rotation at the staging register) from synthesis on 8 threads; func at SS on placement parasitics (make flow-timing); 1086 endpoints; table_beat_buffer select tree across the packer; not merged
 20_eco_patch,f5fda21,GDS and sign-off timing checks only,-41.0,-572,-10.8,0 (global route),0 (patch route),,,run 18 ECO output through the patch stage on 8 threads: 165 dummy loads removed 134 clock drivers upsized 1 split; pclk and clk hold timed; full detailed route 47 min peak 27.8 GB; signoff --only corners parasitics slack electrical: func hold -7.1 ps FF; shift hold -10.8 ps FF; 21 slew pins at SS; four earlier attempts stopped on EST-0104 RSZ-0074 and DRT-1231 (twice)
+20_eco_patch (whole sign-off),7d62a79,GDS and make signoff,-41.0,-572,-10.8,0 (global route),0 (patch route),18070.2,128909,make signoff on the run 20 database with no stage run again: SIGNOFF OPEN with 25 checks passed and slack clocks electrical open; clock-pin slew 62.9 ps at TT on 10 pins; lkp_valid[1] 45.5 ps before the port-register mean; drop 1.79% VDD 1.60% VSS; every own script passed
 21_clock_leaf_load (global route),15099cd,global route,-143.3,-113050.9,8.6,0 (global route),,,,branch clock-leaf-load on run 16 placement on 8 threads: leaf drivers sized by estimated load in 20 um groups and no dummy loads; 1310 gate copies (1017 before); leaf balance 1499 delay buffers (1087); 13294 hold buffers (12997); setup after the tree's repair -143.3 ps (run 16 -138.2 ps); placement-estimate clock-pin slew at SS worst 78.6 ps (122.8 ps); stopped before the detailed route

@@ -46,9 +46,10 @@ the tree builder's dummy loads off the register clock nets, upsizes or splits th
 registers see too much slew, times the shift-mode hold paths between `pclk` and `clk`, and repairs slew,
 setup and hold on the rerouted database with one more full detailed route. On run 18's database it took
 setup to -41.0 ps at SS (77 endpoints), func hold to -7.1 ps and shift hold to -10.8 ps at FF, and slew to
-21 pins at SS. Those figures come from the sign-off command's timing checks alone (`--only
-corners,parasitics,slack,electrical`). A whole `make signoff` has not yet run on it, so the clocks
-check and every other check were not run on run 20.
+21 pins at SS. A whole `make signoff` on run 20 (commit 7d62a79) then gave SIGNOFF OPEN with 25
+checks passed and the same three open. Clock-pin slew at TT fell to 62.9 ps on 10 pins, and one lookup
+register moved 45.5 ps before the port-register mean, 1.1 ps outside its budget. Drop, DRC, LVS, the
+netlist checks and every own script passed on it.
 
 ## RTL freeze
 
@@ -74,14 +75,14 @@ to 58.39%.
 | BIST within 50,000 cycles | all 13 macros | done 5,181 cycles after the start of the MBIST load; every macro's fail bit raised by its own fault alone | `scripts/bist_sim.sh`, run 18's final netlist | met |
 | Scan shift through every chain | each chain shifts end to end | 32 chains of 636 to 637 flops, 20,379 flops in place after load and unload, 715 capture points | `scripts/scan_shift_sim.sh`, run 18's final netlist | met |
 | No control output unknown after reset | four-state simulation | 47 control outputs known with `trst_n` held and pulsed, `tck` stopped | `scripts/four_state_sim.sh`, run 18's final netlist | met |
-| Clock | 888 ps; setup and hold in every mode at SS and FF | func, capture and bist setup -71.8 ps at SS (360 packer endpoints); func hold -1.9 ps at FF (one scan input); shift hold -23.0 ps at FF (38 endpoints); shift setup met; every mode meets setup at FF. Run 20: setup -41.0 ps (77 endpoints), func hold -7.1 ps, shift hold -10.8 ps at FF | sign-off run 18 (3fa6424); timing checks only on run 20 (f5fda21) | open |
+| Clock | 888 ps; setup and hold in every mode at SS and FF | func, capture and bist setup -41.0 ps at SS (77 packer endpoints); func, capture and bist hold -7.1 ps at FF (4 scan-input SI paths); shift hold -10.8 ps at FF (5 endpoints); shift setup met; every mode meets setup at FF. Run 18: setup -71.8 ps, shift hold -23.0 ps | sign-off run 20 (7d62a79) | open |
 | Placed timing | project target: WNS no worse than -44 ps (func, SS) | -24.8 ps (18 endpoints) | run 16 (48b712b) | met |
-| Port-register skew | within 5% of the period (44.4 ps) of the mean | every interface within 20.6 ps at SS (26.3 ps in the command's own figure) | sign-off run 18 (3fa6424) | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 84 pins over 320 ps at SS (worst 434.4 ps), none over capacitance, every port buffered; clock-pin slew 86.6 ps at TT on 63 pins against 60. Run 20: 21 pins at SS (worst 364.4 ps), clock-pin slew not measured | sign-off run 18 (3fa6424); electrical check only on run 20 (f5fda21) | open |
+| Port-register skew | within 5% of the period (44.4 ps) of the mean | one lookup register (`u_splitter.lkp_valid[1]`) 45.5 ps before the mean at SS; run 18 had every interface within 20.6 ps | sign-off run 20 (7d62a79) | open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 21 pins over 320 ps at SS (worst 364.4 ps), none over capacitance, every port buffered; clock-pin slew 62.9 ps at TT on 10 pins against 60. Run 18: 84 pins, clock-pin slew 86.6 ps on 63 | sign-off run 20 (7d62a79) | open |
 | Routing | M2 to M7, no violation | 0 violations after 8 router iterations (51 min, peak 27.6 GB on 8 threads) in the ECO stage's reroute; the kit has no antenna rules | sign-off run 18 (3fa6424) | met |
 | DRC, LVS | the kit's deck; every pin on its net | DRC deck clean but for 17 rules that stock blocks break too (139 of 693 windows); 0 shorts, 0 opens of 130,565 nets | sign-off run 18 (3fa6424) | met |
 | Keep-out | no cell, no wire below M5 | none | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 18 | met |
-| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 1.79%, VSS 1.62% at 79.6 mW (estimate: the SRAMs have typical views only) | sign-off run 18 (3fa6424) | met |
+| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 1.79%, VSS 1.60% at 77.7 mW (estimate: the SRAMs have typical views only) | sign-off run 20 (7d62a79) | met |
 | Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | 3.209 to 3.228 and 1.203 to 1.211 mW | `scripts/check_macro_power.py`, run 18 | met |
 | Cells | about 50,000 (locked ceiling 150,000 logic cells) | 96,195 logic cells, 104,906 at synthesis, 128,018 placed | sign-off run 18 (3fa6424) | over the estimate, within the ceiling |
 | Outline | 1.6:1, west and east long, 53% utilization | die 200.556 x 320.760 um (1.5994); the final layout fills 52.65% of the core less the keep-out | `scripts/check_floorplan.tcl`, run 18 | met |

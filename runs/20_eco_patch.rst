@@ -148,9 +148,9 @@ keep-out checks (52.73% utilization, SLVT 7.7%) and the macro power check
 passed on the final netlist.
 
 The clock step took clock-pin slew at TT from 86.6 ps on 63 pins to 62.9 ps
-on 10. Removing the dummy loads also made some registers earlier, and the
-clock report now reads ``clk`` from 304.2 to 433.5 ps at SS (mean 391.6 ps,
-spread 129.3 ps; run 18 365.8 to 436.2 ps). One lookup register,
+on 10. The clock report now reads ``clk`` from 304.2 to 433.5 ps at SS (mean
+391.6 ps, spread 129.3 ps; run 18 365.8 to 436.2 ps). Which registers set the
+new minimum was not traced. One lookup register,
 ``u_splitter.lkp_valid[1]``, is now 45.5 ps before the port-register mean,
 1.1 ps outside the 44.4 ps budget that run 18 met.
 

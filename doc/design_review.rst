@@ -7,8 +7,9 @@ that review, cases S1 to S5 from a second review of the plan, M1 and M2
 from the protocol models, C1 to C8 from the review of the clock structure
 (Clock structure below), L1 to L6 from the review of the leaf balance, T1 to
 T3 from the review of the TAP update edge, P1 to P4 from the review of the
-splitter and tracker changes, and D1 to D9 from the review of the leaf-driver
-sizing and the ECO patch stage. Each row gives the failing case, its severity, the
+splitter and tracker changes, D1 to D9 from the review of the leaf-driver
+sizing and the ECO patch stage, and E1 to E3 from building the
+threshold-voltage stage (no separate review). Each row gives the failing case, its severity, the
 fix and the bench run or sign-off check that covers it. Bench runs are written
 as their plusargs.
 
@@ -574,8 +575,11 @@ Liberty tables.
      - minor
      - New numbers 990 to 992. The patch stage stops when its input is
        missing, and run 20's input was copied from run 18's ECO output of
-       the same key.
-     - run 20 record
+       the same key. From commit e045168 every ECO stage's key holds the
+       name of the database it writes; run 23's build had its ECO and patch
+       stamps renamed by hand to the new keys, with the patch output copied
+       to its new name.
+     - run 20 and run 23 records
    * - D8
      - With 20 um groups the clock gates have 1,310 copies in place of 1,017,
        each enable drives 10 gates on average (8 before), and setup after the
@@ -590,6 +594,35 @@ Liberty tables.
      - The plan gives the load estimate and the size table, with the change
        on its branch (commit 15099cd).
      - documents
+   * - E1
+     - A path end from ``find_timing_paths`` is freed when a later query
+       (``slack_max`` on a pin) updates the timing, and reading its points
+       then crashed the first threshold-voltage session (signal 11). The
+       patch stage's delay-cell loop has the same pattern and ran clean in
+       run 20.
+     - minor
+     - The threshold-voltage stage reads the stages of every path before any
+       slack query. The patch stage is unchanged, since its key would change.
+     - run 23, ``eco_vt.log``
+   * - E2
+     - The flow constraints time ``rst_n`` through the test-mode reset
+       bypass, which every sign-off mode holds constant, so 632 endpoints read
+       -100.9 ps in the flow's view and would take every swap.
+     - minor
+     - The threshold-voltage stage selects setup paths from register clock
+       pins and data inputs only. Its worst setup before the swaps equalled
+       the sign-off figure (-41.0 ps).
+     - run 23, ``eco_vt.log`` and sign-off
+   * - E3
+     - ``scan_in[1]`` to ``u_apb_regs.held_wdata[13]`` misses shift hold by
+       10.8 ps at FF, while the same path has only 29.9 ps of setup room at
+       SS under the 888 ps bound of the crossings in func mode. A delay cell
+       adds about twice its FF delay at SS.
+     - minor
+     - None. It needs a delay element whose SS delay is under 2.7 times its
+       FF delay, or a reference register for the scan inputs nearer the
+       clock mean, which is a constraint change ahead of synthesis.
+     - run 23, sign-off
 
 Mutants
 -------

@@ -10,8 +10,8 @@ mgc,exceptions,23
 mgc,hold_slack_ns,-0.010831
 mgc,max_delays_ns,0.888
 mgc,period_ns,0.888
-mgc,power_mw,77.7388
-mgc,setup_slack_ns,-0.040997
+mgc,power_mw,77.7444
+mgc,setup_slack_ns,0.008051
 mgc,synth_cells,104906
 mgc,timed_endpoints,178846
 mgc,wire_length_um,1.23996e+06

@@ -585,9 +585,10 @@ Liberty tables.
        each enable drives 10 gates on average (8 before), and setup after the
        tree fell from -139.3 to -144.5 ps with ENA endpoints among the worst.
      - minor
-     - None yet. A copy count limit or a duplicated enable register is the
-       candidate.
-     - run 21, global route and later
+     - None. The branch was not routed or merged. Run 23 met setup without
+       it, with the skid gate enables of the current tree as its worst
+       paths (+8.1 ps).
+     - run 21, global route; run 23, sign-off
    * - D9
      - The plan still gave 30 um groups and sizes by register count.
      - minor

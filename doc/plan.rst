@@ -689,7 +689,9 @@ flops are muxed-D ``SDFHx1`` cells, which have only a QN output, so chains
 invert between stages. The chains are balanced within 2%, and their count and
 length are derived under Sizes and margins. A lockup latch
 (``DLLx1``) is placed wherever a chain passes between ``clk`` and ``pclk``
-flops. Chains are stitched after global placement by the project's own script,
+flops. The scan ports are timed against ``clk``, so a chain that holds both
+domains begins on ``clk`` flops and passes into ``pclk`` through its latch.
+Chains are stitched after global placement by the project's own script,
 first zone by zone and then as a shortest tour over the flop positions
 (L. Skaltsonis, Design and Implementation of Scan Chains in an Integrated
 Circuit, MSc thesis, University of Ioannina, 2024, sections 3.4.2 and 4.3).

@@ -212,14 +212,20 @@ def tour(members, start, end):
 
 
 # Order each zone one clock domain after another. A synchronizer is one node
-# of the tour, placed at its last stage.
+# of the tour, placed at its last stage. The scan ports are timed against the
+# main clock, so a zone that holds main-domain flops begins with them: a scan
+# input that reached a flop of another domain first would cross into it with no
+# lockup latch, and run 23 missed shift hold by 10.8 ps at FF on scan_in[1],
+# whose chain began on an APB flop.
 chains = []
 wire_length = 0
 for chain, members in enumerate(zones):
     nodes = members[node_of[members] == members]
     groups = {clock: nodes[domain[nodes] == clock] for clock in np.unique(domain[nodes])}
+    sequences = [sequence for sequence in itertools.permutations(groups)
+                 if main_domain not in groups or sequence[0] == main_domain]
     best = None
-    for sequence in itertools.permutations(groups):
+    for sequence in sequences:
         order = []
         length = 0
         here = in_position[chain]

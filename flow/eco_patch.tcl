@@ -8,6 +8,53 @@ global_route -start_incremental
 # repairs on the rerouted database
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
+
+# drivers of nets that stay near the slew limit
+# repair_design judges a net on its own Steiner estimate, which knows nothing
+# of the router's detours. In run 23's patch session net _020461_ (4 pins
+# 37 um apart on 147 um of wire) read 374 ps at SS behind the QN of an SDFHx1,
+# which the flow keeps, and repair_design left it; the full reroute below then
+# moved other nets by up to 40% (a clock gate enable from 239 to 334 ps), and
+# sign-off read 16 pins over the kit's 320 ps limit at SS on three nets. Every
+# net with a pin over 80% of the limit, read on the extracted wires where the
+# net kept them, gets a stronger driver: a buffer one size up, or a BUFx4f
+# for all the loads of a gate, flop or macro.
+set slew_limit 320.0
+set buffer_stems {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 0.8 * $slew_limit} {
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+}
+set upsized 0
+set buffered 0
+foreach {name net} $nets {
+  set sources [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $sources] != 1 || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [sta::sta_to_db_inst [get_cells -of_objects $sources]]
+  if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] -> stem flavor]} {
+    set index [lsearch -exact $buffer_stems $stem]
+    if {$index >= 0 && $index < [llength $buffer_stems] - 1} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $buffer_stems [expr {$index + 1}]]_ASAP7_75t_$flavor]
+      incr upsized
+    }
+    continue
+  }
+  set location [$driver getLocation]
+  insert_buffer -load_pins [get_pins -of_objects $net -filter "direction==input"] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    -buffer_name eco_patch_slew_$buffered -net_name eco_patch_slew_${buffered}_net
+  incr buffered
+}
+utl::info FLW 1021 "[dict size $nets] nets over [expr {0.8 * $slew_limit}] ps at SS: $upsized buffers one size up, $buffered gates buffered at their outputs."
 repair_timing -setup -setup_margin 0 -max_passes 20 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

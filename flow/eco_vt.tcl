@@ -88,6 +88,180 @@ proc worst_setup {} {
 }
 utl::info FLW 1003 [format "Worst setup from registers and data inputs: %.1f ps at SS." [worst_setup]]
 
+# leaf clock drivers
+# Sign-off holds each clock pin to 60 ps of slew at the typical corner, and
+# each register on a port path within 44.4 ps (5% of the period) of its
+# clock's mean latency at every corner. Run 23 missed both at a few leaf
+# drivers: 10 register pins at 62.9 ps at TT behind one gate copy, and
+# u_splitter.lkp_valid[1] 45.5 ps before the clk mean at SS, behind a leaf
+# buffer that drives ungated registers from an upper level of the tree. A
+# driver swap moves every register behind it by the same few picoseconds,
+# and the hold and setup rounds below then see the result.
+# This session has no typical corner. Run 18's worst clock pin read 1.25 times
+# its typical slew at SS, so a driver whose register pins see more than 70 ps
+# at SS moves one flavor faster.
+set clock_slew_limit 70
+set clock_swaps {}
+foreach net [slow_clock_nets $clock_slew_limit] {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set driver [$term getInst]
+    set faster [flavor_master [$driver getMaster] 1]
+    if {$faster ne "NULL" && ![dict exists $clock_swaps [$driver getName]]} {
+      $driver swapMaster $faster
+      dict set clock_swaps [$driver getName] 1
+    }
+  }
+}
+utl::info FLW 1005 "[dict size $clock_swaps] clock drivers one flavor faster for slew;\
+ [llength [slow_clock_nets $clock_slew_limit]] clock nets still over $clock_slew_limit ps at SS."
+
+# drivers of data nets over the slew limit
+# The patch stage repairs slew on its own wire estimate and then routes every
+# signal net again, which moved some slews by up to 40%: run 23's sign-off read
+# 16 pins over the kit's 320 ps limit at SS and 6 at FF on three nets, up to
+# 364 ps behind the QN of a scan flop, which the flow keeps at SDFHx1. This
+# session's extraction holds the final wires, so the driver of a net with a pin
+# over 95% of the limit at either corner moves one flavor faster, for up to two
+# rounds.
+set slew_limit 320.0
+proc slow_data_drivers {limit} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    foreach source [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set driver [sta::sta_to_db_inst [get_cells -of_objects $source]]
+      if {![[$driver getMaster] isBlock] && ![clock_network_cell $driver]} {
+        dict set drivers [$driver getName] $driver
+      }
+    }
+  }
+  return $drivers
+}
+set slew_swaps {}
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers [slow_data_drivers [expr {0.95 * $slew_limit}]]
+  set changed 0
+  foreach {name driver} $drivers {
+    set faster [flavor_master [$driver getMaster] 1]
+    if {$faster ne "NULL"} {
+      $driver swapMaster $faster
+      dict set slew_swaps $name 1
+      incr changed
+    }
+  }
+  utl::info FLW 1009 [format "Slew round %d: %d drivers of nets over %.0f ps, %d one flavor faster; %d pins over %.0f ps." \
+    $round [dict size $drivers] [expr {0.95 * $slew_limit}] $changed [sta::max_slew_violation_count] $slew_limit]
+  if {!$changed} {
+    break
+  }
+}
+foreach {name driver} [slow_data_drivers $slew_limit] {
+  utl::warn FLW 1020 "The net that $name ([[$driver getMaster] getName]) drives stays over $slew_limit ps."
+}
+
+# registers at the ends of paths from data inputs and to outputs
+# The scan ports are left out: every sign-off mode holds scan_en, which reaches
+# every scan flop, and the scan ports' registers are held to 500 ps in shift.
+proc port_register_clock_pins {} {
+  set names {}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|pclk|tck|rst_n|presetn|trst_n|scan_en|scan_in.*)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  foreach path_end [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1 -corner slow] {
+    # a port at this end reads as no cell
+    if {![catch {get_cells -of_objects [get_property $path_end endpoint]} cell]} {
+      dict set names "[get_full_name $cell]/CLK" 1
+    }
+  }
+  foreach path_end [find_timing_paths -path_delay max -to $outputs -group_path_count 100000 -endpoint_path_count 50 \
+                      -unique_paths_to_endpoint -corner slow] {
+    # a port at this end reads as no cell
+    if {![catch {get_cells -of_objects [get_property $path_end startpoint]} cell]} {
+      dict set names "[get_full_name $cell]/CLK" 1
+    }
+  }
+  return $names
+}
+
+# offsets in ps from the clock's mean at SS of the port registers, by leaf driver
+proc port_offsets {clock ports} {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  set mean [dict get $means slow]
+  set offsets {}
+  dict for {pin corners} $latencies {
+    if {![dict exists $ports [get_full_name $pin]]} {
+      continue
+    }
+    set net [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+    set driver NULL
+    foreach term [[$net getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver ne "NULL"} {
+      dict lappend offsets [$driver getName] [expr {([dict get $corners slow] - $mean) * 1e12}]
+    }
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0
+  dict for {driver values} $offsets {
+    foreach value $values {
+      if {abs($value) > abs($worst)} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+# A driver whose port registers sit more than 40 ps to one side of the clk
+# mean at SS moves one flavor toward it, unless the slew step moved it.
+set offset_limit 40.0
+set ports [port_register_clock_pins]
+set offsets [port_offsets clk $ports]
+utl::info FLW 1006 [format "%d port registers; worst offset from the clk mean %.1f ps at SS." [dict size $ports] [worst_offset $offsets]]
+set offset_swaps 0
+dict for {name values} $offsets {
+  set early [expr {[tcl::mathfunc::min {*}$values] < -$offset_limit}]
+  set late [expr {[tcl::mathfunc::max {*}$values] > $offset_limit}]
+  if {$early == $late || [dict exists $clock_swaps $name]} {
+    continue
+  }
+  set driver [$block findInst $name]
+  set master [flavor_master [$driver getMaster] [expr {$early ? -1 : 1}]]
+  if {$master eq "NULL"} {
+    utl::warn FLW 1007 "Leaf driver $name has no flavor [expr {$early ? "slower" : "faster"}] for its port registers."
+    continue
+  }
+  $driver swapMaster $master
+  dict set clock_swaps $name 1
+  incr offset_swaps
+}
+utl::info FLW 1008 [format "%d leaf drivers one flavor toward the clk mean; worst port offset %.1f ps at SS." \
+  $offset_swaps [worst_offset [port_offsets clk $ports]]]
+
 # slower cells on failing hold paths
 # A path that misses hold has its stage with the most setup slack moved one
 # flavor slower, where that slack is at least the setup room.
@@ -107,7 +281,8 @@ for {set round 1} {$round <= 4} {incr round} {
     foreach stage $stages {
       lassign $stage instance delay pin
       set room [get_property $pin slack_max]
-      if {[clock_network_cell $instance] || [flavor_master [$instance getMaster] -1] eq "NULL" || $room < $best_room} {
+      if {[clock_network_cell $instance] || [dict exists $slew_swaps [$instance getName]]
+          || [flavor_master [$instance getMaster] -1] eq "NULL" || $room < $best_room} {
         continue
       }
       set best $instance

@@ -8,8 +8,9 @@ from the protocol models, C1 to C8 from the review of the clock structure
 (Clock structure below), L1 to L6 from the review of the leaf balance, T1 to
 T3 from the review of the TAP update edge, P1 to P4 from the review of the
 splitter and tracker changes, D1 to D9 from the review of the leaf-driver
-sizing and the ECO patch stage, and E1 to E3 from building the
-threshold-voltage stage (no separate review). Each row gives the failing case, its severity, the
+sizing and the ECO patch stage, E1 to E3 from building the
+threshold-voltage stage (no separate review), and E4 and E5 from its leaf
+and slew drivers. Each row gives the failing case, its severity, the
 fix and the bench run or sign-off check that covers it. Bench runs are written
 as their plusargs.
 
@@ -620,10 +621,48 @@ Liberty tables.
        SS under the 888 ps bound of the crossings in func mode. A delay cell
        adds about twice its FF delay at SS.
      - minor
-     - None. It needs a delay element whose SS delay is under 2.7 times its
-       FF delay, or a reference register for the scan inputs nearer the
-       clock mean, which is a constraint change ahead of synthesis.
-     - run 23, sign-off
+     - The path is a domain crossing in the chain: the scan ports are timed
+       against ``clk``, and chain 1 began on a ``pclk`` flop with no lockup
+       latch ahead of it, while the flow's constraints false-path hold
+       between the two clocks. Referring ``scan_in[1]`` to the ``pclk`` mean
+       instead was tried on run 23 and read -20.4 ps, because the register
+       nearest that mean is 35 ps before ``held_wdata[13]`` at FF. The stitch
+       now begins a chain that holds both domains on ``clk`` flops, so that
+       the chain passes into ``pclk`` through its lockup latch (commit
+       299b8a6; on run 23's placement chain 1 begins on
+       ``u_apb_regs.wdata_c[17]``, still with one latch).
+     - run 25 (clean checkout), sign-off; not yet run
+   * - E4
+     - The patch stage's full reroute moves slews from what its session
+       read: run 23's sign-off found 16 pins over 320 ps at SS and 6 at FF on
+       three nets, one behind the QN of an ``SDFHx1`` (147 um of wire on pins
+       37 um apart, 374 ps already in the patch session, where
+       ``repair_design`` left it on its own estimate) and one clock gate
+       enable that rose from 239 to 334 ps.
+     - minor
+     - The patch stage gives each net over 80% of the limit on the
+       extracted wires a buffer one size up or a ``BUFx4f`` at its gate's
+       output (run 24: 95 nets, none over 320 ps after the repairs, against
+       10). The threshold-voltage stage, on the final wires, moves the
+       driver of a net over 95% of the limit one flavor faster, twice at
+       most (run 24: SS pins over the limit from 16 to 7, FF unchanged at 6,
+       on one wire-bound net behind an SLVT ``BUFx6f``).
+     - run 24, partial sign-off; run 25
+   * - E5
+     - Run 23 left 10 clock pins at 62.9 ps at TT behind one gate copy and
+       one lookup register 45.5 ps before the ``clk`` mean at SS, both at
+       leaf drivers that the threshold-voltage stage kept, as it kept every
+       clock network cell.
+     - minor
+     - The threshold-voltage stage now moves a leaf driver whose register
+       pins see more than 70 ps at SS (1.25 times the TT limit, the ratio
+       that run 18 read) one flavor faster, and a leaf driver whose port
+       registers sit more than 40 ps to one side of the ``clk`` mean at SS
+       one flavor toward it, before its hold and setup rounds (run 24: 3
+       drivers for slew, 2 for offset, worst port offset -45.4 to -38.2 ps
+       in the stage's own view). The partial sign-off of run 24 passed every
+       clocks item (58.9 ps at TT, worst port offset 38.2 ps at SS).
+     - run 24, partial sign-off; run 25
 
 Mutants
 -------

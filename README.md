@@ -40,6 +40,18 @@ the threshold-voltage stage (run 23) moved 148 cells on the failing paths to a f
 footprint, which needs no route, and 4 launching flops of hold misses to a slower one. SLVT rose from 7.7%
 to 7.8% of the cells.
 
+Run 24 tried the threshold-voltage stage of commit 7716193 on run 23's patched database, with a partial
+sign-off (runs/24_vt_leaf_drivers.rst). It moves leaf clock drivers one flavor faster for clock-pin
+slew or toward the `clk` mean for port registers, and the drivers of nets near the slew limit one
+flavor faster. The clocks check then passed every item (58.9 ps at TT, worst port offset 38.2 ps),
+setup stayed at +8.1 ps, and slew fell to 7 pins at SS and 6 at FF, all on one wire-bound net. Two
+changes that act before the route were made after run 23 and have not been through a whole run: the
+scan stitch begins a chain that holds `clk` and `pclk` flops on `clk` flops, so that `scan_in[1]` no
+longer enters a `pclk` flop without a lockup latch (commit 299b8a6), and the patch stage gives each
+net over 80% of the slew limit a stronger driver before its reroute (commit f8622a4). A whole `make
+signoff` of these from a clean checkout (run 25) was started and had not finished when this was
+written.
+
 The patch stage takes the tree builder's dummy loads off the register clock nets, upsizes or splits the
 leaf clock drivers whose registers see too much slew, times the shift-mode hold paths between `pclk` and
 `clk`, and repairs slew, setup and hold with one more full detailed route (runs/20_eco_patch.rst). A trim
@@ -73,8 +85,8 @@ to 58.39%.
 | No control output unknown after reset | four-state simulation | 47 control outputs known with `trst_n` held and pulsed, `tck` stopped | `scripts/four_state_sim.sh`, run 23's final netlist | met |
 | Clock | 888 ps; setup and hold in every mode at SS and FF | setup met in every mode at SS (+8.1 ps) and FF; hold met in func, capture and bist at SS and FF (+1.9 ps at FF); shift hold -10.8 ps at FF and -5.8 ps at TT on one scan input. Run 20: setup -41.0 ps, func hold -7.1 ps | sign-off run 23 (c6acf7c) | open |
 | Placed timing | project target: WNS no worse than -44 ps (func, SS) | -24.8 ps (18 endpoints) | run 16 (48b712b) | met |
-| Port-register skew | within 5% of the period (44.4 ps) of the mean | one lookup register (`u_splitter.lkp_valid[1]`) 45.5 ps before the mean at SS; run 18 had every interface within 20.6 ps | sign-off run 23 (c6acf7c) | open |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 16 pins over 320 ps at SS (worst 364.4 ps), none at TT, 6 at FF, none over capacitance, every port buffered; clock-pin slew 62.9 ps at TT on 10 pins against 60. Run 18: 84 pins, clock-pin slew 86.6 ps on 63 | sign-off run 23 (c6acf7c) | open |
+| Port-register skew | within 5% of the period (44.4 ps) of the mean | one lookup register (`u_splitter.lkp_valid[1]`) 45.5 ps before the mean at SS; run 18 had every interface within 20.6 ps. Run 24 (partial sign-off): worst 38.2 ps | sign-off run 23 (c6acf7c); run 24 (7716193) | open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 16 pins over 320 ps at SS (worst 364.4 ps), none at TT, 6 at FF, none over capacitance, every port buffered; clock-pin slew 62.9 ps at TT on 10 pins against 60. Run 18: 84 pins, clock-pin slew 86.6 ps on 63. Run 24 (partial sign-off): 7 pins at SS and 6 at FF on one net, clock-pin slew 58.9 ps | sign-off run 23 (c6acf7c); run 24 (7716193) | open |
 | Routing | M2 to M7, no violation | 0 violations after 8 router iterations (51 min, peak 27.6 GB on 8 threads) in the ECO stage's reroute; the kit has no antenna rules | sign-off run 18 (3fa6424) | met |
 | DRC, LVS | the kit's deck; every pin on its net | DRC deck clean but for 17 rules that stock blocks break too (139 of 693 windows); 0 shorts, 0 opens of 130,565 nets | sign-off run 18 (3fa6424) | met |
 | Keep-out | no cell, no wire below M5 | none | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 23 | met |

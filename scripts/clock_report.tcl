@@ -117,12 +117,20 @@ puts $report "mode $::env(MODE) corner $::env(CORNER)"
 puts $report [format "%-6s %8s %10s %10s %10s %10s" clock registers min_ps max_ps mean_ps skew_ps]
 
 # registers of each clock
+# The SRAM clock pins hang on the register tree at their own level, so they
+# get a row of their own and stay out of the clock's mean and skew, as in
+# sign-off.
+set macro_pins {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set pins {}
   foreach pin [all_registers -clock $name -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $cell]} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      lappend macro_pins $pin
       continue
     }
     lappend pins $pin
@@ -131,6 +139,8 @@ foreach clock [all_clocks] {
   set ::clock_mean($name) $mean
   puts $report [format "%-6s %8d %10.1f %10.1f %10.1f %10.1f" $name $count $low $high $mean [expr {$high - $low}]]
 }
+lassign [spread $macro_pins] count low high mean
+puts $report [format "%-6s %8d %10.1f %10.1f %10.1f %10.1f" macros $count $low $high $mean [expr {$high - $low}]]
 
 # Sign-off holds each register on a port path to within 5% of the period of
 # its clock's mean arrival over all registers, clock gates and macros aside.

@@ -85,6 +85,7 @@ to 58.39%.
 | No control output unknown after reset | four-state simulation | 47 control outputs known with `trst_n` held and pulsed, `tck` stopped | `scripts/four_state_sim.sh`, run 23's final netlist | met |
 | Clock | 888 ps; setup and hold in every mode at SS and FF | setup met in every mode at SS (+8.1 ps) and FF; hold met in func, capture and bist at SS and FF (+1.9 ps at FF); shift hold -10.8 ps at FF and -5.8 ps at TT on one scan input. Run 20: setup -41.0 ps, func hold -7.1 ps | sign-off run 23 (c6acf7c) | open |
 | Placed timing | project target: WNS no worse than -44 ps (func, SS) | -24.8 ps (18 endpoints) | run 16 (48b712b) | met |
+| Clock insertion and skew | project target: `clk` insertion about 350 ps or less, skew 50 ps or less at SS | `clk` registers 338.6 to 433.5 ps, mean 391.6 ps, skew 94.9 ps; the 13 SRAM clock pins 304.2 to 377.6 ps, reported apart | `scripts/clock_report.tcl` on run 23's final layout (func, SS) | open |
 | Port-register skew | within 5% of the period (44.4 ps) of the mean | one lookup register (`u_splitter.lkp_valid[1]`) 45.5 ps before the mean at SS; run 18 had every interface within 20.6 ps. Run 24 (partial sign-off): worst 38.2 ps | sign-off run 23 (c6acf7c); run 24 (7716193) | open |
 | Slew, capacitance, port buffers | Liberty and SDC limits | 16 pins over 320 ps at SS (worst 364.4 ps), none at TT, 6 at FF, none over capacitance, every port buffered; clock-pin slew 62.9 ps at TT on 10 pins against 60. Run 18: 84 pins, clock-pin slew 86.6 ps on 63. Run 24 (partial sign-off): 7 pins at SS and 6 at FF on one net, clock-pin slew 58.9 ps | sign-off run 23 (c6acf7c); run 24 (7716193) | open |
 | Routing | M2 to M7, no violation | 0 violations after 8 router iterations (51 min, peak 27.6 GB on 8 threads) in the ECO stage's reroute; the kit has no antenna rules | sign-off run 18 (3fa6424) | met |

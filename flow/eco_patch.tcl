@@ -37,6 +37,7 @@ set buffered 0
 foreach {name net} $nets {
   set sources [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $sources] != 1 || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+    utl::warn FLW 1023 "Net $name has [llength $sources] driving cell pins or is no signal net, and keeps its driver."
     continue
   }
   set driver [sta::sta_to_db_inst [get_cells -of_objects $sources]]
@@ -45,12 +46,15 @@ foreach {name net} $nets {
     if {$index >= 0 && $index < [llength $buffer_stems] - 1} {
       $driver swapMaster [[ord::get_db] findMaster [lindex $buffer_stems [expr {$index + 1}]]_ASAP7_75t_$flavor]
       incr upsized
+    } else {
+      utl::warn FLW 1024 "Net $name keeps its driver [$driver getName], the largest buffer."
     }
     continue
   }
-  set location [$driver getLocation]
+  # at the output pin, which on a macro lies far from the origin
+  lassign [[sta::sta_to_db_pin $sources] getAvgXY] found x y
   insert_buffer -load_pins [get_pins -of_objects $net -filter "direction==input"] -buffer_cell BUFx4f_ASAP7_75t_L \
-    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name eco_patch_slew_$buffered -net_name eco_patch_slew_${buffered}_net
   incr buffered
 }

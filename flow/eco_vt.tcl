@@ -4,8 +4,9 @@ report_corners "patched"
 
 # threshold voltage ladders
 # The flavors of a cell share their footprint and pins and differ only in the
-# implant layers, so a swap needs no placement or route. Clock network cells
-# keep their flavor, so that the tree stays as balanced.
+# implant layers, so a swap needs no placement or route. The hold and setup
+# rounds leave clock network cells at their flavor, so that the tree stays as
+# balanced, and only the leaf driver steps move them.
 proc flavor_master {master step} {
   set ladder {R L SL}
   if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavor]} {
@@ -96,10 +97,23 @@ utl::info FLW 1003 [format "Worst setup from registers and data inputs: %.1f ps 
 # u_splitter.lkp_valid[1] 45.5 ps before the clk mean at SS, behind a leaf
 # buffer that drives ungated registers from an upper level of the tree. A
 # driver swap moves every register behind it by the same few picoseconds,
-# and the hold and setup rounds below then see the result.
-# This session has no typical corner. Run 18's worst clock pin read 1.25 times
-# its typical slew at SS, so a driver whose register pins see more than 70 ps
-# at SS moves one flavor faster.
+# and the hold rounds below can't take it back, so a swap that adds a hold
+# endpoint under 0 ps at either corner is undone.
+# This session has no typical corner. Run 23's 10 slow pins read 1.21 times
+# their TT slew at SS, so a driver whose register pins see more than 70 ps at
+# SS (about 58 ps at TT) moves one flavor faster.
+proc swap_clock_driver {driver master} {
+  set before [sta::endpoint_violation_count min]
+  set old [$driver getMaster]
+  $driver swapMaster $master
+  if {[sta::endpoint_violation_count min] > $before} {
+    $driver swapMaster $old
+    utl::warn FLW 1022 "[$driver getName] stays [$old getName], because [$master getName] adds a hold miss."
+    return 0
+  }
+  return 1
+}
+
 set clock_slew_limit 70
 set clock_swaps {}
 foreach net [slow_clock_nets $clock_slew_limit] {
@@ -110,12 +124,11 @@ foreach net [slow_clock_nets $clock_slew_limit] {
     set driver [$term getInst]
     set faster [flavor_master [$driver getMaster] 1]
     if {$faster ne "NULL" && ![dict exists $clock_swaps [$driver getName]]} {
-      $driver swapMaster $faster
-      dict set clock_swaps [$driver getName] 1
+      dict set clock_swaps [$driver getName] [swap_clock_driver $driver $faster]
     }
   }
 }
-utl::info FLW 1005 "[dict size $clock_swaps] clock drivers one flavor faster for slew;\
+utl::info FLW 1005 "[llength [lsearch -all [dict values $clock_swaps] 1]] clock drivers one flavor faster for slew;\
  [llength [slow_clock_nets $clock_slew_limit]] clock nets still over $clock_slew_limit ps at SS."
 
 # drivers of data nets over the slew limit
@@ -169,13 +182,13 @@ foreach {name driver} [slow_data_drivers $slew_limit] {
 }
 
 # registers at the ends of paths from data inputs and to outputs
-# The scan ports are left out: every sign-off mode holds scan_en, which reaches
-# every scan flop, and the scan ports' registers are held to 500 ps in shift.
+# scan_en is left out, because it reaches every scan flop and every sign-off
+# mode holds it. The scan inputs stay, since func times them at 355 ps.
 proc port_register_clock_pins {} {
   set names {}
   set inputs {}
   foreach port [all_inputs] {
-    if {![regexp {^(clk|pclk|tck|rst_n|presetn|trst_n|scan_en|scan_in.*)$} [get_full_name $port]]} {
+    if {[get_full_name $port] ni {clk pclk tck rst_n presetn trst_n scan_en}} {
       lappend inputs $port
     }
   }
@@ -255,9 +268,8 @@ dict for {name values} $offsets {
     utl::warn FLW 1007 "Leaf driver $name has no flavor [expr {$early ? "slower" : "faster"}] for its port registers."
     continue
   }
-  $driver swapMaster $master
   dict set clock_swaps $name 1
-  incr offset_swaps
+  incr offset_swaps [swap_clock_driver $driver $master]
 }
 utl::info FLW 1008 [format "%d leaf drivers one flavor toward the clk mean; worst port offset %.1f ps at SS." \
   $offset_swaps [worst_offset [port_offsets clk $ports]]]

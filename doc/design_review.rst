@@ -9,8 +9,9 @@ from the protocol models, C1 to C8 from the review of the clock structure
 T3 from the review of the TAP update edge, P1 to P4 from the review of the
 splitter and tracker changes, D1 to D9 from the review of the leaf-driver
 sizing and the ECO patch stage, E1 to E3 from building the
-threshold-voltage stage (no separate review), and E4 and E5 from its leaf
-and slew drivers. Each row gives the failing case, its severity, the
+threshold-voltage stage (no separate review), E4 and E5 from its leaf
+and slew drivers, and G1 to G7 from the review of the scan stitch change and
+those drivers. Each row gives the failing case, its severity, the
 fix and the bench run or sign-off check that covers it. Bench runs are written
 as their plusargs.
 
@@ -642,8 +643,8 @@ Liberty tables.
      - minor
      - The patch stage gives each net over 80% of the limit on the
        extracted wires a buffer one size up or a ``BUFx4f`` at its gate's
-       output (run 24: 95 nets, none over 320 ps after the repairs, against
-       10). The threshold-voltage stage, on the final wires, moves the
+       output (tried on run 23's patch inputs up to the route: 95 nets, none
+       over 320 ps after the repairs, against 10). The threshold-voltage stage, on the final wires, moves the
        driver of a net over 95% of the limit one flavor faster, twice at
        most (run 24: SS pins over the limit from 16 to 7, FF unchanged at 6,
        on one wire-bound net behind an SLVT ``BUFx6f``).
@@ -663,6 +664,67 @@ Liberty tables.
        in the stage's own view). The partial sign-off of run 24 passed every
        clocks item (58.9 ps at TT, worst port offset 38.2 ps at SS).
      - run 24, partial sign-off; run 25
+
+   * - G1
+     - A chain that holds both domains now begins on ``clk`` flops. On run 23
+       the new head of chain 1 (``u_apb_regs.wdata_c[17]``) sits 1.7 ps
+       before the ``clk`` mean at SS, and run 23's one lockup latch held
+       +28.3 ps of D hold at FF and 4,751 ps of setup to the next scan input
+       at SS. Chain 1 now ends on a ``pclk`` flop, whose ``scan_out[1]``
+       should keep about +70 ps of hold at FF (+84.5 ps from a ``clk`` tail).
+     - none
+     - None. The chain lengths (636 to 637) and the latch count (1) can't
+       change, because zones are set before the order.
+     - run 25, sign-off and scan shift simulation
+   * - G2
+     - The stitch is part of the global placement key, so the change makes
+       every later stage run again, and no figure of run 23 stands for it.
+     - major
+     - Run 25 builds the whole flow from a clean checkout before any further
+       tuning of the ECO stages.
+     - run 25
+   * - G3
+     - The 70 ps SS threshold for clock-pin slew was argued from run 18's
+       SS/TT ratio of 1.25. Run 23's 10 slow pins read 1.21, and one flavor
+       step left the worst at 58.9 ps at TT, 1.1 ps inside the limit, with no
+       check at TT in the stage.
+     - minor
+     - The comment gives the measured ratio. A TT check in the stage was not
+       added.
+     - run 24, partial sign-off
+   * - G4
+     - A faster gate copy moves its 68 registers 3.6 to 3.8 ps earlier at
+       FF, which took hold out of ``batch_desc[999]`` from 9.5 to 5.7 ps, and
+       the hold rounds can't undo a clock cell.
+     - minor
+     - A leaf driver swap that adds a hold endpoint under 0 ps is undone
+       (commit c13f553; none was undone on run 23).
+     - run 24 repeated at c13f553
+   * - G5
+     - The stage's port registers left out the scan inputs, which func times
+       at 355 ps and sign-off holds to the mean (2,176 against 2,145 clk
+       registers).
+     - minor
+     - Only ``scan_en`` is left out now (2,502 clock pins on run 23).
+     - run 24 repeated at c13f553
+   * - G6
+     - A faster flavor can't mend a wire-bound net, and the worst one
+       already has an SLVT ``BUFx6f`` (FF stayed at 6 pins).
+     - minor
+     - The patch stage gives such nets a stronger driver before its route
+       (E4). The stage warns for each net it leaves (FLW 1020).
+     - run 25
+   * - G7
+     - The patch stage's slew buffer was placed at the driver's origin,
+       which on a macro lies up to about 84 um from its output pin, and nets
+       that it skipped were not reported. Its effect after the reroute is
+       unknown, and the extra stage can cost setup where upsizing the gate
+       would cost less.
+     - major
+     - The buffer goes at the driver's output pin, and skipped nets are
+       reported (FLW 1023, 1024). Gates are not upsized first. The routed
+       result is run 25's.
+     - run 25
 
 Mutants
 -------

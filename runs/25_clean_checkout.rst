@@ -1,0 +1,82 @@
+Whole flow from a clean checkout (in progress)
+==============================================
+
+Run 25 is ``make signoff`` on a clean clone of main into an empty build
+folder, on 8 threads. It started at commit 299b8a6, which moved the scan
+stitch and so every stage from global placement on. When the ECO stage had
+written its stamp, the run was stopped before the patch stage did any work,
+the clone was moved to commit 68dc2bb (which changes only the patch and
+threshold-voltage stages, the clock report and documents), and ``make
+signoff`` went on. No stage up to the ECO stage ran again, because their
+content keys were unchanged.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+     - Result
+   * - synthesis, floorplan
+     - 4 and 3.5 min
+     - 1.3 GB
+     - synthesis key ``8da082ff45092600``, as run 23's
+   * - global placement, scan stitch
+     - 11 min
+     - 2.5 GB
+     - 32 chains of 636 to 637 flops, 1 lockup latch, chain 1 begins on
+       ``clk`` flops
+   * - detailed placement
+     - 7 min
+     - 1.9 GB
+     -
+   * - clock tree
+     - 18 min
+     - 3.1 GB
+     - 13,268 hold buffers; ``clk`` registers 364.2 to 461.0 ps on the
+       tree's estimate
+   * - global route
+     - 14 min
+     - 4.5 GB
+     - no overflow
+   * - detailed route
+     - 67 min
+     - 24.2 GB
+     - 0 violations
+   * - ECO stage
+     - 94 min
+     - 27.4 GB
+     - 153 slew buffers and 174 hold buffers, full reroute to 0 violations
+
+The ECO stage's view (flow constraints, which time ``rst_n`` through the
+test-mode bypass)::
+
+   [INFO FLW-0961] routed: setup -133.9 ps at SS, 129.8 ps at FF, hold -11.4 ps at SS, -12.0 ps at FF.
+   [INFO FLW-0961] repaired: setup -20.8 ps at SS, 171.3 ps at FF, hold 15.4 ps at SS, 10.0 ps at FF.
+
+The patch stage then read the ECO route's extraction, removed 169 dummy
+loads, upsized 138 leaf clock drivers, and gave 88 nets near the slew limit
+a stronger driver (41 buffers one size up, 47 gates buffered) before its own
+repairs::
+
+   [INFO FLW-1021] 89 nets over 256.0 ps at SS: 41 buffers one size up, 47 gates buffered at their outputs.
+   [INFO FLW-0971] repaired: setup -82.4 ps at SS, 169.6 ps at FF, hold 13.2 ps at SS, 10.0 ps at FF.
+   [INFO FLW-0972] repaired: 838 setup and 0 hold endpoints failing, 0 slew and 0 capacitance violations.
+
+In run 23's patch session the same line read 1 hold endpoint failing, the
+``scan_in[1]`` shift hold path, which the stitch change has removed from the
+flow's view.
+
+At the stop
+-----------
+
+The session's stop came during the patch stage's detailed route, which was
+in its third iteration with 3,582 violations after 68 minutes (run 20's route
+of the same stage converged in 47). The threshold-voltage stage, the final
+stage, the sign-off command and the project's own checks did not run, so run
+25 has no timing, slew, clock or drop figure on extracted wires yet. Every
+finished stage is stamped by content in the run's build folder, so ``make
+signoff`` on the same commit goes on from the patch stage.

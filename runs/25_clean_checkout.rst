@@ -74,7 +74,7 @@ At the stop
 -----------
 
 The session's stop came during the patch stage's detailed route, which was
-in its third iteration with 3,582 violations after 68 minutes (run 20's route
+in optimization iteration 3 (counted from 0) with 3,582 violations after 68 minutes (run 20's route
 of the same stage converged in 47). The threshold-voltage stage, the final
 stage, the sign-off command and the project's own checks did not run, so run
 25 has no timing, slew, clock or drop figure on extracted wires yet. Every

@@ -73,10 +73,11 @@ flow's view.
 At the stop
 -----------
 
-The session's stop came during the patch stage's detailed route, which was
-in optimization iteration 3 (counted from 0) with 3,582 violations after 68 minutes (run 20's route
-of the same stage converged in 47). The threshold-voltage stage, the final
-stage, the sign-off command and the project's own checks did not run, so run
-25 has no timing, slew, clock or drop figure on extracted wires yet. Every
-finished stage is stamped by content in the run's build folder, so ``make
-signoff`` on the same commit goes on from the patch stage.
+The patch stage's full detailed route converged in eight iterations (0
+violations) after 67 minutes with a peak of 28.1 GB, against 47 minutes in
+run 20, and the stage took 91 minutes in all. The session's stop came during
+the threshold-voltage stage. That stage, the final stage, the sign-off
+command and the project's own checks have not completed, so run 25 has no
+timing, slew, clock or drop figure on extracted wires yet. Every finished
+stage is stamped by content in the run's build folder, so ``make signoff`` on
+the same commit goes on from the threshold-voltage stage.

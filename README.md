@@ -49,8 +49,8 @@ changes that act before the route were made after run 23 and have not been throu
 scan stitch begins a chain that holds `clk` and `pclk` flops on `clk` flops, so that `scan_in[1]` no
 longer enters a `pclk` flop without a lockup latch (commit 299b8a6), and the patch stage gives each
 net over 80% of the slew limit a stronger driver before its reroute (commit f8622a4). A whole `make
-signoff` of these from a clean checkout (run 25) has run through the ECO stage and the patch stage's
-repairs with no overflow and no route violation (runs/25_clean_checkout.rst). Its sign-off has not run,
+signoff` of these from a clean checkout (run 25) has run through the ECO stage and the patch stage with
+no overflow and no route violation (runs/25_clean_checkout.rst). Its sign-off has not run,
 so no figure of it stands in the table below.
 
 The patch stage takes the tree builder's dummy loads off the register clock nets, upsizes or splits the
@@ -160,4 +160,5 @@ the ECO and patch stamps were renamed by hand when the stage keys came to hold t
 (runs/23_eco_vt.rst, Build). No single `make signoff` has yet run the whole flow from a clean checkout. Run 25 built every stage up
 to the ECO stage from an empty build folder, on 8 threads and beside other work: synthesis 4 minutes,
 floorplan 3.5, global placement with scan stitching 11, detailed placement 7, clock tree 18, global route
-14, detailed route 67 with a peak of 24.2 GB, and the ECO stage 94 with a peak of 27.4 GB.
+14, detailed route 67 with a peak of 24.2 GB, the ECO stage 94 with a peak of 27.4 GB, and the patch stage
+91 with a peak of 28.1 GB.

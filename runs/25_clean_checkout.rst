@@ -70,14 +70,32 @@ In run 23's patch session the same line read 1 hold endpoint failing, the
 ``scan_in[1]`` shift hold path, which the stitch change has removed from the
 flow's view.
 
+The threshold-voltage stage (8 threads) then read the patch route's
+extraction. In its own view, on the flow constraints, it closed setup from
+registers and data inputs and left no pin over the slew limit::
+
+   [INFO FLW-1003] Worst setup from registers and data inputs: -18.2 ps at SS.
+   [INFO FLW-1005] 2 clock drivers one flavor faster for slew; 0 clock nets still over 70 ps at SS.
+   [INFO FLW-1009] Slew round 1: 1 drivers of nets over 304 ps, 1 one flavor faster; 0 pins over 320 ps.
+   [INFO FLW-1006] 2503 port registers; worst offset from the clk mean -44.8 ps at SS.
+   [INFO FLW-1008] 2 leaf drivers one flavor toward the clk mean; worst port offset -38.6 ps at SS.
+   [INFO FLW-1004] Hold round 1: 7 cells one flavor slower, hold -2.0 ps at FF.
+   [INFO FLW-1000] Pass 1 round 8: 1 cells one flavor faster, setup 10.0 ps at SS.
+   [INFO FLW-1002] 188 cells faster, 7 slower; SLVT 7.8% of standard cells.
+   [INFO FLW-0972] swapped: 820 setup and 1 hold endpoints failing, 0 slew and 0 capacitance violations.
+
+The 820 setup endpoints of the last line are the flow constraints' reset
+paths through the test-mode bypass, which the stage leaves out. One hold
+endpoint at FF (-2.0 ps) stays in this view, and which it is was not read.
+
 At the stop
 -----------
 
 The patch stage's full detailed route converged in eight iterations (0
 violations) after 67 minutes with a peak of 28.1 GB, against 47 minutes in
 run 20, and the stage took 91 minutes in all. The session's stop came during
-the threshold-voltage stage. That stage, the final stage, the sign-off
-command and the project's own checks have not completed, so run 25 has no
-timing, slew, clock or drop figure on extracted wires yet. Every finished
-stage is stamped by content in the run's build folder, so ``make signoff`` on
-the same commit goes on from the threshold-voltage stage.
+the final stage. That stage, the sign-off command and the project's own
+checks have not completed, so run 25 has no figure from sign-off on its
+extracted wires yet. Every finished stage is stamped by content in the run's
+build folder, so ``make signoff`` on the same commit goes on from the final
+stage.

@@ -49,8 +49,9 @@ changes that act before the route were made after run 23 and have not been throu
 scan stitch begins a chain that holds `clk` and `pclk` flops on `clk` flops, so that `scan_in[1]` no
 longer enters a `pclk` flop without a lockup latch (commit 299b8a6), and the patch stage gives each
 net over 80% of the slew limit a stronger driver before its reroute (commit f8622a4). A whole `make
-signoff` of these from a clean checkout (run 25) has run through the ECO stage and the patch stage with
-no overflow and no route violation (runs/25_clean_checkout.rst). Its sign-off has not run,
+signoff` of these from a clean checkout (run 25) has run through the ECO, patch and threshold-voltage
+stages with no overflow and no route violation, and the last of them read +10.0 ps of setup at SS in its
+own view (runs/25_clean_checkout.rst). Its sign-off has not run,
 so no figure of it stands in the table below.
 
 The patch stage takes the tree builder's dummy loads off the register clock nets, upsizes or splits the

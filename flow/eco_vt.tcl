@@ -370,6 +370,66 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
+# faster capture clocks for the last hold misses
+# A miss whose launching register is already at the slowest flavor and has
+# no cell after it, such as a scan input fed straight from the previous
+# flop's QN, can't be mended above. Run 25 left one (-2.0 ps at FF), so the
+# capturing register's leaf clock driver moves one flavor faster instead.
+# The swap stays only if it lowers the hold endpoint count and leaves setup
+# and the port offsets no worse. Drivers that the slew or offset steps moved
+# are left alone.
+set hold_ends [lmap path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  get_property $path_end endpoint
+}]
+set capture_swaps 0
+foreach end_pin $hold_ends {
+  set end_name [get_full_name $end_pin]
+  # a port at this end reads as no cell
+  if {[catch {get_cells -of_objects $end_pin} cell]} {
+    continue
+  }
+  set clock_term [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
+    continue
+  }
+  set driver NULL
+  foreach term [[$clock_term getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "NULL" || [dict exists $clock_swaps [$driver getName]]} {
+    utl::warn FLW 1026 "Hold endpoint $end_name keeps its clock driver."
+    continue
+  }
+  set old [$driver getMaster]
+  set faster [flavor_master $old 1]
+  if {$faster eq "NULL"} {
+    utl::warn FLW 1026 "Hold endpoint $end_name keeps its clock driver [$driver getName], which has no faster flavor."
+    continue
+  }
+  set count [sta::endpoint_violation_count min]
+  set setup [worst_setup]
+  set offset [worst_offset [port_offsets clk $ports]]
+  $driver swapMaster $faster
+  set new_count [sta::endpoint_violation_count min]
+  set new_setup [worst_setup]
+  set new_offset [worst_offset [port_offsets clk $ports]]
+  if {$new_count < $count && ($new_setup >= $setup || $new_setup >= $setup_margin)
+      && abs($new_offset) <= max(abs($offset), $offset_limit)} {
+    dict set clock_swaps [$driver getName] 1
+    incr capture_swaps
+    utl::info FLW 1027 [format "%s: clock driver %s one flavor faster; hold endpoints %d to %d, setup %.1f to %.1f ps, port offset %.1f to %.1f ps." \
+      $end_name [$driver getName] $count $new_count $setup $new_setup $offset $new_offset]
+  } else {
+    $driver swapMaster $old
+    utl::warn FLW 1026 [format "%s keeps clock driver %s: hold endpoints %d to %d, setup %.1f to %.1f ps, port offset %.1f to %.1f ps." \
+      $end_name [$driver getName] $count $new_count $setup $new_setup $offset $new_offset]
+  }
+}
+utl::info FLW 1028 [format "%d hold endpoints at the end of the rounds, %d capture clock drivers one flavor faster; hold %.1f ps at FF." \
+  [llength $hold_ends] $capture_swaps [sta::worst_slack -min -corner fast]]
+
 utl::info FLW 1002 [format "%d cells faster, %d slower; SLVT %.1f%% of standard cells." \
   [llength [lmap {name count} $swaps {expr {$count > 0 ? $name : [continue]}}]] \
   [llength [lmap {name count} $swaps {expr {$count < 0 ? $name : [continue]}}]] [standard_cell_share _SL]]

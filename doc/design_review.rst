@@ -632,7 +632,7 @@ Liberty tables.
        the chain passes into ``pclk`` through its lockup latch (commit
        299b8a6; on run 23's placement chain 1 begins on
        ``u_apb_regs.wdata_c[17]``, still with one latch).
-     - run 25 (clean checkout), sign-off; not yet run
+     - run 25 (clean checkout), sign-off: no ``scan_in`` path misses hold
    * - E4
      - The patch stage's full reroute moves slews from what its session
        read: run 23's sign-off found 16 pins over 320 ps at SS and 6 at FF on
@@ -648,7 +648,8 @@ Liberty tables.
        driver of a net over 95% of the limit one flavor faster, twice at
        most (run 24: SS pins over the limit from 16 to 7, FF unchanged at 6,
        on one wire-bound net behind an SLVT ``BUFx6f``).
-     - run 24, partial sign-off; run 25
+     - run 24, partial sign-off; run 25, sign-off: no pin over 320 ps at any
+       corner (worst 307.1 ps at FF)
    * - E5
      - Run 23 left 10 clock pins at 62.9 ps at TT behind one gate copy and
        one lookup register 45.5 ps before the ``clk`` mean at SS, both at
@@ -663,7 +664,8 @@ Liberty tables.
        drivers for slew, 2 for offset, worst port offset -45.4 to -38.2 ps
        in the stage's own view). The partial sign-off of run 24 passed every
        clocks item (58.9 ps at TT, worst port offset 38.2 ps at SS).
-     - run 24, partial sign-off; run 25
+     - run 24, partial sign-off; run 25, sign-off: every clocks item passed
+       (57.2 ps at TT, worst port offset 38.6 ps at SS)
 
    * - G1
      - A chain that holds both domains now begins on ``clk`` flops. On run 23
@@ -675,14 +677,15 @@ Liberty tables.
      - none
      - None. The chain lengths (636 to 637) and the latch count (1) can't
        change, because zones are set before the order.
-     - run 25, sign-off and scan shift simulation
+     - run 25, sign-off and scan shift simulation (32 chains of 636 to 637
+       flops, 1 lockup latch, every flop in place)
    * - G2
      - The stitch is part of the global placement key, so the change makes
        every later stage run again, and no figure of run 23 stands for it.
      - major
      - Run 25 builds the whole flow from a clean checkout before any further
        tuning of the ECO stages.
-     - run 25
+     - run 25, whole flow and sign-off
    * - G3
      - The 70 ps SS threshold for clock-pin slew was argued from run 18's
        SS/TT ratio of 1.25. Run 23's 10 slow pins read 1.21, and one flavor
@@ -690,8 +693,8 @@ Liberty tables.
        check at TT in the stage.
      - minor
      - The comment gives the measured ratio. A TT check in the stage was not
-       added.
-     - run 24, partial sign-off
+       added, so the margin is seen only at sign-off.
+     - run 24, partial sign-off; run 25, sign-off (57.2 ps at TT)
    * - G4
      - A faster gate copy moves its 68 registers 3.6 to 3.8 ps earlier at
        FF, which took hold out of ``batch_desc[999]`` from 9.5 to 5.7 ps, and
@@ -713,7 +716,7 @@ Liberty tables.
      - minor
      - The patch stage gives such nets a stronger driver before its route
        (E4). The stage warns for each net it leaves (FLW 1020).
-     - run 25
+     - run 25 (no warning, no pin over the limit at sign-off)
    * - G7
      - The patch stage's slew buffer was placed at the driver's origin,
        which on a macro lies up to about 84 um from its output pin, and nets
@@ -724,7 +727,7 @@ Liberty tables.
      - The buffer goes at the driver's output pin, and skipped nets are
        reported (FLW 1023, 1024). Gates are not upsized first. The routed
        result is run 25's.
-     - run 25
+     - run 25: no pin over 320 ps after the reroute (worst 307.1 ps at FF)
 
 Mutants
 -------

@@ -1,5 +1,5 @@
-Whole flow from a clean checkout (in progress)
-==============================================
+Whole flow from a clean checkout
+================================
 
 Run 25 is ``make signoff`` on a clean clone of main into an empty build
 folder, on 8 threads. It started at commit 299b8a6, which moved the scan
@@ -88,14 +88,147 @@ The 820 setup endpoints of the last line are the flow constraints' reset
 paths through the test-mode bypass, which the stage leaves out. One hold
 endpoint at FF (-2.0 ps) stays in this view, and which it is was not read.
 
-At the stop
------------
+Final stage and sign-off
+------------------------
 
-The patch stage's full detailed route converged in eight iterations (0
-violations) after 67 minutes with a peak of 28.1 GB, against 47 minutes in
-run 20, and the stage took 91 minutes in all. The session's stop came during
-the final stage. That stage, the sign-off command and the project's own
-checks have not completed, so run 25 has no figure from sign-off on its
-extracted wires yet. Every finished stage is stamped by content in the run's
-build folder, so ``make signoff`` on the same commit goes on from the final
-stage.
+The session's stop came during the final stage. The next session found every
+stamp in the build folder, moved the clone to commit 31dad2f (which changes
+only documents), and ran ``make signoff`` again: only the final stage ran (9
+minutes), then the sign-off command (86 minutes, beside a detailed route
+on 4 threads that was stopped for most of it) and the project's own checks.
+
+The sign-off command gave SIGNOFF FAIL, with 24 checks passed. ``slack`` was
+open on one endpoint, and ``clocks`` and ``electrical`` failed only because
+their pending rows no longer had anything under them::
+
+   FAIL  electrical   25 of 26 items passed, 1686 s
+           fail pending/*: nothing fails under the pending row mgc:electrical: remove the row
+   OPEN  slack        80 of 84 items passed, 1700 s
+           fail hold/func/FF: -0.00196 ns (at least 0), u_req_ingress.batch_desc[760]$_DFF_P_/QN to u_req_ingress.batch_desc[845]$_DFF_P_/SI; 1 of 43567 endpoints miss, by 0.00196 ns in all
+   FAIL  clocks       44 of 45 items passed, 4619 s
+           fail pending/*: nothing fails under the pending row mgc:clocks: remove the row
+   SIGNOFF FAIL mgc (not signed off): 24 passed; failed: clocks, electrical; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The same hold path failed in shift, capture and bist at FF, because the
+timer times a scan input in every mode. Scan shift through every chain, BIST
+on all thirteen macros, the four-state check, the macro power check, the
+floorplan check and the keep-out check passed on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 23
+     - Run 25
+   * - setup, worst mode, SS
+     - +8.1 ps
+     - +10.0 ps
+   * - hold at FF, func, capture and bist
+     - +1.9 ps
+     - -2.0 ps (one scan input)
+   * - hold at FF, shift
+     - -10.8 ps (``scan_in[1]``)
+     - -2.0 ps (the same scan input)
+   * - hold at TT, worst mode
+     - -5.8 ps
+     - +7.9 ps
+   * - clock-pin slew at TT
+     - 62.9 ps on 10 pins
+     - 57.2 ps, none over 60
+   * - worst port register offset from the ``clk`` mean
+     - 45.5 ps at SS
+     - 38.6 ps at SS (``u_splitter.lkp_valid[0]``)
+   * - pins over the 320 ps slew limit
+     - 16 at SS, 6 at FF
+     - none (worst 307.1 ps at FF)
+   * - static drop, VDD and VSS
+     - 1.79% and 1.60%
+     - 1.59% and 1.64% (estimates)
+   * - power on the workload
+     - 77.7 mW
+     - 77.6 mW (estimate)
+   * - standard cell area
+     - 18,070.2 um2
+     - 18,079.9 um2
+   * - utilization of the final layout
+     - 52.73%
+     - 52.74%
+
+The failing endpoint, read from the sign-off's hold report at FF::
+
+   u_req_ingress.gen_desc[7].u_gate.u_icg_copy4/GCLK (ICGx6p67DC_ASAP7_75t_L)    0.2060
+   u_req_ingress.batch_desc[760]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)                0.2467
+   u_req_ingress.batch_desc[845]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)                0.2468
+   u_req_ingress.gen_desc[6].u_gate.u_icg_copy4/GCLK (ICGx6p67DC_ASAP7_75t_R)    0.2470
+   u_req_ingress.batch_desc[845]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)               0.2615
+   slack (VIOLATED)                                                             -0.0020
+
+The scan input is fed straight from the previous flop's QN, and the
+threshold-voltage stage's hold round had already moved that flop to RVT, the
+slowest flavor that the flow uses, so the stage had nothing left to slow. The
+capture register sits behind an RVT gate copy with 14.5 ps of wire to its
+clock pin. This is the -2.0 ps endpoint of the stage's own view above.
+
+Swaps tried on the final database with the sign-off's FF and SS extraction,
+in func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Swap
+     - Worst hold at FF
+     - Worst setup at SS
+   * - none
+     - -1.96 ps
+     - +10.03 ps
+   * - capture flop ``batch_desc[845]`` to RVT
+     - -3.58 ps (its SI hold time grows)
+     - +10.03 ps
+   * - capture gate copy ``gen_desc[6]`` copy 4 to LVT
+     - +0.56 ps
+     - +10.03 ps
+   * - launch gate copy ``gen_desc[7]`` copy 4 to RVT
+     - -0.40 ps
+     - +10.03 ps
+
+The threshold-voltage stage now tries the capture-side move for every hold
+endpoint that its rounds leave (commit b5ee70c), and keeps it only if the
+hold endpoint count falls and setup and the port offsets get no worse. Run 26
+is that stage and the sign-off on this build.
+
+Clock report
+------------
+
+``scripts/clock_report.tcl`` in func mode on the sign-off's extraction
+(registers only; the 13 SRAM clock pins are reported apart)::
+
+   mode func corner slow
+   clock  registers     min_ps     max_ps    mean_ps    skew_ps
+   clk       20306      341.2      416.8      392.5       75.6
+   macros       13      307.5      371.7      345.4       64.2
+   mode func corner fast
+   clk       20306      214.6      259.5      241.7       44.9
+
+Against run 23 (338.6 to 433.5 ps, mean 391.6, skew 94.9 at SS) the latest
+registers came 16.7 ps earlier, and the mean is unchanged. Both stay above
+the project's targets of about 350 ps and 50 ps at SS.
+
+A one-off timer session on the same database and SS extraction (func mode,
+each register's clock pin at the mean of its early and late arrival, as the
+report takes it; the session is not a committed script) placed the 1st and
+99th percentiles of the 20,306 ``clk`` registers at 370.6 and 411.7 ps. The
+earliest are ungated registers on lightly loaded leaf buffers
+(``u_req_ingress.rotate_slot[1:0]`` at 341.2 ps behind a ``BUFx3`` with two
+sinks, then tracker write-data registers at 350 to 360 ps), and the latest
+are the write queue entries of banks 3 and 6 behind RVT gate copies
+(``ICGx5`` and ``ICGx6p67DC``) at 415 to 417 ps. In the sign-off's hold
+report at FF the tap output (``clk_tap_1_3``) arrives at 134.2 ps of the
+241.7 ps ``clk`` mean, so the trunk holds more than half of the insertion.
+
+Layout
+------
+
+.. image:: 25_final.png
+
+The final layout, without fill cells. No macro or pin moved from run 23, and
+the standard cells fill 52.74% of the core less the keep-out.

@@ -28,4 +28,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 22_eco_trim (failed),433a2ed,ECO trim detailed route (stopped),,,,0 (incremental global route),2745 (full reroute after DRT-1231),,,branch eco-vt on run 20 copy at 8 threads: 2 early lookup registers given a clock buffer 30 hold delay cells 9 slew buffers; incremental detailed route stopped on DRT-1231 at an unchanged pin; full reroute 65 min peak 27.2 GB stayed at 2745 violations and was stopped; not merged
 23_eco_vt,c6acf7c,GDS and make signoff,8.1,0,-10.8,0 (global route),0 (patch route),18070.2,128909,threshold-voltage stage on run 20 at 4 threads: 148 cells one flavor faster 4 one flavor slower with no placement or route change; SLVT 7.8%; SIGNOFF OPEN with 25 passed and slack clocks electrical open; setup met in every mode; only shift hold on scan_in[1] left; 16 slew pins at SS; drop 1.79% VDD 1.60% VSS; every own script passed
 24_vt_leaf_drivers,7716193,threshold-voltage stage and partial sign-off,8.1,0,-11.5,0 (run 23 global route),0 (run 23 patch route),,,threshold-voltage stage of 7716193 on run 23 patched database at 4 threads: 4 data drivers 3 clock drivers for slew 2 leaf drivers for port offset one flavor; signoff --only corners parasitics slack clocks electrical: clocks met (TT clock-pin slew 58.9 ps; worst port offset 38.2 ps); 7 slew pins at SS and 6 at FF on one net; shift hold -11.5 ps at FF
-25_clean_checkout (stopped),68dc2bb,threshold-voltage stage (final stage running at the stop),10.0 (stage view),,-2.0 (stage view),0 (global route),0 (patch route),,,make signoff from a clean clone on 8 threads: synthesis to ECO stage from an empty build (299b8a6; clone moved to 68dc2bb after the ECO stamp with no stage rerun); 13268 hold buffers after the tree; detailed route 67 min peak 24.2 GB; ECO stage 94 min peak 27.4 GB with 0 route violations; patch stage 88 nets given stronger drivers and its full detailed route 67 min peak 28.1 GB to 0 violations; threshold-voltage stage setup from registers -18.2 to +10.0 ps at SS and 0 slew pins in its own view; no sign-off
+25_clean_checkout,31dad2f,GDS and make signoff,10.0,0,-2.0,0 (global route),0 (patch route),18079.9,128781,make signoff from a clean clone on 8 threads: synthesis to GDS from an empty build in two sessions with the same stage keys; SIGNOFF FAIL with 24 checks passed: slack open on one hold endpoint (-2.0 ps at FF in every mode on u_req_ingress.batch_desc[845] SI); clocks and electrical failed only on their empty pending rows (TT clock-pin slew 57.2 ps; port offset 38.6 ps; no slew pin over 320 ps); IR 1.59% and 1.64%; own checks passed; clk registers 341.2 to 416.8 ps at SS (skew 75.6 ps)

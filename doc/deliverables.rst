@@ -3,10 +3,10 @@ Deliverables
 
 The block is delivered as a routed layout with its netlist, constraints, test
 descriptions, simulation results, hand-off views and integration notes. Every
-item below is built from run 18's final database (RTL of commit 48b712b,
-``make signoff`` of commit 3fa6424) unless its row names another run. The
-design is not signed off. Setup, hold and slew are open in run 18's sign-off,
-and every figure through the SRAM macros rests on their typical-only views.
+item below is built from run 26's final database (RTL of commit 48b712b, the
+flow of commit b5ee70c, built from a clean checkout by ``make signoff`` in runs
+25 and 26) unless its row names another run. Every figure through the SRAM
+macros rests on their typical-only views, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +20,10 @@ and every figure through the SRAM macros rests on their typical-only views.
    * - GDS
      - ``make flow-final`` writes ``6_final.gds`` in the flow results, and
        ``make views`` copies it to ``build/views/mgc.gds``
-     - 18
-     - The sign-off DRC deck was clean on 139 of 693 windows but for 17 rules
+     - 26
+     - The sign-off DRC deck was clean on 139 of 693 windows but for 16 rules
        that stock blocks break too. LVS by tracing the GDS found every pin on
-       its net, with 0 shorts and 0 opens of 130,565 nets. The keep-out check
+       its net, with 0 shorts and 0 opens of 131,487 nets. The keep-out check
        passed, and the floorplan check found 2,354 pins on their edges and
        layers.
      - DRC on the other windows. No device-level LVS was run. The kit has no
@@ -31,73 +31,74 @@ and every figure through the SRAM macros rests on their typical-only views.
    * - Netlist
      - ``build/views/mgc.v``, written by ``make views`` without taps, fill
        and decaps
-     - 18
+     - 26
      - Equivalence with the synthesized netlist proved 1,007 outputs, 20,480
        registers and 1,961 macro inputs. The proof against the RTL passed, with
        6 of 64,724 compare points resting on random simulation. The netlist
        bench passed on the synthesized and final netlists.
-     - Setup, hold and slew are open (see Status below).
+     - Equivalence is proved with ``scan_en`` at 0 only, and the scan outputs
+       are not compared; the scan shift simulation covers them.
    * - Per-mode constraints
      - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc`` and
        ``bist.sdc``. ``make views`` writes one stand-alone file a mode to
        ``build/views/``.
-     - 18
-     - Every mode was timed at SS and FF in the sign-off run, and the
-       sign-off constraint checks passed.
-     - The flow's constraints do not time the shift hold paths that miss in
-       shift mode. No mode times ``scan_en``.
+     - 26
+     - Every mode was timed at SS, TT and FF in the sign-off run and met
+       setup and hold, and the sign-off constraint checks passed.
+     - No mode times ``scan_en``. The flow's own constraints leave the test
+       controls free, so the flow stages see more paths than any mode.
    * - Chain description
      - ``mgc_chains.txt``, written by ``scripts/write_chains.py`` at global
        placement and copied by ``make views``
-     - 18
+     - 26
      - 32 chains of 636 to 637 flops, 20,379 flops and 1 lockup latch. The
        scan shift simulation reads it and found every flop in place on the
        final netlist.
-     - Nothing open in run 18.
+     - Nothing open in run 26.
    * - BIST description
      - ``doc/mbist.rst``
-     - 18
+     - 26
      - The BIST simulation on the final netlist saw done 5,181 cycles after
        the start of the MBIST load, and each macro's fault raised its own
        fail bit alone. The netlist bench counted the macro clock edges of the
-       march.
-     - One stuck bit a macro is the only fault simulated. The ``bist`` mode
-       misses setup by 71.8 ps at SS, and its drop has not been analysed.
+       march. The ``bist`` mode met setup and hold at every corner.
+     - One stuck bit a macro is the only fault simulated. The drop of the
+       ``bist`` mode has not been analysed.
    * - Simulation results
      - ``make scan-sim``, ``make bist-sim`` and ``make four-state-sim``, all
        run by ``make signoff``. The logs stay in ``build/netsim/`` and the
-       results are in the run 18 record.
-     - 18
+       results are in the run 25 and 26 records.
+     - 26
      - Scan shift passed with 715 capture points. BIST passed clean and with
        a fault in each of the 13 macros. The four-state check kept all 47
        control outputs known with ``trst_n`` held and pulsed.
-     - The logs are not committed, so the run 18 record holds the result
+     - The logs are not committed, so the run records hold the result
        lines.
    * - Hand-off views
      - ``make views`` and ``make views-check``, in ``build/views/``
-     - 18
+     - 26
      - Read back at both corners. The LEF matches the die and its 2,354
        signal pins, the Liberty's area and pins match the LEF, the Liberty
-       lies within 2.5 ps of flat timing at all 33 compared ports, and the
+       lies within 3.7 ps of flat timing at all 33 compared ports, and the
        GDS carries its 2,356 pin labels on their LEF pin shapes.
      - The Liberty covers the ``func`` mode only and has no OCV derates
-       (flat timing with them is 9.0 to 35.5 ps slower). Macro timing and
+       (flat timing with them is 9.1 to 34.9 ps slower). Macro timing and
        power are estimates from typical-only views.
    * - Integration notes
      - ``doc/integration.rst``
-     - 18
+     - 26
      - Pins, clocks, resets, port budgets, keep-out, power pins, bumps, drop,
-       macros, test access and views, with run 18's figures where its record
+       macros, test access and views, with run 26's figures where its record
        gives them.
-     - The interface offsets are given for run 18 as one worst figure, not
-       for each interface.
+     - The drop of the scan shift and BIST modes is not analysed.
 
 Status
 ------
 
-Run 18's sign-off ended ``SIGNOFF FAIL`` with these items open. Static drop
-passed, but it is an estimate, because the SRAM timing and power come from
-typical-only views.
+Run 26's sign-off passed every check of the command, and failed only on
+three rows of the pending list that had nothing left under them, so no run
+has yet printed ``SIGNOFF PASS``. Static drop passed, but it is an estimate,
+because the SRAM timing and power come from typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -106,21 +107,25 @@ typical-only views.
    * - Item
      - Figure
      - Limit
-   * - Setup, func, capture and bist at SS
-     - -71.8 ps on 360 packer endpoints
+   * - Setup, every mode, SS
+     - +10.0 ps (a response ingress gate enable)
      - 0 ps
-   * - Hold, func at FF
-     - -1.9 ps (``scan_in[28]``)
+   * - Hold, every mode, FF
+     - +0.56 ps (``u_req_ingress.batch_desc[948]`` SI)
      - 0 ps
-   * - Hold, shift at SS and FF
-     - -15.0 and -23.0 ps on 38 endpoints
-     - 0 ps
-   * - Slew at SS
-     - 84 pins over the limit
+   * - Slew, every corner
+     - no pin over the limit, worst 307.1 ps at FF
      - 320 ps
    * - Clock-pin slew at TT
-     - 86.6 ps on 63 pins
+     - 57.2 ps
      - 60 ps
-   * - Static drop, ``VDD`` and ``VSS`` at 79.6 mW (estimates)
-     - 1.79% and 1.62%, passed
+   * - Port register offset from the ``clk`` mean, SS
+     - 38.6 ps
+     - 44.4 ps
+   * - Static drop, ``VDD`` and ``VSS`` at 77.6 mW (estimates)
+     - 1.59% and 1.64%
      - 2.4%
+   * - ``clk`` insertion and skew at SS (project targets, not sign-off
+       limits)
+     - mean 392.5 ps, skew 75.6 ps, missed
+     - about 350 ps and 50 ps

@@ -83,7 +83,7 @@ alternate between M4 and M6.
      -
 
 The spans follow from the floorplan script on the fixed outline. The east
-pins stop 2 um below the keep-out. The floorplan check of run 18 found all
+pins stop 2 um below the keep-out. The floorplan check of run 26 found all
 2,354 pins on their edges and layers on the fixed outline. Every port
 but the clocks and resets is launched or sampled on the rising edge of its
 clock, except ``tdo``, which is launched on the falling edge of ``tck``.
@@ -95,7 +95,7 @@ The keep-out is the 30 x 30 um square at the northeast corner of the core,
 x 168.40 to 198.40 and y 288.60 to 318.60. It holds no rows and no cells, and
 the routing obstructions on M1 to M4 run on from it to the north and east die
 edges, so the chip can reach the process monitor from either edge below M5.
-Run 18's final layout had no cell and no wire or via below M5 in the
+Run 26's final layout had no cell and no wire or via below M5 in the
 keep-out (``scripts/check_keepout.py``).
 
 The block's cells use M1, its signal routing M2 to M7 and its power grid M1,
@@ -152,14 +152,13 @@ In function, capture and BIST the three clocks are asynchronous to each other,
 and the block synchronizes every crossing itself. In scan shift the tester
 drives ``clk`` and ``pclk`` at 100 MHz in phase from one source, and the shift
 mode times them as one clock. The ``pclk`` tap is balanced to the arrival at
-the ``clk`` registers for that reason. In run 18's sign-off the ``pclk`` mean
-was 364.4 ps at SS, 28.2 ps before the ``clk`` mean. Both clocks are defined
+the ``clk`` registers for that reason. In run 26's sign-off the ``pclk`` mean
+was 362.1 ps at SS, 30.4 ps before the ``clk`` mean. Both clocks are defined
 at their pins with no source latency, so the chip must deliver their shift
-edges aligned at the block's pins. Any skew between them adds to the
-shift-mode hold, which is not closed. Run 18 missed shift hold by 15.0 ps at
-SS and 23.0 ps at FF on 38 endpoints, the scan inputs into ``pclk`` flops and
-the APB handshake (``held_addr`` to ``addr_c``). No port uses a divided or
-forwarded clock.
+edges aligned at the block's pins. Any skew between them eats into the
+shift-mode hold, which run 26 met with +0.56 ps at FF and +13.7 ps at SS, the
+worst endpoints being scan inputs inside the ``clk`` domain. No port uses a
+divided or forwarded clock.
 
 Resets
 ------
@@ -255,7 +254,7 @@ an output changes no earlier than the edge. Inputs are timed with a
 
 The neighbour's clock must therefore be aligned with the mean arrival at the
 block's port registers, not with the edge at the ``clk`` pin. The clock
-report of run 18 (``scripts/clock_report.tcl``, func mode on the sign-off
+report of run 26 (``scripts/clock_report.tcl``, func mode on the sign-off
 run's extracted parasitics) gave these mean arrivals after the clock pins,
 and the offset of each interface's farthest register from its clock's mean,
 late positive:
@@ -271,68 +270,68 @@ late positive:
      - Worst offset, SS
      - Mean, FF
      - Worst offset, FF
-   * - ``clk``, all
-     - 20,318
+   * - ``clk``, registers
+     - 20,306
      - 392.5 ps
-     - 132.8 ps
+     - 75.6 ps
      -
-     - 241.6 ps
+     - 241.7 ps
      -
    * - request
      - 513
-     - 382.9 ps
-     - 28.4 ps
-     - -16.7 ps
-     - 236.5 ps
-     - -11.2 ps
+     - 391.6 ps
+     - 49.3 ps
+     - -30.7 ps
+     - 242.9 ps
+     - -16.3 ps
    * - egress
      - 578
-     - 390.4 ps
-     - 24.2 ps
-     - 12.8 ps
-     - 238.9 ps
-     - -6.9 ps
+     - 393.0 ps
+     - 26.2 ps
+     - 13.4 ps
+     - 241.1 ps
+     - -9.5 ps
    * - lookup
      - 385
-     - 395.8 ps
-     - 34.8 ps
-     - 20.6 ps
-     - 243.6 ps
-     - 12.9 ps
+     - 390.9 ps
+     - 54.7 ps
+     - -38.6 ps
+     - 240.2 ps
+     - -23.1 ps
    * - response
      - 640
-     - 392.5 ps
-     - 30.9 ps
-     - -15.9 ps
-     - 242.5 ps
-     - -12.0 ps
+     - 389.5 ps
+     - 43.1 ps
+     - -28.0 ps
+     - 240.5 ps
+     - -17.1 ps
    * - scan
      - 32
-     - 393.7 ps
-     - 45.3 ps
-     - 18.9 ps
-     - 243.8 ps
-     - 17.5 ps
+     - 392.9 ps
+     - 42.4 ps
+     - -22.4 ps
+     - 242.9 ps
+     - -12.9 ps
    * - ``pclk``, APB
      - 35
-     - 363.4 ps
-     - 5.6 ps
-     - 3.3 ps
-     - 230.1 ps
-     - -2.7 ps
+     - 362.4 ps
+     - 9.5 ps
+     - 5.0 ps
+     - 229.4 ps
+     - -4.5 ps
    * - ``tck``, TAP
      - 1
-     - 163.3 ps
+     - 162.0 ps
      - 0.0 ps
-     - 12.2 ps
-     - 94.2 ps
-     - 8.1 ps
+     - 12.9 ps
+     - 93.8 ps
+     - 8.5 ps
 
-The ``clk`` row counts the SRAM clock pins, which are clocked early on
-purpose, so its spread is wider than that of the registers (365.8 to 436.2
-ps at SS). Every interface lies within the specification's 5% of the period
-(44.4 ps) of its clock's mean, and a neighbour loses up to its interface's
-worst offset.
+
+The ``clk`` row counts registers only. The 13 SRAM clock pins, which are
+clocked early on purpose, arrive at 307.5 to 371.7 ps at SS. Every interface
+lies within the specification's 5% of the period (44.4 ps) of its clock's
+mean, and a neighbour loses up to its interface's worst offset.
 
 Partner requirements
 --------------------
@@ -407,7 +406,7 @@ of its own net along the strap's length under its pad. The drop analysis
 models that contact as twelve feed points 1.6 um apart on each such strap, 24
 a bump, and a single point a strap would crowd a bump's current into two
 1.6 um squares (run 15's layout read 2.51% on ``VDD`` that way, and 1.65%
-with the points along the pad). Run 18's sign-off used the points along each
+with the points along the pad). Run 26's sign-off used the points along each
 pad. The chip's bump grid must therefore put the block's southwest die
 corner 25 um west and south of a bump site.
 
@@ -423,8 +422,8 @@ is the chip's share and adds to the block's. A chip that fed the block through
 a chip-level grid instead of bumps directly above it would add that grid's
 drop too, and must take it from its own share.
 
-Run 18's sign-off gave 1.79% on ``VDD`` and 1.62% on ``VSS`` at the
-workload's 79.6 mW, which is 2.24% and 2.02% at 1.25 times the power. These
+Run 26's sign-off gave 1.59% on ``VDD`` and 1.64% on ``VSS`` at the
+workload's 77.6 mW, which is 1.99% and 2.05% at 1.25 times the power. These
 are estimates, because the macros have typical views only. The analysis
 covers the functional workload only, and neither scan shift nor BIST has been
 analysed.
@@ -468,6 +467,11 @@ analysed.
      - 1.62%
      - 2.24%
      - 2.02%
+   * - run 26, sign-off, feed along each pad
+     - 1.59%
+     - 1.64%
+     - 1.99%
+     - 2.05%
    * - limit
      - 2.4%
      - 2.4%
@@ -509,7 +513,7 @@ power is an estimate. The macros are placed in orientation R0 or MY and never
 rotated, because their pins are on M4. Each wrapper gates its macro's clock
 with the access enable. The drop analysis charges each macro its power in
 the specification, at least 3.2 mW a bank and 1.2 mW each other macro at the
-workload (run 18: 3.209 to 3.228 mW a bank and 1.203 to 1.211 mW each other
+workload (run 26: 3.209 to 3.229 mW a bank and 1.203 to 1.211 mW each other
 macro, ``scripts/check_macro_power.py``).
 
 Test access
@@ -594,7 +598,7 @@ ANDed with ``scan_en``.
    :widths: 50 50
 
    * - Figure
-     - Run 18, final netlist
+     - Run 26, final netlist
    * - Chains
      - 32, on ``scan_in[31:0]`` and ``scan_out[31:0]``
    * - Scan flops
@@ -615,7 +619,7 @@ chain's flops in order with their clocks and lockup latches, and whether the
 chain inverts, counting any inverter in the scan path. The scan shift
 simulation (``scripts/scan_shift_sim.sh``) reads that description, loads every
 chain of the final netlist and checks every flop in place after the load and
-the unload. It passed on run 18's final netlist with 715 capture points
+the unload. It passed on run 26's final netlist with 715 capture points
 checked.
 
 Scan protocol
@@ -749,17 +753,18 @@ limits of the Liberty model:
 
 Run 15 then wrote the views from its final database with ``make views``, and
 ``make views-check`` passed at both corners, the Liberty within 5 ps of flat
-timing at all 33 ports and the GDS labels on their LEF pins. Run 18's views
-passed the same read-back at both corners, the Liberty within 2.5 ps of flat
+timing at all 33 ports and the GDS labels on their LEF pins. Run 26's views
+passed the same read-back at both corners, the Liberty within 3.7 ps of flat
 timing at every compared port.
 
 Status
 ------
 
-The design is not signed off. Run 18 built the latest final layout on the
-fixed outline, and ``make signoff`` of commit 3fa6424 ran on its final
-database. The views are written from that layout, so a chip that takes them
-takes a block with the open items below.
+Run 26 built the latest final layout on the fixed outline, from a clean
+checkout through ``make signoff`` of commit b5ee70c, and the views are
+written from it. Its sign-off passed every check of the command, and failed
+only on three rows of the pending list that had nothing left under them, so
+the block is not yet signed off.
 
 .. list-table::
    :header-rows: 1
@@ -769,30 +774,29 @@ takes a block with the open items below.
      - Latest figure
      - Run
    * - Setup and hold in every mode
-     - func, capture and bist setup -71.8 ps at SS on 360 packer endpoints.
-       func hold -1.9 ps at FF (``scan_in[28]``). Shift hold -15.0 ps at SS
-       and -23.0 ps at FF on 38 endpoints. Shift setup met.
-     - run 18 sign-off, open
+     - setup +10.0 ps at SS, hold +0.56 ps at FF, +10.9 ps at TT and +13.7
+       ps at SS, in every mode
+     - run 26 sign-off, met
    * - Port-register offsets
-     - every interface within 20.6 ps of its clock's mean at SS, against
+     - every interface within 38.6 ps of its clock's mean at SS, against
        44.4 ps
-     - run 18 sign-off, met
+     - run 26 sign-off, met
    * - Slew, capacitance, port buffers
-     - 84 pins over 320 ps at SS, clock-pin slew 86.6 ps at TT on 63 pins
-       against 60 ps. No capacitance violation, every port buffered.
-     - run 18 sign-off, open
+     - no pin over 320 ps (worst 307.1 ps at FF), clock-pin slew 57.2 ps at
+       TT against 60 ps, no capacitance violation, every port buffered
+     - run 26 sign-off, met
    * - Static drop
-     - ``VDD`` 1.79%, ``VSS`` 1.62% at 79.6 mW against 2.4% (estimates)
-     - run 18 sign-off, met
+     - ``VDD`` 1.59%, ``VSS`` 1.64% at 77.6 mW against 2.4% (estimates)
+     - run 26 sign-off, met
    * - Final netlist against the RTL
      - proved, with 6 of 64,724 compare points resting on random simulation
-     - run 18 sign-off
+     - run 26 sign-off
    * - Utilization of the core less the keep-out
-     - 52.65%
-     - run 18
+     - 52.74%
+     - run 26
    * - Chain lengths
      - 636 to 637 flops
-     - run 18
+     - run 26
    * - Views read back
-     - passed at both corners, the Liberty within 2.5 ps of flat timing
-     - run 18
+     - passed at both corners, the Liberty within 3.7 ps of flat timing
+     - run 26

@@ -14,7 +14,7 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 10_frozen_outline (clock tree),deb94e3,clock tree and repair,-223.8,-367890.0,-96.0,,,,,flow constraints on placement estimates; 10020 hold buffers; RSZ-0064
 10_frozen_outline (global route),439c195,global route and clock balance,-373.0,-488126.4,-141.2,0 (global route),,32517,131910,synthesis of deb94e3; sign-off constraints of 9560ac6 on global-route parasitics; WNS and TNS func at SS; hold the worst of func and shift at SS and FF; NDR taken off clock nets; 19 pclk delay buffers; 53.14% of the core
 13_clock_structure (clock tree),c9ef4ab,clock tree and repair,-109.2,-31855.1,-3.6,0 (global route),,,136295,run 10 placement (deb94e3 netlist) with the own clock structure; flow constraints on placement estimates; 13777 hold buffers; clk skew 86.4 ps SS 57.0 ps FF; global route database not written
-14_full_flow_clock_structure,79dee15,global route,-79.3,-38902.0,-17.1,0 (global route),,,,whole flow from synthesis with the clock structure, tracker change, grid and port buffers; flow constraints after the tree repair; placed WNS -100.7 ps (make flow-timing); 14213 hold buffers
+14_full_flow_clock_structure,79dee15,global route,-79.3,-38902.0,-17.1,0 (global route),,,,whole flow from synthesis with the clock structure and the tracker change and grid and port buffers; flow constraints after the tree repair; placed WNS -100.7 ps (make flow-timing); 14213 hold buffers
 15_full_flow_route_signoff (placement),3ffdbb8,detailed placement,-100.7,-3318.0,12.3,,,,,stage keys of 3ffdbb8 from an empty build on 8 threads; func at SS on placement parasitics (make flow-timing); 76 endpoints; every figure to global route equal to run 14
 15_full_flow_route_signoff (sign-off timing),1b170b3,GDS and sign-off timing,-137.0,,-18.8,0 (global route),0 (router and ECO route),,,detailed route 56 min peak 23.9 GB on 8 threads; ECO 54 slew and 967 hold buffers and a full reroute; sign-off command's timing reports on extracted parasitics: func setup at SS 1624 endpoints; hold worst of every mode (scan_in ports); shift setup -1.9 ps; VDD drop 2.51%
 16_tracker_tap_leaf_balance (placement),48b712b,detailed placement,-24.8,-175.9,10.7,,,,104919,tracker pair flops and TAP falling edge; func at SS on placement parasitics (make flow-timing); 18 endpoints; first build with the splitter multiplexer gave -171.8 ps (217 endpoints) and was reverted
@@ -29,3 +29,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 23_eco_vt,c6acf7c,GDS and make signoff,8.1,0,-10.8,0 (global route),0 (patch route),18070.2,128909,threshold-voltage stage on run 20 at 4 threads: 148 cells one flavor faster 4 one flavor slower with no placement or route change; SLVT 7.8%; SIGNOFF OPEN with 25 passed and slack clocks electrical open; setup met in every mode; only shift hold on scan_in[1] left; 16 slew pins at SS; drop 1.79% VDD 1.60% VSS; every own script passed
 24_vt_leaf_drivers,7716193,threshold-voltage stage and partial sign-off,8.1,0,-11.5,0 (run 23 global route),0 (run 23 patch route),,,threshold-voltage stage of 7716193 on run 23 patched database at 4 threads: 4 data drivers 3 clock drivers for slew 2 leaf drivers for port offset one flavor; signoff --only corners parasitics slack clocks electrical: clocks met (TT clock-pin slew 58.9 ps; worst port offset 38.2 ps); 7 slew pins at SS and 6 at FF on one net; shift hold -11.5 ps at FF
 25_clean_checkout,31dad2f,GDS and make signoff,10.0,0,-2.0,0 (global route),0 (patch route),18079.9,128781,make signoff from a clean clone on 8 threads: synthesis to GDS from an empty build in two sessions with the same stage keys; SIGNOFF FAIL with 24 checks passed: slack open on one hold endpoint (-2.0 ps at FF in every mode on u_req_ingress.batch_desc[845] SI); clocks and electrical failed only on their empty pending rows (TT clock-pin slew 57.2 ps; port offset 38.6 ps; no slew pin over 320 ps); IR 1.59% and 1.64%; own checks passed; clk registers 341.2 to 416.8 ps at SS (skew 75.6 ps)
+26_capture_clock_hold,b5ee70c,GDS and make signoff,10.0,0,0.56,0 (global route),0 (patch route),18079.9,128781,threshold-voltage stage of b5ee70c on run 25 build at 8 threads (only its key changed): capture gate copy of the last hold miss one flavor faster; every check passed but the pending rows of slack clocks and electrical which had nothing left under them (SIGNOFF FAIL on those rows); hold +0.56 ps at FF; setup +10.0 ps at SS; views built and read back (model within 3.7 ps of flat timing)
+27_route_threads,31dad2f,detailed route,,,,0 (run 25 global route),0 (router),,,run 25 global route database routed again on 4 threads beside other work with two SIGSTOP pauses (7684 s) taken out: 121 min against 66 on 8 threads; peak 23.3 GB against 23.6 GB (router figures); violations after every iteration equal; routed database identical byte for byte

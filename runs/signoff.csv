@@ -2,16 +2,16 @@ name,figure,value
 mgc,bench_egress_beats_per_cycle,0.91
 mgc,bench_release_latency_cycles,10
 mgc,bench_resp_beats_per_cycle,3.482
-mgc,cell_area_um2,18070.2
+mgc,cell_area_um2,18079.9
 mgc,core_area_um2,62096.9
 mgc,die_area_um2,64330.3
-mgc,excepted_endpoints,4392
+mgc,excepted_endpoints,4386
 mgc,exceptions,23
-mgc,hold_slack_ns,-0.010831
+mgc,hold_slack_ns,0.000556
 mgc,max_delays_ns,0.888
 mgc,period_ns,0.888
-mgc,power_mw,77.7444
-mgc,setup_slack_ns,0.008051
+mgc,power_mw,77.6126
+mgc,setup_slack_ns,0.010035
 mgc,synth_cells,104906
 mgc,timed_endpoints,178846
-mgc,wire_length_um,1.23996e+06
+mgc,wire_length_um,1.24101e+06

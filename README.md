@@ -7,34 +7,29 @@ channels, gathers the values that return out of order into eight banked reassemb
 scheduler. It is one flat block in ASAP7 at 1.125 GHz with thirteen SRAM macros, full scan with clock
 gating, March C- memory BIST and an IEEE 1149.1 TAP.
 
-<img src="runs/25_final.png" width="220" alt="final layout of run 25 without fill cells: the header store and the eight banks in two rows, the keep-out at the northeast corner">
+<img src="runs/25_final.png" width="220" alt="final layout of runs 25 and 26 without fill cells: the header store and the eight banks in two rows, the keep-out at the northeast corner">
 
-The design is **not signed off**. Run 25 is the latest final layout with a whole sign-off run, and the
-first built by one `make signoff` from a clean checkout, from synthesis through the clock structure,
-detailed route, the ECO stage, the patch stage and the threshold-voltage stage to GDS
-(runs/25_clean_checkout.rst). The sign-off command gave SIGNOFF FAIL with 24 checks passed. `slack` was
-open on one hold endpoint, and `clocks` and `electrical` failed only because their pending rows had
-nothing left under them:
+The design is **not signed off**: no run of the sign-off command has yet printed SIGNOFF PASS. Run 26 passed
+every check, and the command failed it only on three rows of the pending list that had nothing left under
+them. Those rows are now removed, and the command is being run again on the same database.
 
-- `slack`: hold -2.0 ps at FF in every mode on one scan input (`u_req_ingress.batch_desc[845]`, fed
-  straight from the QN of `batch_desc[760]`). Setup is met in every mode (+10.0 ps at SS), and hold at
-  SS and TT (+7.9 ps);
-- `clocks`: every item passed, with clock-pin slew 57.2 ps at TT and the worst port register 38.6 ps
-  from the `clk` mean;
-- `electrical`: no pin over the slew or capacitance limits (worst 307.1 ps against 320 ps).
-
-Everything else passed, crossings, DRC, LVS and static drop (1.59% and 1.64% against 2.4%, estimates
-because the SRAMs have typical views only) included. Scan shift through every chain, BIST on all thirteen
+Run 26 is `make signoff` of commit b5ee70c on run 25's build, which was built from a clean checkout in one
+`make signoff`, from synthesis through the clock structure, detailed route, the ECO stage, the patch stage
+and the threshold-voltage stage to GDS (runs/25_clean_checkout.rst, runs/26_capture_clock_hold.rst). Only
+the threshold-voltage stage ran again, with the one change that run 25's sign-off asked for: a hold miss
+that the stage's rounds can't mend gets its capture register's gate copy one flavor faster. Every check of
+the sign-off command then passed, with setup +10.0 ps at SS, hold +0.56 ps at FF, clock-pin slew 57.2 ps at
+TT, no pin over the slew limit and static drop 1.59% and 1.64% against 2.4% (estimates, because the SRAMs
+have typical views only). The command still printed SIGNOFF FAIL, because the clone's pending list held
+three rows under which nothing failed any more. Scan shift through every chain, BIST on all thirteen
 macros, the four-state check and the floorplan, keep-out and macro power checks passed on the final
-netlist. The threshold-voltage stage now moves the capture register's gate copy one flavor faster for
-such a miss (commit b5ee70c), which read +0.6 ps at FF on run 25's database. The open items and their
-figures are in `signoff/pending`.
+netlist.
 
-Release 1.0 hands over run 18's database. `signoff run signoff/mgc.toml --release` on it gave SIGNOFF
-FAIL with `slack`, `clocks` and `electrical` failed on the open items and 26 checks passed
-(runs/18_eco_reroute_signoff.rst, Release run). The hand-off views were built from it and read back at
-both corners, and doc/deliverables.rst says what was run and what was not for each deliverable. No
-release run or view build has been made from run 25.
+Release 1.0 handed over run 18's database, whose release run failed on the items then open
+(runs/18_eco_reroute_signoff.rst, Release run). The hand-off views are now built from run 26's final
+database and read back at both corners (the model within 3.7 ps of flat timing at 33 ports), and
+doc/deliverables.rst says what was run and what was not for each deliverable. No release run
+(`signoff run signoff/mgc.toml --release`) has been made from run 26.
 
 Setup missed in four attempts before it closed: the ECO stage on global-route estimates (run 15, -137.0
 ps), the tracker's pair flops (run 16, placed -100.7 to -24.8 ps), the ECO stage on extracted parasitics
@@ -43,11 +38,12 @@ with a full reroute (run 18, -71.8 ps), and a packer change that placed at -162.
 cells on the failing paths to a faster flavor of the same footprint, which needs no route. Run 24 added
 leaf clock driver flavors for clock-pin slew and port offsets, and run 25 the scan stitch that begins a
 chain holding both clock domains on `clk` flops (commit 299b8a6) and the patch stage's stronger drivers
-for nets near the slew limit (commit f8622a4). SLVT stays at 7.8% of the cells.
+for nets near the slew limit (commit f8622a4). Run 26 moved the capture gate copy of the last hold miss
+one flavor faster (commit b5ee70c). SLVT stays at 7.8% of the cells.
 
 The `clk` insertion and skew targets of the project (about 350 ps and 50 ps at SS) were missed by the
 clock structure (run 13), the leaf balance (run 16), leaf drivers sized by load (run 21) and leaf driver
-flavors (runs 24 and 25). Run 25 reads 341.2 to 416.8 ps at SS (mean 392.5 ps, skew 75.6 ps). The trunk
+flavors (runs 24 and 25). Runs 25 and 26 read 341.2 to 416.8 ps at SS (mean 392.5 ps, skew 75.6 ps). The trunk
 sets most of the mean, and lightly loaded leaf buffers (earliest) and fully loaded RVT gate copies in the
 bank channels (latest) set the spread (runs/25_clean_checkout.rst, Clock report).
 
@@ -72,30 +68,30 @@ to 58.39%.
 
 | Target | Specification | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Sustained response beats per cycle | at least 3.0 | 3.482 | sign-off run 25 (31dad2f), bench `+test=workload` | met |
-| Sustained egress beats per cycle | at least 0.75 | 0.910 | sign-off run 25 (31dad2f), bench `+test=workload` | met |
-| Last response beat to first egress beat | at most 11 cycles without contention | 10 over every uncontended sample; the worst contended sample is 11 | sign-off run 25 (31dad2f), bench `+test=latency` | met |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% of all and 70% of control mutants | 17 of 17 items; 99.71% lines, 99.48% branches; 30 of 30 and 19 of 20 (survivor 93, the tracker skid reset, listed in the design review) | sign-off run 25 (31dad2f) | met |
-| Netlist bench (gatesim) | passes on the synthesized and final netlists | 24 of 24 items: every run passes from three random starts and from all ones, on both | sign-off run 25 (31dad2f) | met |
-| Equivalence | final netlist equal to the synthesized one | 1,007 outputs, 20,480 registers, their clocks and resets, 1,961 macro inputs proved | sign-off run 25 (31dad2f) | met |
-| Final netlist against the RTL | proved | proved, but 6 of 64,724 compare points (`u_release.sum_rows[*][10]`) rest on 64 random runs of 20,000 cycles | sign-off run 25 (31dad2f) | met |
-| BIST within 50,000 cycles | all 13 macros | done 5,181 cycles after the start of the MBIST load; every macro's fail bit raised by its own fault alone | `scripts/bist_sim.sh`, run 25's final netlist | met |
-| Scan shift through every chain | each chain shifts end to end | 32 chains of 636 to 637 flops, 20,379 flops in place after load and unload, 715 capture points | `scripts/scan_shift_sim.sh`, run 25's final netlist | met |
-| No control output unknown after reset | four-state simulation | 47 control outputs known with `trst_n` held and pulsed, `tck` stopped | `scripts/four_state_sim.sh`, run 25's final netlist | met |
-| Clock | 888 ps; setup and hold in every mode at SS and FF | setup met in every mode at SS (+10.0 ps), TT and FF; hold met at SS (+13.7 ps) and TT (+7.9 ps); hold -2.0 ps at FF in every mode on one scan input (`u_req_ingress.batch_desc[845]`). Run 23: setup +8.1 ps, shift hold -10.8 ps | sign-off run 25 (31dad2f) | open |
+| Sustained response beats per cycle | at least 3.0 | 3.482 | sign-off run 26 (b5ee70c), bench `+test=workload` | met |
+| Sustained egress beats per cycle | at least 0.75 | 0.910 | sign-off run 26 (b5ee70c), bench `+test=workload` | met |
+| Last response beat to first egress beat | at most 11 cycles without contention | 10 over every uncontended sample; the worst contended sample is 11 | sign-off run 26 (b5ee70c), bench `+test=latency` | met |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% of all and 70% of control mutants | 17 of 17 items; 99.71% lines, 99.48% branches; 30 of 30 and 19 of 20 (survivor 93, the tracker skid reset, listed in the design review) | sign-off run 26 (b5ee70c) | met |
+| Netlist bench (gatesim) | passes on the synthesized and final netlists | 24 of 24 items: every run passes from three random starts and from all ones, on both | sign-off run 26 (b5ee70c) | met |
+| Equivalence | final netlist equal to the synthesized one | 1,007 outputs, 20,480 registers, their clocks and resets, 1,961 macro inputs proved | sign-off run 26 (b5ee70c) | met |
+| Final netlist against the RTL | proved | proved, but 6 of 64,724 compare points (`u_release.sum_rows[*][10]`) rest on 64 random runs of 20,000 cycles | sign-off run 26 (b5ee70c) | met |
+| BIST within 50,000 cycles | all 13 macros | done 5,181 cycles after the start of the MBIST load; every macro's fail bit raised by its own fault alone | `scripts/bist_sim.sh`, run 26's final netlist | met |
+| Scan shift through every chain | each chain shifts end to end | 32 chains of 636 to 637 flops, 20,379 flops in place after load and unload, 715 capture points | `scripts/scan_shift_sim.sh`, run 26's final netlist | met |
+| No control output unknown after reset | four-state simulation | 47 control outputs known with `trst_n` held and pulsed, `tck` stopped | `scripts/four_state_sim.sh`, run 26's final netlist | met |
+| Clock | 888 ps; setup and hold in every mode at SS and FF | setup met in every mode at SS (+10.0 ps), TT and FF; hold met in every mode at FF (+0.56 ps), TT (+10.9 ps) and SS (+13.7 ps). Run 25: hold -2.0 ps at FF on one scan input; run 23: setup +8.1 ps, shift hold -10.8 ps | sign-off run 26 (b5ee70c) | met |
 | Placed timing | project target: WNS no worse than -44 ps (func, SS) | -24.8 ps (18 endpoints) | run 16 (48b712b) | met |
-| Clock insertion and skew | project target: `clk` insertion about 350 ps or less, skew 50 ps or less at SS | `clk` registers 341.2 to 416.8 ps, mean 392.5 ps, skew 75.6 ps at SS (44.9 ps at FF); the 13 SRAM clock pins 307.5 to 371.7 ps, reported apart. Missed by four different attempts (runs 13, 16, 21, and 24 with 25) | `scripts/clock_report.tcl` on run 25's final layout (func) | missed |
-| Port-register skew | within 5% of the period (44.4 ps) of the mean | every port register within 38.6 ps at SS (`u_splitter.lkp_valid[0]`), 28.4 ps at TT, 23.1 ps at FF | sign-off run 25 (31dad2f) | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over 320 ps (worst 307.1 ps at FF) or over capacitance, every port buffered; clock-pin slew 57.2 ps at TT against 60. Run 23: 16 pins over 320 ps at SS, clock-pin slew 62.9 ps | sign-off run 25 (31dad2f) | met |
-| Routing | M2 to M7, no violation | 0 violations after 8 router iterations (67 min, peak 28.1 GB on 8 threads) in the patch stage's reroute; the kit has no antenna rules | sign-off run 25 (31dad2f) | met |
-| DRC, LVS | the kit's deck; every pin on its net | DRC deck clean but for 16 rules that stock blocks break too (139 of 693 windows); 0 shorts, 0 opens of 131,487 nets | sign-off run 25 (31dad2f) | met |
-| Keep-out | no cell, no wire below M5 | none | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 25 | met |
-| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 1.59%, VSS 1.64% at 77.6 mW (estimate: the SRAMs have typical views only) | sign-off run 25 (31dad2f) | met |
-| Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | 3.209 to 3.229 and 1.203 to 1.211 mW | `scripts/check_macro_power.py`, run 25 | met |
-| Cells | about 50,000 (locked ceiling 150,000 logic cells) | 96,195 logic cells, 104,906 at synthesis, 128,781 placed | sign-off run 25 (31dad2f) | over the estimate, within the ceiling |
-| Outline | 1.6:1, west and east long, 53% utilization | die 200.556 x 320.760 um (1.5994); the final layout fills 52.74% of the core less the keep-out | `scripts/check_floorplan.tcl`, run 25 | met |
-| SLVT share | at most 35% of cells | 7.8% (10,097 of 128,781) | `scripts/check_floorplan.tcl`, run 25 | met |
-| Scan chains | 32 chains of at most 640, within 2%, lockup latches between domains | 32 chains of 636 to 637 (20,379 flops), 1 lockup latch | run 25 | met |
+| Clock insertion and skew | project target: `clk` insertion about 350 ps or less, skew 50 ps or less at SS | `clk` registers 341.2 to 416.8 ps, mean 392.5 ps, skew 75.6 ps at SS (44.9 ps at FF); the 13 SRAM clock pins 307.5 to 371.7 ps, reported apart. Missed by four different attempts (runs 13, 16, 21, and 24 with 25) | `scripts/clock_report.tcl` on run 26's final layout (func) | missed |
+| Port-register skew | within 5% of the period (44.4 ps) of the mean | every port register within 38.6 ps at SS (`u_splitter.lkp_valid[0]`), 28.4 ps at TT, 23.1 ps at FF | sign-off run 26 (b5ee70c) | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over 320 ps (worst 307.1 ps at FF) or over capacitance, every port buffered; clock-pin slew 57.2 ps at TT against 60. Run 23: 16 pins over 320 ps at SS, clock-pin slew 62.9 ps | sign-off run 26 (b5ee70c) | met |
+| Routing | M2 to M7, no violation | 0 violations after 8 router iterations (67 min, peak 28.1 GB on 8 threads) in the patch stage's reroute; the kit has no antenna rules | sign-off run 26 (b5ee70c) | met |
+| DRC, LVS | the kit's deck; every pin on its net | DRC deck clean but for 16 rules that stock blocks break too (139 of 693 windows); 0 shorts, 0 opens of 131,487 nets | sign-off run 26 (b5ee70c) | met |
+| Keep-out | no cell, no wire below M5 | none | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 26 | met |
+| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 1.59%, VSS 1.64% at 77.6 mW (estimate: the SRAMs have typical views only) | sign-off run 26 (b5ee70c) | met |
+| Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | 3.209 to 3.229 and 1.203 to 1.211 mW | `scripts/check_macro_power.py`, run 26 | met |
+| Cells | about 50,000 (locked ceiling 150,000 logic cells) | 96,195 logic cells, 104,906 at synthesis, 128,781 placed | sign-off run 26 (b5ee70c) | over the estimate, within the ceiling |
+| Outline | 1.6:1, west and east long, 53% utilization | die 200.556 x 320.760 um (1.5994); the final layout fills 52.74% of the core less the keep-out | `scripts/check_floorplan.tcl`, run 26 | met |
+| SLVT share | at most 35% of cells | 7.8% (10,097 of 128,781) | `scripts/check_floorplan.tcl`, run 26 | met |
+| Scan chains | 32 chains of at most 640, within 2%, lockup latches between domains | 32 chains of 636 to 637 (20,379 flops), 1 lockup latch | run 26 | met |
 
 The open items are listed in `signoff/pending`.
 
@@ -151,4 +147,6 @@ placement 7, clock tree 18, global route 14, detailed route 67 with a peak of 24
 its extraction, full reroute and fill 94 with a peak of 27.4 GB, the patch stage 91 (its detailed route 67
 minutes with a peak of 28.1 GB), the threshold-voltage stage 12, and the final stage 9. The sign-off
 command took 86 minutes beside the netlist simulations. `make flow-final` needs a machine with 48 GB.
-Memory against thread count was measured at 8 threads only.
+On 4 threads the detailed route gave the same database byte for byte, with a peak of 23.3 GB against
+23.6 GB and 121 minutes against 66 (runs/27_route_threads.rst), so peak memory is set by the design and not
+by the thread count.

@@ -95,10 +95,10 @@ macros rests on their typical-only views, so it is an estimate.
 Status
 ------
 
-Run 26's sign-off passed every check of the command, and failed only on
-three rows of the pending list that had nothing left under them, so no run
-has yet printed ``SIGNOFF PASS``. Static drop passed, but it is an estimate,
-because the SRAM timing and power come from typical-only views.
+The block is signed off. ``make signoff`` on run 26's final database gave
+``SIGNOFF PASS`` with all 27 applicable checks passed, and the project's own
+checks passed. Static drop passed, but it is an estimate, because the SRAM
+timing and power come from typical-only views. The latest figures:
 
 .. list-table::
    :header-rows: 1

@@ -762,9 +762,8 @@ Status
 
 Run 26 built the latest final layout on the fixed outline, from a clean
 checkout through ``make signoff`` of commit b5ee70c, and the views are
-written from it. Its sign-off passed every check of the command, and failed
-only on three rows of the pending list that had nothing left under them, so
-the block is not yet signed off.
+written from it. ``make signoff`` on it gave ``SIGNOFF PASS``, and the
+project's own checks passed.
 
 .. list-table::
    :header-rows: 1

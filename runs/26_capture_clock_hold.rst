@@ -100,3 +100,27 @@ with its 2,354 signal pins, the Liberty's area and pins against the LEF, the
 model within 3.7 ps of flat timing at all 33 compared ports (flat timing with
 the OCV derates is 9.1 to 34.9 ps slower), and the GDS with its 2,356 pin
 labels on their LEF pin shapes.
+
+Second sign-off
+---------------
+
+With those three rows removed from the pending list (commit 4eb2046), ``make
+signoff`` ran again on the same build. No stage ran again, since no stage key
+had changed, and the command (66 minutes) and the project's own checks ran
+on the same final database::
+
+   PASS  electrical   25 of 25 items passed, 1444 s
+   PASS  slack        84 of 84 items passed, 1454 s
+   PASS  ir           2 of 2 items passed, 1469 s
+   PASS  clocks       44 of 44 items passed, 3663 s
+   PASS  routing      6 of 6 items passed, 3983 s
+   SIGNOFF PASS mgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   check_macro_power: PASS
+   check_floorplan: all passed
+   check_keepout: no cell, and no wire below M5, in the keep-out
+
+Scan shift through all 32 chains, BIST with a fault in each of the thirteen
+macros and the four-state check passed again on the final netlist. The
+figures that the command recorded equal run 26's first sign-off. The lock
+check reads N/A because the build's clone has no locked limits beside it;
+CI compares the project's limits with them on every landing.

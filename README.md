@@ -9,9 +9,10 @@ gating, March C- memory BIST and an IEEE 1149.1 TAP.
 
 <img src="runs/25_final.png" width="220" alt="final layout of runs 25 and 26 without fill cells: the header store and the eight banks in two rows, the keep-out at the northeast corner">
 
-The design is **not signed off**: no run of the sign-off command has yet printed SIGNOFF PASS. Run 26 passed
-every check, and the command failed it only on three rows of the pending list that had nothing left under
-them. Those rows are now removed, and the command is being run again on the same database.
+The design is **signed off**: `make signoff` on run 26's database gave SIGNOFF PASS with all 27 applicable
+checks passed, and the project's own checks passed (runs/26_capture_clock_hold.rst, Second sign-off). The
+project's own clock targets of about 350 ps insertion and 50 ps skew at SS are missed, and stand in
+`signoff/pending` with their figures.
 
 Run 26 is `make signoff` of commit b5ee70c on run 25's build, which was built from a clean checkout in one
 `make signoff`, from synthesis through the clock structure, detailed route, the ECO stage, the patch stage
@@ -20,10 +21,10 @@ the threshold-voltage stage ran again, with the one change that run 25's sign-of
 that the stage's rounds can't mend gets its capture register's gate copy one flavor faster. Every check of
 the sign-off command then passed, with setup +10.0 ps at SS, hold +0.56 ps at FF, clock-pin slew 57.2 ps at
 TT, no pin over the slew limit and static drop 1.59% and 1.64% against 2.4% (estimates, because the SRAMs
-have typical views only). The command still printed SIGNOFF FAIL, because the clone's pending list held
-three rows under which nothing failed any more. Scan shift through every chain, BIST on all thirteen
-macros, the four-state check and the floorplan, keep-out and macro power checks passed on the final
-netlist.
+have typical views only). That first run still printed SIGNOFF FAIL, because the clone's pending list held
+three rows under which nothing failed any more. With them removed, the second run on the same database
+printed SIGNOFF PASS. Scan shift through every chain, BIST on all thirteen macros, the four-state check and
+the floorplan, keep-out and macro power checks passed on the final netlist in both runs.
 
 Release 1.0 handed over run 18's database, whose release run failed on the items then open
 (runs/18_eco_reroute_signoff.rst, Release run). The hand-off views are now built from run 26's final
@@ -68,6 +69,7 @@ to 58.39%.
 
 | Target | Specification | Measured | Run (commit) | State |
 |---|---|---|---|---|
+| Sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF PASS, 27 checks passed; own checks passed | run 26, second sign-off (4eb2046) | met |
 | Sustained response beats per cycle | at least 3.0 | 3.482 | sign-off run 26 (b5ee70c), bench `+test=workload` | met |
 | Sustained egress beats per cycle | at least 0.75 | 0.910 | sign-off run 26 (b5ee70c), bench `+test=workload` | met |
 | Last response beat to first egress beat | at most 11 cycles without contention | 10 over every uncontended sample; the worst contended sample is 11 | sign-off run 26 (b5ee70c), bench `+test=latency` | met |
@@ -146,7 +148,7 @@ same stage keys): synthesis 4 minutes, floorplan 3.5, global placement with scan
 placement 7, clock tree 18, global route 14, detailed route 67 with a peak of 24.2 GB, the ECO stage with
 its extraction, full reroute and fill 94 with a peak of 27.4 GB, the patch stage 91 (its detailed route 67
 minutes with a peak of 28.1 GB), the threshold-voltage stage 12, and the final stage 9. The sign-off
-command took 86 minutes beside the netlist simulations. `make flow-final` needs a machine with 48 GB.
+command took 66 to 86 minutes beside the netlist simulations. `make flow-final` needs a machine with 48 GB.
 On 4 threads the detailed route gave the same database byte for byte, with a peak of 23.3 GB against
 23.6 GB and 121 minutes against 66 (runs/27_route_threads.rst), so peak memory is set by the design and not
 by the thread count.

@@ -96,8 +96,9 @@ Status
 ------
 
 The block is signed off. ``make signoff`` on run 26's final database gave
-``SIGNOFF PASS`` with all 27 applicable checks passed, and the project's own
-checks passed. Static drop passed, but it is an estimate, because the SRAM
+``SIGNOFF PASS`` with all 27 applicable checks passed, the release run on the
+same database gave ``SIGNOFF PASS`` with 28, and the project's own checks
+passed. Release 1.1 hands over that database. Static drop passed, but it is an estimate, because the SRAM
 timing and power come from typical-only views. The latest figures:
 
 .. list-table::

@@ -124,3 +124,19 @@ macros and the four-state check passed again on the final netlist. The
 figures that the command recorded equal run 26's first sign-off. The lock
 check reads N/A because the build's clone has no locked limits beside it;
 CI compares the project's limits with them on every landing.
+
+Release run
+-----------
+
+``signoff run signoff/mgc.toml --release`` ran beside the second sign-off,
+from a clone of commit b1f0f55 on the same build, into a folder of its own.
+It held the same database to the release bars, compared the recorded figures
+in ``runs/signoff.csv`` with its own, and passed (63 minutes)::
+
+   PASS  clocks       44 of 44 items passed, 3231 s
+   PASS  routing      6 of 6 items passed, 3787 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mgc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 hands over run 26's database, with the views of the section
+above.

@@ -32,3 +32,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 26_capture_clock_hold,b5ee70c,GDS and make signoff,10.0,0,0.56,0 (global route),0 (patch route),18079.9,128781,threshold-voltage stage of b5ee70c on run 25 build at 8 threads (only its key changed): capture gate copy of the last hold miss one flavor faster; every check passed but the pending rows of slack clocks and electrical which had nothing left under them (SIGNOFF FAIL on those rows); hold +0.56 ps at FF; setup +10.0 ps at SS; views built and read back (model within 3.7 ps of flat timing)
 27_route_threads,31dad2f,detailed route,,,,0 (run 25 global route),0 (router),,,run 25 global route database routed again on 4 threads beside other work with two SIGSTOP pauses (7684 s) taken out: 121 min against 66 on 8 threads; peak 23.3 GB against 23.6 GB (router figures); violations after every iteration equal; routed database identical byte for byte
 26_capture_clock_hold (second sign-off),4eb2046,make signoff (no stage rerun),10.0,0,0.56,0 (global route),0 (patch route),18079.9,128781,make signoff again on run 26 build after the three emptied pending rows were removed: SIGNOFF PASS with 27 checks passed; scan shift BIST four-state macro power floorplan and keep-out checks passed; sign-off command 66 min
+26_capture_clock_hold (release run),b1f0f55,signoff run --release (no stage rerun),10.0,0,0.56,0 (global route),0 (patch route),18079.9,128781,release run on run 26 database beside the second sign-off: SIGNOFF PASS with 28 checks passed including record 18 of 18; release 1.1

@@ -26,11 +26,11 @@ three rows under which nothing failed any more. With them removed, the second ru
 printed SIGNOFF PASS. Scan shift through every chain, BIST on all thirteen macros, the four-state check and
 the floorplan, keep-out and macro power checks passed on the final netlist in both runs.
 
-Release 1.0 handed over run 18's database, whose release run failed on the items then open
-(runs/18_eco_reroute_signoff.rst, Release run). The hand-off views are now built from run 26's final
-database and read back at both corners (the model within 3.7 ps of flat timing at 33 ports), and
-doc/deliverables.rst says what was run and what was not for each deliverable. No release run
-(`signoff run signoff/mgc.toml --release`) has been made from run 26.
+Release 1.1 hands over run 26's database. `signoff run signoff/mgc.toml --release` on it gave SIGNOFF
+PASS with 28 checks passed, the recorded figures included (runs/26_capture_clock_hold.rst, Release run).
+The hand-off views are built from it and read back at both corners (the model within 3.7 ps of flat timing
+at 33 ports), and doc/deliverables.rst says what was run and what was not for each deliverable. Release
+1.0 handed over run 18's database, whose release run failed on the items then open.
 
 Setup missed in four attempts before it closed: the ECO stage on global-route estimates (run 15, -137.0
 ps), the tracker's pair flops (run 16, placed -100.7 to -24.8 ps), the ECO stage on extracted parasitics

@@ -14,9 +14,10 @@ checks passed, and the project's own checks passed (runs/26_capture_clock_hold.r
 project's own clock targets of about 350 ps insertion and 50 ps skew at SS are missed, and stand in
 `signoff/pending` with their figures.
 
-Run 26 is `make signoff` of commit b5ee70c on run 25's build, which was built from a clean checkout in one
-`make signoff`, from synthesis through the clock structure, detailed route, the ECO stage, the patch stage
-and the threshold-voltage stage to GDS (runs/25_clean_checkout.rst, runs/26_capture_clock_hold.rst). Only
+Run 26 is `make signoff` of commit b5ee70c on run 25's build, which `make signoff` built from a clean
+checkout and an empty build folder (resumed once across sessions, with the same stage keys), from synthesis
+through the clock structure, detailed route, the ECO stage, the patch stage and the threshold-voltage stage
+to GDS (runs/25_clean_checkout.rst, runs/26_capture_clock_hold.rst). Only
 the threshold-voltage stage ran again, with the one change that run 25's sign-off asked for: a hold miss
 that the stage's rounds can't mend gets its capture register's gate copy one flavor faster. Every check of
 the sign-off command then passed, with setup +10.0 ps at SS, hold +0.56 ps at FF, clock-pin slew 57.2 ps at

@@ -410,6 +410,31 @@ with the points along the pad). Run 26's sign-off used the points along each
 pad. The chip's bump grid must therefore put the block's southwest die
 corner 25 um west and south of a bump site.
 
+Workload power
+~~~~~~~~~~~~~~
+
+The sign-off command takes the block's power from the testbench's sustained
+workload. Run 28's sign-off gave the figures below, the same total as run
+26's. The total includes 1.90 mW of leakage. The figures are estimates,
+because the macros have typical views only.
+
+.. list-table:: Power on the workload, run 28 sign-off (estimates)
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Group
+     - Power (mW)
+   * - clock
+     - 13.18
+   * - sequential
+     - 14.03
+   * - combinational
+     - 18.62
+   * - macros
+     - 31.79
+   * - total
+     - 77.61
+
 Drop share
 ~~~~~~~~~~
 

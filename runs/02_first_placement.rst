@@ -63,8 +63,9 @@ The second run's report gave these failing endpoints by unit::
 
 The worst tracker path runs from a response head register through about twenty gates and
 four fanout buffers into the fill pointer of the classify stage (1,193 ps of arrival
-against 828 ps required). Placement cannot close such paths, so the milestone target of
--44 ps is missed by 321 ps, and the failing units need more pipelining in the RTL.
+against 828 ps required). Placement cannot close such paths, so the project's target of
+-44 ps WNS at placement (func, SS) is missed by 321 ps, and the failing units need more
+pipelining in the RTL.
 
 Faults found and fixed
 ----------------------

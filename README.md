@@ -30,8 +30,10 @@ the floorplan, keep-out and macro power checks passed on the final netlist in bo
 Release 1.1 hands over run 26's database. `signoff run signoff/mgc.toml --release` on it gave SIGNOFF
 PASS with 28 checks passed, the recorded figures included (runs/26_capture_clock_hold.rst, Release run).
 The hand-off views are built from it and read back at both corners (the model within 3.7 ps of flat timing
-at 33 ports), and doc/deliverables.rst says what was run and what was not for each deliverable. Release
-1.0 handed over run 18's database, whose release run failed on the items then open.
+at 33 ports), and doc/deliverables.rst says what was run and what was not for each deliverable. Run 28 then
+rebuilt release 1.1 from a clean checkout of commit 6c46215 in one uninterrupted `make signoff` on 8 threads
+(5 h 55 min), and it signed off again with SIGNOFF PASS, 28 checks passed and every recorded figure equal to
+run 26's. Release 1.0 handed over run 18's database, whose release run failed on the items then open.
 
 Setup missed in four attempts before it closed: the ECO stage on global-route estimates (run 15, -137.0
 ps), the tracker's pair flops (run 16, placed -100.7 to -24.8 ps), the ECO stage on extracted parasitics

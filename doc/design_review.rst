@@ -10,8 +10,9 @@ T3 from the review of the TAP update edge, P1 to P4 from the review of the
 splitter and tracker changes, D1 to D9 from the review of the leaf-driver
 sizing and the ECO patch stage, E1 to E3 from building the
 threshold-voltage stage (no separate review), E4 and E5 from its leaf
-and slew drivers, and G1 to G7 from the review of the scan stitch change and
-those drivers. Each row gives the failing case, its severity, the
+and slew drivers, G1 to G7 from the review of the scan stitch change and
+those drivers, and V1 to V8 from the review of the ``SLOT_PEAK`` register
+and its ECO plan for release 1.2 (section Release 1.2 below). Each row gives the failing case, its severity, the
 fix and the bench run or sign-off check that covers it. Bench runs are written
 as their plusargs.
 
@@ -728,6 +729,104 @@ Liberty tables.
        reported (FLW 1023, 1024). Gates are not upsized first. The routed
        result is run 25's.
      - run 25: no pin over 320 ps after the reroute (worst 307.1 ps at FF)
+
+Release 1.2
+-----------
+
+The ``SLOT_PEAK`` register and the plan to add it as an ECO on release 1.1's
+layout (specification, section Release 1.2) were reviewed before the patch
+was written, by a reviewer who had no part in either, against the
+requirements, the architecture plan, the specification, the register block's
+RTL, the constraints and the flow scripts. The cases worked through were
+writes in mid-traffic and in the cycle of an allocation or a free, each reset
+alone and together with an access in flight or in the first cycle after, the
+read latency through the APB crossing, the new paths into ``clk``, the
+test-mode reset bypass of the new flops, scan stitching, hold of the new flops
+at FF, the set of changed registers, the cell count and both equivalence
+checks. All of these came out as specified except the cases below. One
+synthesis of the register block alone, before and after the change, counted
+107 cells in the cones of the changed registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The six new flops sit among the register block's flops, so the
+       nearest scan flop of each lies in the same chain. That chain, at 637
+       flops, would end at 643, over the limit of 640.
+     - serious
+     - Each new flop enters a different chain, and the stitch step stops
+       before placement if a chain would pass 640.
+     - ``scripts/write_chains.py`` on the ECO's database (it fails above 640
+       flops or beyond 2%), the ECO run's chain lengths
+   * - V2
+     - Incremental detailed routing of earlier ECO stages cleared the
+       changed nets with a halo of neighbours (2,638 nets for 42 cells in run
+       22) and then fell back to a full reroute after DRT-1231, which would
+       break the goals of 2,000 nets and 60 minutes.
+     - serious
+     - Only nets whose pins changed lose their wires, with no halo. A
+       DRT-1231 stop clears only the nets of the cells within 1 um of the
+       pin and is logged (FLW 1108), and there is no fallback to a full
+       reroute.
+     - ``nets_rerouted`` of the ``mgc-eco`` sign-off, the ECO stage's time
+   * - V3
+     - The ECO changes endpoints that it does not create: new clock sinks on
+       a leaf driver delay that leaf's registers, each chain successor gets
+       a new launching flop, and the copied cones load existing flops'
+       outputs. Release 1.1 has 0.56 ps of hold at FF.
+     - serious
+     - New flops go on ungated leaf buffers that drive at most 23
+       registers. Chain successors are repaired with the new endpoints, and
+       after the route the whole design is extracted and timed at both
+       corners, with a second round for any endpoint that fails.
+     - the ECO stage's timing after extraction, ``slack`` of the ``mgc-eco``
+       sign-off in every mode
+   * - V4
+     - A read of ``SLOT_PEAK`` in the cycle after an allocation sets a new
+       peak returned the old peak, while ``STATUS`` in the same cycle already
+       returned the new count, against the table of requests that meet.
+     - minor
+     - A read returns the larger of the register and the count, through
+       the comparator that the update needs anyway.
+     - ``+test=slot_peak``, mutants of the ``mgc-eco`` sign-off
+   * - V5
+     - The ``[frozen]`` comparison counts removed cells under placement and
+       added sinks under the clock tree, and the plan listed no exceptions.
+     - minor
+     - The removed gates, the filler cells taken out and the new clock
+       sinks are listed under ``except`` with their reasons.
+     - ``frozen`` of the ``mgc-eco`` sign-off
+   * - V6
+     - A chain description written again from the ECO's database would
+       describe a wrong insertion exactly as built, and the scan shift
+       simulation would pass it.
+     - minor
+     - The stitch step writes the expected description from release 1.1's,
+       the simulation reads that one, and the description written from the
+       ECO's database must match it.
+     - the ECO stage's comparison of the two descriptions, the scan shift
+       simulation of the ECO's final netlist
+   * - V7
+     - A new flop inserted after the last ``clk`` flop ahead of a lockup
+       latch would leave the latch on the old flop's clock.
+     - minor
+     - A new flop is inserted only after a ``clk`` flop whose successor is
+       a ``clk`` flop.
+     - the ECO stage's stitch, shift-mode hold of the ``mgc-eco`` sign-off
+   * - V8
+     - Firmware cannot tell release 1.2 from 1.1 without an access to 0x01C,
+       which ends with ``pslverr`` on 1.1.
+     - minor
+     - ``ID`` becomes 0x4D474302. Its bits 1:0 lie in the read data cones
+       that the ECO replaces anyway.
+     - ``+test=apb`` of the patched bench
 
 Mutants
 -------

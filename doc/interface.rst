@@ -493,7 +493,7 @@ only. Reserved bits read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D474301
+     - 0x4D474302 (release 1.1: 0x4D474301)
      -
    * - 0x004
      - ``CTRL``
@@ -525,6 +525,12 @@ only. Reserved bits read 0 and ignore writes.
      - RW
      - 0x00000000
      - [3:0] enables, bit for bit as ``IRQ_STATUS``
+   * - 0x01C
+     - ``SLOT_PEAK``
+     - RO, write loads
+     - 0x00000000
+     - [5:0] most slots allocated at once since the core reset or the last
+       write (release 1.2)
    * - 0x020
      - ``REQUEST_COUNT``
      - RO, write clears
@@ -560,6 +566,27 @@ only. Reserved bits read 0 and ignore writes.
 the bits set in ``pwdata[3:0]``, and a write to a counter clears all of it,
 whatever ``pstrb`` and the rest of ``pwdata``. Counters are 32 bits and wrap,
 and several events in one cycle all count.
+
+``SLOT_PEAK`` follows the count that ``STATUS[5:0]`` reads. In every ``clk``
+cycle it takes the larger of its own value and that count, and in the cycle in
+which the core performs a write to it, it takes the count of that cycle
+instead, whatever ``pwdata`` and ``pstrb``. A read returns the larger of the
+value held and the count, both in the cycle in which the core performs the
+read, so it covers every count from the last write up to that cycle and is
+never below a read of ``STATUS[5:0]`` made in the same cycle. The core performs an access in the
+``clk`` cycle that begins at the third or fourth rising ``clk`` edge after the
+rising ``pclk`` edge that ends the setup phase, which is within the first
+``pclk`` cycle of the access phase, so a read returns the peak as it stood at
+least two ``pclk`` cycles before ``pready`` rises. A core reset clears
+``SLOT_PEAK`` to 0 together with the count, and an APB reset alone leaves it
+as it is.
+
+A write therefore never hides an allocation. A count that rises in the cycle
+after the write, or later, is returned by every later read, and a slot whose
+free lowers the count in the cycle after the write is still included in the
+loaded value. Release 1.1 has no ``SLOT_PEAK``, and an access to 0x01C there
+ends with ``pslverr``. ``ID`` reads 0x4D474302 in release 1.2 and 0x4D474301
+in release 1.1, so firmware can tell the two apart before it reads 0x01C.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its
 enable. It is formed in ``clk`` and reaches the port through a two-flop
@@ -948,9 +975,15 @@ or the order is free and a checker must accept any order.
    * - ``IRQ_STATUS``
      - A write of 1 to a bit and a new event for it in one cycle
      - The event wins and the bit stays set.
-   * - Counter, ``STATUS``
+   * - Counter, ``STATUS``, ``SLOT_PEAK``
      - A read and events in one cycle
      - The read returns the value before that cycle's events.
+   * - ``SLOT_PEAK``
+     - A write and an allocation or a free in one cycle
+     - The write loads the count of that cycle, and the count's change
+       follows in the next cycle as the rule above gives. An allocation is
+       never lost, and a slot freed in the cycle of the write is still
+       included.
    * - ``TIMEOUT``
      - A write while the head slot is counting
      - The new value applies from the next cycle, and a count already at or

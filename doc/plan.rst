@@ -569,6 +569,9 @@ and the access time are in the interface specification.
      - hold time of a timed-out slot after it is freed
    * - ``STATUS``
      - slots in use and quarantine state
+   * - ``SLOT_PEAK``
+     - most slots in use at once since the core reset or the last write
+       (release 1.2, see Release 1.2)
    * - ``IRQ_STATUS``, ``IRQ_ENABLE``
      - interrupt causes (write 1 to clear) and their enables
    * - ``REQUEST_COUNT``, ``RESPONSE_COUNT``, ``MALFORMED_COUNT``,
@@ -1106,6 +1109,91 @@ takes, given below, are not requirements.
 The last row is the worst case, because the head slot's bypass covers a
 single held write only. One register added on the completion path would give
 11 cycles, and a second would exceed the goal.
+
+Release 1.2
+-----------
+
+Release 1.1 is signed off, and release 1.2 adds one register, ``SLOT_PEAK``,
+as a functional ECO on release 1.1's final layout. Firmware sizes the batches
+that it keeps in flight from the number of slots that the block actually
+holds at once under load, and ``STATUS`` gives only the count at the moment
+of the read. The register's function is given in the interface
+specification (section Registers).
+
+Register
+~~~~~~~~
+
+``SLOT_PEAK`` is six ``clk`` flops in the core half of the register block,
+reset by the core reset like every other register. Each cycle they take the
+slot count that ``STATUS`` reads (the count as registered at the boundary of
+the register block) when the core performs a write to 0x01C, and otherwise
+the larger of that count and their own value. The read multiplexer gains the
+register at 0x01C through the same comparison, so a read returns the larger
+of the flops and the count of the read's cycle and includes the same events
+as a read of ``STATUS`` (design review, V4). The address becomes mapped, so a
+read or write there no longer ends with ``pslverr``. ``ID`` moves from
+0x4D474301 to 0x4D474302 so that firmware can tell the releases apart (design
+review, S8). Nothing else changes. The ports, the APB crossing and its access
+time, and every other register are as in release 1.1.
+
+Only three groups of flops change their next state: the six new flops, bits
+5:0 of the core's read data register and its error flag. A write to 0x01C now
+sets the write strobe, but no other register decodes that address, so every
+other register keeps its function.
+
+ECO plan
+~~~~~~~~
+
+The release's RTL, testbench, model and scripts stay as they are, so that
+``make`` still rebuilds release 1.1's database. The change is a script on that
+database, and its RTL, model and testbench changes are patches in ``eco/``
+that ``make`` applies to a copy of the sources. The ECO stage works in a folder
+of its own and never writes into the release's build.
+
+#. The copy is synthesized with the release's flow settings, scan flop swap
+   included. This netlist is the ECO's synthesis result and the reference
+   for its equivalence check.
+#. The changed registers are found by a sequential equivalence check of the
+   changed modules, release RTL against patched RTL, with registers matched by
+   name. A register that exists only in the patch, or whose next state is not
+   proved equal, is changed.
+#. For each changed register the fan-in cone of its data input is copied from
+   the new netlist into release 1.1's final database as new cells. The cone
+   ends at register outputs and ports, which are found in the database by
+   name. Gates of the old cones that are left without a load are removed.
+#. New registers are ``SDFHx1`` scan flops like every other, with the scan
+   enable on ``scan_en``. Each hangs on the nearest leaf clock buffer of
+   ``clk`` that is not a clock gate and drives at most 23 registers, so that no
+   leaf exceeds the 24 registers of the clock structure (design review, V3).
+   The clock tree is otherwise unchanged.
+#. Each new cell is placed at the mean of the cells that it connects to, and
+   detailed placement then moves only new cells into free sites, with every
+   cell of the release ``LOCKED``. Filler cells are taken out only within 4 um
+   of a new cell and are put back around it.
+#. Each new flop enters a different scan chain, after the nearest ``clk`` flop
+   whose successor is also a ``clk`` flop, so that no lockup latch changes its
+   launching clock (design review, V1 and V7). Every chain then stays at or
+   below 640 flops and within 2% of the others. The stitch step writes the
+   expected chain description from release 1.1's, and the description written
+   again from the ECO's database must match it (design review, V6).
+#. Hold on the new and changed endpoints and on each chain successor is
+   repaired with delay cells before routing, on placement estimates with a
+   15 ps margin. After the route the whole design is extracted and timed at
+   both corners, and any endpoint that then fails setup or hold gets a second
+   round (design review, V3).
+#. Global routing runs incrementally, and only nets whose pins changed lose
+   their wires, with no halo of neighbouring nets (design review, V2).
+   Detailed routing, filler cells and the GDS then follow as in the release's
+   final stage.
+
+The ECO has its own sign-off configuration, ``mgc-eco``, with the release's
+limits, a ``[frozen]`` table that compares its layout with release 1.1's, and
+its own goals: no start cell moved, at most 500 cells added, at most 2,000
+nets routed again and the ECO stage within 60 minutes on 8 threads. The
+frozen table keeps ports, pins, pin order, outline, placement and the clock
+tree, and lists as exceptions, each with its reason, the gates of the old
+cones that are removed, the filler cells taken out, and the six new clock
+sinks (design review, V5).
 
 Departures from the plan
 ------------------------

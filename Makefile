@@ -11,6 +11,7 @@ SIGNOFF_OUT := build/signoff/mgc
 all: flow-final
 
 include flow/Makefile.inc
+include flow/eco.mk
 
 # function
 bench:
@@ -106,7 +107,8 @@ views-check:
 	$(PYTHON_EXE) scripts/read_gds.py $(VIEWS_DIR)/mgc.gds $(VIEWS_DIR)/mgc.lef
 
 # the whole design from a clean checkout to GDS, the sign-off command and the
-# project's own checks; hours, outside ci
+# project's own checks, for release 1.1 and then for the release 1.2 ECO;
+# hours, outside ci
 # The netlist simulations run beside the sign-off command, and every later
 # check runs even when an earlier one fails, so that one run reports them all.
 signoff: flow-final
@@ -118,6 +120,7 @@ signoff: flow-final
 	DATABASE=$(FINAL_DB) openroad -python -exit scripts/check_keepout.py || status=1; \
 	$(MAKE) clock-report || status=1; \
 	python3 -c "import json,sys; v=json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict']; print(v); sys.exit(v != 'PASS')" || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 .PHONY: signoff-run netlist-sims

@@ -1133,7 +1133,7 @@ of the flops and the count of the read's cycle and includes the same events
 as a read of ``STATUS`` (design review, V4). The address becomes mapped, so a
 read or write there no longer ends with ``pslverr``. ``ID`` moves from
 0x4D474301 to 0x4D474302 so that firmware can tell the releases apart (design
-review, S8). Nothing else changes. The ports, the APB crossing and its access
+review, V8). Nothing else changes. The ports, the APB crossing and its access
 time, and every other register are as in release 1.1.
 
 Only three groups of flops change their next state: the six new flops, bits

@@ -1,0 +1,120 @@
+import json
+import os
+import re
+import subprocess
+import sys
+
+release_dir = os.path.abspath(os.environ["RELEASE_DIR"])
+patched_dir = os.path.abspath(os.environ["PATCHED_DIR"])
+work = os.path.abspath(os.environ["WORK"])
+output = os.environ["OUTPUT"]
+
+
+def fail(message):
+    print(f"[ERROR ECO] {message}")
+    sys.exit(1)
+
+
+def read(path):
+    with open(path) as file:
+        return file.read()
+
+
+# The copy's description names its files under the copy's folder.
+design = json.load(open(os.path.join(release_dir, "design.json")))
+top = design["top"]
+files = design["files"]
+patched_files = json.load(open(os.path.join(patched_dir, "design.json")))["files"]
+if [os.path.relpath(name, patched_dir) for name in patched_files] != files:
+    fail("the patch adds, removes or reorders RTL files, which this stage does not handle")
+
+# modules of the changed files
+changed_modules = []
+for name in files:
+    if read(os.path.join(release_dir, name)) != read(os.path.join(patched_dir, name)):
+        changed_modules += re.findall(r"^\s*module\s+(\w+)", read(os.path.join(patched_dir, name)), re.M)
+if not changed_modules:
+    fail("the patch changes no RTL module")
+
+# instance of each changed module in the top
+top_text = next(read(os.path.join(patched_dir, name)) for name in files
+                if re.search(rf"^\s*module\s+{top}\b", read(os.path.join(patched_dir, name)), re.M))
+prefixes = {}
+for module in changed_modules:
+    if module == top:
+        prefixes[module] = ""
+        continue
+    instances = re.findall(rf"^\s*{module}\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", top_text, re.M | re.S)
+    if len(instances) != 1:
+        fail(f"module {module} has {len(instances)} instances in {top}; one instance in the top is handled")
+    prefixes[module] = instances[0] + "."
+
+
+# Each flop becomes an input (its output, .q) and an output (its next state,
+# .d), so the two versions compare as combinational logic between registers.
+def yosys(script, log):
+    result = subprocess.run(["yosys", "-q", "-l", log, "-p", script], cwd=work,
+                            env=dict(os.environ, TMPDIR="/tmp"), stdout=subprocess.DEVNULL)
+    if result.returncode != 0:
+        fail(f"yosys failed, see {log}")
+
+
+def load(root, module):
+    sources = " ".join(os.path.join(root, name) for name in files)
+    return (f"read_slang {sources} --top {module}; proc; flatten; opt_clean; "
+            f"expose -evert-dff t:$*dff*; rename -hide w:* i:* o:* %u %d")
+
+
+def ports(root, module, tag):
+    path = os.path.join(work, f"{module}.{tag}.json")
+    yosys(f"{load(root, module)}; write_json {path}", os.path.join(work, f"{module}.{tag}.ports.log"))
+    netlist = json.load(open(path))["modules"][module]
+    return {name: (port["direction"], len(port["bits"])) for name, port in netlist["ports"].items()}
+
+
+os.makedirs(work, exist_ok=True)
+registers = []
+for module in changed_modules:
+    release_ports = ports(release_dir, module, "release")
+    patched_ports = ports(patched_dir, module, "patched")
+    removed = [name for name in release_ports if name not in patched_ports]
+    if removed:
+        fail(f"{module} loses {', '.join(removed)}; removed registers and ports are not handled")
+    added = {name: port for name, port in patched_ports.items() if name not in release_ports}
+    for name, (direction, width) in added.items():
+        if not re.fullmatch(r".+\.[qdc]", name):
+            fail(f"{module} gains the port {name}; the ECO keeps the block's ports")
+
+    # new registers' outputs are free inputs of the release side
+    release_extra = "; ".join(f"add -input {name} {width}" for name, (direction, width) in added.items()
+                              if direction == "input")
+    patched_extra = " ".join(f"w:{name}" for name, (direction, width) in added.items() if direction == "output")
+    status = os.path.join(work, f"{module}.status.txt")
+    script = (f"{load(release_dir, module)}; {release_extra + '; ' if release_extra else ''}"
+              f"rename {module} release; design -stash release; "
+              f"{load(patched_dir, module)}; {'delete -port ' + patched_extra + '; ' if patched_extra else ''}"
+              f"rename {module} patched; design -stash patched; "
+              f"design -copy-from release -as release release; design -copy-from patched -as patched patched; "
+              f"equiv_make release patched equiv; hierarchy -top equiv; equiv_simple; tee -o {status} equiv_status")
+    yosys(script, os.path.join(work, f"{module}.equiv.log"))
+
+    # next state not proved equal
+    unproven = 0
+    for name, bit in re.findall(r"Unproven \$equiv \S+ \\(\S+)\.d_gold(?: \[(\d+)\])?", read(status)):
+        width = release_ports[name + ".d"][1]
+        registers.append(prefixes[module] + name + (f"[{bit}]" if width > 1 else ""))
+        unproven += 1
+    other = re.findall(r"Unproven \$equiv \S+ \\(\S+?)_gold", read(status))
+    if len(other) != unproven:
+        fail(f"{module}: an output port differs between the versions, see {status}")
+
+    for name, (direction, width) in added.items():
+        if name.endswith(".d"):
+            base = prefixes[module] + name[:-2]
+            registers += [base + (f"[{bit}]" if width > 1 else "") for bit in range(width)]
+    print(f"[INFO ECO] {module}: {unproven} register bits change their next state, "
+          f"{sum(width for name, (direction, width) in added.items() if name.endswith('.d'))} are new.")
+
+with open(output, "w") as file:
+    file.write("\n".join(registers) + "\n")
+print(f"[INFO ECO] {len(registers)} registers to implement: {' '.join(registers)}")

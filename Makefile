@@ -144,7 +144,7 @@ early: flow-global-place
 # together under a job server. Metrics reports are skipped, which leaves every
 # database unchanged.
 ci: lint
-	SKIP_REPORT_METRICS=1 $(MAKE) --output-sync=target -j2 function ci-flow
+	SKIP_REPORT_METRICS=1 $(MAKE) --output-sync=target -j3 function eco-function ci-flow
 
 ci-flow:
 	$(MAKE) -j1 flow-ci

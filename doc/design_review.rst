@@ -761,8 +761,9 @@ synthesis of the register block alone, before and after the change, counted
        nearest scan flop of each lies in the same chain. That chain, at 637
        flops, would end at 643, over the limit of 640.
      - serious
-     - Each new flop enters a different chain, and the stitch step stops
-       before placement if a chain would pass 640.
+     - Each new flop enters the nearest chain that holds fewer than 640
+       flops, and the stitch step stops before any edit if a chain would
+       pass 640 or the chains would differ by more than 2%.
      - ``scripts/write_chains.py`` on the ECO's database (it fails above 640
        flops or beyond 2%), the ECO run's chain lengths
    * - V2
@@ -785,7 +786,7 @@ synthesis of the register block alone, before and after the change, counted
      - New flops go on ungated leaf buffers that drive at most 23
        registers. Chain successors are repaired with the new endpoints, and
        after the route the whole design is extracted and timed at both
-       corners, with a second round for any endpoint that fails.
+       corners, with a second round for any endpoint that misses hold.
      - the ECO stage's timing after extraction, ``slack`` of the ``mgc-eco``
        sign-off in every mode
    * - V4

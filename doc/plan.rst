@@ -1170,17 +1170,18 @@ of its own and never writes into the release's build.
    detailed placement then moves only new cells into free sites, with every
    cell of the release ``LOCKED``. Filler cells are taken out only within 4 um
    of a new cell and are put back around it.
-#. Each new flop enters a different scan chain, after the nearest ``clk`` flop
-   whose successor is also a ``clk`` flop, so that no lockup latch changes its
-   launching clock (design review, V1 and V7). Every chain then stays at or
-   below 640 flops and within 2% of the others. The stitch step writes the
+#. Each new flop enters the nearest scan chain that holds fewer than 640
+   flops, after the nearest ``clk`` flop whose successor is also a ``clk``
+   flop, so that no lockup latch changes its launching clock (design review,
+   V1 and V7). Every chain then stays at or below 640 flops and within 2% of
+   the others, and the stitch step stops before any edit if it would not. The stitch step writes the
    expected chain description from release 1.1's, and the description written
    again from the ECO's database must match it (design review, V6).
 #. Hold on the new and changed endpoints and on each chain successor is
    repaired with delay cells before routing, on placement estimates with a
    15 ps margin. After the route the whole design is extracted and timed at
-   both corners, and any endpoint that then fails setup or hold gets a second
-   round (design review, V3).
+   both corners, and any endpoint that then misses hold gets delay cells in a
+   second round, routed the same way (design review, V3).
 #. Global routing runs incrementally, and only nets whose pins changed lose
    their wires, with no halo of neighbouring nets (design review, V2).
    Detailed routing, filler cells and the GDS then follow as in the release's

@@ -26,7 +26,7 @@ ORFS_ECO := $(subst WORK_HOME=$(CURDIR)/$(FLOW_BUILD),WORK_HOME=$(CURDIR)/$(ECO_
 eco_lib_files = $$($(ORFS_BACKEND) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 eco_setting = $$($(ORFS_BACKEND) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: eco-src eco-synth eco-flow eco-bench eco-scan-sim eco-bist-sim eco-four-state-sim eco-clock-report eco-views
+.PHONY: eco-src eco-synth eco-flow eco-function eco-bench eco-scan-sim eco-bist-sim eco-four-state-sim eco-clock-report eco-views
 .PHONY: eco-signoff eco-signoff-run eco-netlist-sims
 eco-src: $(FLOW_STAMPS)/eco_src.$(ECO_SRC_KEY)
 eco-synth: $(FLOW_STAMPS)/eco_synth.$(ECO_SYNTH_KEY)
@@ -85,6 +85,10 @@ $(FLOW_STAMPS)/eco_functional.$(ECO_STAGE_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY
 	  DATABASE=$(ECO_DB) CHAINS=$(ECO_BUILD)/chains_from_database.txt openroad -python -exit scripts/write_chains.py && \
 	  diff <(grep -v '^#' $(ECO_CHAINS)) <(grep -v '^#' $(ECO_BUILD)/chains_from_database.txt),eco_functional)
 	touch $@
+
+# bench, coverage and mutants of the patched copy, which ci runs
+eco-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mgc-eco-function
 
 # own checks on the ECO's final netlist
 eco-scan-sim: eco-flow

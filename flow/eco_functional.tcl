@@ -113,16 +113,16 @@ if {$first_round} {
   }
   set hold_margin 15.0
 } else {
-  foreach path [find_timing_paths -path_delay min -slack_max 1.0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
     lappend endpoints [$path pin]
   }
-  utl::info FLW 1109 [format "Extracted: setup %.1f ps at SS, hold %.1f ps at FF, %d endpoints under 1 ps of hold." \
+  utl::info FLW 1109 [format "Extracted: setup %.1f ps at SS, hold %.1f ps at FF, %d endpoints miss hold." \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [llength $endpoints]]
   if {![llength $endpoints]} {
     write_db $::env(OUTPUT)
     exit
   }
-  set hold_margin 1.0
+  set hold_margin 0.0
 }
 proc report_endpoints {stage} {
   foreach pin $::endpoints {
@@ -135,7 +135,7 @@ report_endpoints "placed"
 # hold on the touched endpoints
 # Placement estimates of the short new wires can be some picoseconds off,
 # so the first round repairs to a margin of 15 ps. The second repairs on
-# extracted parasitics to 1 ps.
+# extracted parasitics every endpoint that misses hold.
 set delay_cell HB4xp67_ASAP7_75t_L
 set added {}
 for {set round 1} {$round <= 4} {incr round} {

@@ -334,7 +334,6 @@ for cell, new_name in new_cells.items():
             commands.append(f"[$inst findITerm {pin_name}] connect {net_ref(cone_of[net])}")
 
 insertions = {}
-used_chains = set()
 for flop in new_flops:
     master, pins = cells[flop]
     x, y = position[flop]
@@ -357,6 +356,8 @@ for flop in new_flops:
     commands.append(f"[$inst findITerm CLK] connect [$block findNet {tcl(leaf.getName())}]")
 
     # scan: after the nearest clk flop whose successor is a clk flop, in a chain with room
+    # A chain at 640 flops takes no more, so the new flops spread over the
+    # chains nearest to them.
     best = None
     for candidate in sorted(scan_flops, key=lambda inst: distance(centre(inst), (x, y))):
         name = plain(candidate.getName())
@@ -364,7 +365,7 @@ for flop in new_flops:
             continue
         chain, index = by_name[name]
         elements = chains[chain]
-        if lengths[chain] >= chain_limit or chain in used_chains or index + 1 >= len(elements):
+        if lengths[chain] >= chain_limit or index + 1 >= len(elements):
             continue
         if elements[index][1] != "clk" or elements[index + 1][0] != "flop" or elements[index + 1][1] != "clk":
             continue
@@ -374,22 +375,23 @@ for flop in new_flops:
         fail(f"no chain takes {flop}")
     candidate, chain, index = best
     successor = elements[index + 1][2]
-    successor_inst = database_by_plain.get(successor) or block.findInst(successor)
-    if successor_inst is None:
+    if successor in new_flop_names:
+        successor_name = successor.replace("[", "\\[").replace("]", "\\]")
+    elif successor in database_by_plain:
+        successor_name = database_by_plain[successor].getName()
+    else:
         fail(f"chain successor {successor} is not in the database")
     commands.append(f"[$inst findITerm SE] connect [$block findNet {tcl(candidate.findITerm('SE').getNet().getName())}]")
-    scan_net = successor_inst.findITerm("SI").getNet()
-    commands.append(f"set successor [$block findInst {tcl(successor_inst.getName())}]")
+    commands.append(f"set successor [$block findInst {tcl(successor_name)}]")
     commands.append("set scan_in [[$successor findITerm SI] getNet]")
     commands.append("[$successor findITerm SI] disconnect")
     commands.append("[$inst findITerm SI] connect $scan_in")
     commands.append("[$successor findITerm SI] connect [[$inst findITerm QN] getNet]")
     elements.insert(index + 1, ("flop", "clk", flop))
     lengths[chain] += 1
-    used_chains.add(chain)
     for later_index, element in enumerate(elements):
         by_name[element[2]] = (chain, later_index)
-    insertions[flop] = (plain(candidate.getName()), successor, chain, leaf.getName())
+    insertions[flop] = (plain(candidate.getName()), successor_name, chain, leaf.getName())
     info(f"{flop}: clock from {leaf.getName()} ({chosen[2]} sinks), scan chain {chain} after "
          f"{plain(candidate.getName())}, now {lengths[chain]} flops")
 
@@ -478,6 +480,6 @@ with open(output, "w") as file:
     file.write(f"set eco_new_cells {{{' '.join(tcl(n) for n in list(new_cells.values()))}}}\n")
     file.write(f"set eco_new_flops {{{' '.join(tcl(f.replace('[', chr(92) + '[').replace(']', chr(92) + ']')) for f in new_flops)}}}\n")
     file.write(f"set eco_changed_flops {{{' '.join(tcl(inst.getName()) for flop, inst in changed_flops)}}}\n")
-    file.write(f"set eco_scan_successors {{{' '.join(tcl(database_by_plain[s].getName()) if s in database_by_plain else tcl(s) for _, s, _, _ in insertions.values())}}}\n")
+    file.write(f"set eco_scan_successors {{{' '.join(tcl(name) for _, name, _, _ in insertions.values())}}}\n")
     file.write(f"set eco_removed {{{' '.join(tcl(inst.getName()) for inst in removed)}}}\n")
 info(f"edits written to {output}")

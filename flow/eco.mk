@@ -25,6 +25,8 @@ ORFS_ECO_SYNTH := env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 ORFS_ECO := $(subst WORK_HOME=$(CURDIR)/$(FLOW_BUILD),WORK_HOME=$(CURDIR)/$(ECO_FLOW),$(ORFS_BACKEND))
 eco_lib_files = $$($(ORFS_BACKEND) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 eco_setting = $$($(ORFS_BACKEND) print-$(1) | sed -n 's/^$(1): //p')
+eco_layers = MIN_ROUTING_LAYER="$(call eco_setting,MIN_ROUTING_LAYER)" MAX_ROUTING_LAYER="$(call eco_setting,MAX_ROUTING_LAYER)" \
+  MIN_CLK_ROUTING_LAYER="$(call eco_setting,MIN_CLK_ROUTING_LAYER)"
 
 .PHONY: eco-src eco-synth eco-flow eco-function eco-bench eco-scan-sim eco-bist-sim eco-four-state-sim eco-clock-report eco-views
 .PHONY: eco-signoff eco-signoff-run eco-netlist-sims
@@ -71,14 +73,14 @@ $(FLOW_STAMPS)/eco_functional.$(ECO_STAGE_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY
 	  DATABASE=$(FINAL_DB) OUTPUT=$(ECO_BUILD)/eco_1.odb EDITS=$(ECO_BUILD)/edits.tcl LOG=$(ECO_BUILD)/eco_1.log \
 	  FLOW_SDC=$(FLOW_SDC) REPORT_DIR=$(ECO_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  SLOW_LIB_FILES="$(call eco_lib_files,SLOW)" FAST_LIB_FILES="$(call eco_lib_files,FAST)" \
-	  FILL_CELLS="$(call eco_setting,FILL_CELLS)" \
+	  FILL_CELLS="$(call eco_setting,FILL_CELLS)" $(eco_layers) \
 	  openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco_functional.tcl > $(ECO_BUILD)/eco_1.log 2>&1 && \
 	  DATABASE=$(ECO_BUILD)/eco_1.odb SPEF=$(ECO_BUILD)/eco_1.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco_extract.tcl > $(ECO_BUILD)/eco_1_extract.log 2>&1 && \
 	  DATABASE=$(ECO_BUILD)/eco_1.odb SPEF=$(ECO_BUILD)/eco_1.spef OUTPUT=$(ECO_RESULTS)/5_route.odb LOG=$(ECO_BUILD)/eco_2.log \
 	  FLOW_SDC=$(FLOW_SDC) REPORT_DIR=$(ECO_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  SLOW_LIB_FILES="$(call eco_lib_files,SLOW)" FAST_LIB_FILES="$(call eco_lib_files,FAST)" \
-	  FILL_CELLS="$(call eco_setting,FILL_CELLS)" \
+	  FILL_CELLS="$(call eco_setting,FILL_CELLS)" $(eco_layers) \
 	  openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco_functional.tcl > $(ECO_BUILD)/eco_2.log 2>&1 && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 	  $(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \

@@ -60,21 +60,34 @@ if {$first_round} {
 # The fillers under and beside each new cell make room for it, and only new
 # cells move in detailed placement.
 proc clear_fillers {cells halo} {
+  set bin [expr {5 * $::dbu}]
+  set bins {}
+  foreach other [$::block getInsts] {
+    if {[[$other getMaster] getType] ne "CORE_SPACER" && ![string match "DECAP*" [[$other getMaster] getName]]} {
+      continue
+    }
+    lassign [$other getLocation] x y
+    dict lappend bins [expr {$x / $bin}],[expr {$y / $bin}] $other
+  }
   set removed 0
   foreach cell $cells {
     lassign [$cell getLocation] x y
-    set box [odb::Rect]
-    foreach other [$::block getInsts] {
-      if {![string match "FILLER*" [[$other getMaster] getName]] && ![string match "DECAP*" [[$other getMaster] getName]]} {
-        continue
-      }
-      if {[[$other getMaster] getType] ne "CORE_SPACER" && ![string match "DECAP*" [[$other getMaster] getName]]} {
-        continue
-      }
-      lassign [$other getLocation] ox oy
-      if {abs($ox - $x) <= $halo && abs($oy - $y) <= $halo} {
-        odb::dbInst_destroy $other
-        incr removed
+    for {set column [expr {($x - $halo) / $bin}]} {$column <= ($x + $halo) / $bin} {incr column} {
+      for {set row [expr {($y - $halo) / $bin}]} {$row <= ($y + $halo) / $bin} {incr row} {
+        if {![dict exists $bins $column,$row]} {
+          continue
+        }
+        set kept {}
+        foreach other [dict get $bins $column,$row] {
+          lassign [$other getLocation] ox oy
+          if {abs($ox - $x) <= $halo && abs($oy - $y) <= $halo} {
+            odb::dbInst_destroy $other
+            incr removed
+          } else {
+            lappend kept $other
+          }
+        }
+        dict set bins $column,$row $kept
       }
     }
   }

@@ -801,8 +801,10 @@ synthesis of the register block alone, before and after the change, counted
      - The ``[frozen]`` comparison counts removed cells under placement and
        added sinks under the clock tree, and the plan listed no exceptions.
      - minor
-     - The removed gates, the filler cells taken out and the new clock
-       sinks are listed under ``except`` with their reasons.
+     - The removed gates and the new clock sinks are listed under
+       ``except`` with their reason. The comparison leaves filler and decap
+       cells out, as a probe that took 67 fillers out of a routed database
+       showed (no change counted).
      - ``frozen`` of the ``mgc-eco`` sign-off
    * - V6
      - A chain description written again from the ECO's database would

@@ -1192,9 +1192,9 @@ limits, a ``[frozen]`` table that compares its layout with release 1.1's, and
 its own goals: no start cell moved, at most 500 cells added, at most 2,000
 nets routed again and the ECO stage within 60 minutes on 8 threads. The
 frozen table keeps ports, pins, pin order, outline, placement and the clock
-tree, and lists as exceptions, each with its reason, the gates of the old
-cones that are removed, the filler cells taken out, and the six new clock
-sinks (design review, V5).
+tree, and lists as exceptions, with their reason, the gates of the old cones
+that are removed and the six new clock sinks (design review, V5). The
+comparison leaves filler and decap cells out.
 
 Departures from the plan
 ------------------------

@@ -163,13 +163,15 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   foreach pin $short {
     set stem [string trim [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _] _]
-    set name eco_hold_${round}_$stem
+    set name [expr {$first_round ? "eco_hold" : "eco_extracted_hold"}]_${round}_$stem
     set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell -buffer_name $name -net_name ${name}_net]
     lappend added [sta::sta_to_db_inst $buffer]
   }
   set fillers [clear_fillers $added $halo]
   place_new [concat $new_cells $added]
-  estimate_parasitics -placement
+  if {$first_round} {
+    estimate_parasitics -placement
+  }
   utl::info FLW 1104 "Round $round: $delay_cell in front of [llength $short] endpoints, $fillers more fillers cleared."
 }
 set new_cells [concat $new_cells $added]

@@ -782,6 +782,25 @@ timing at all 33 ports and the GDS labels on their LEF pins. Run 26's views
 passed the same read-back at both corners, the Liberty within 3.7 ps of flat
 timing at every compared port.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only register ``SLOT_PEAK`` at 0x01C, the largest
+number of slots held at once since the core reset or the last write to it,
+and moves ``ID`` from 0x4D474301 to 0x4D474302 (interface specification,
+section Registers). Firmware that sizes its batches from ``SLOT_PEAK`` should
+read ``ID`` first, because on release 1.1 an access to 0x01C ends with
+``pslverr``. Nothing changes at the pins. The ports and their budgets, the
+outline, the pin shapes and order, the power grid, the bumps and the
+keep-out are those of release 1.1, so the abstract LEF does not change.
+
+Release 1.2 is an ECO on release 1.1's final layout (specification, section
+Release 1.2). Its new cells sit in the south band beside the register block,
+and two scan chains take the six new flops, so release 1.2 has a chain
+description of its own, which a test program must use in place of release
+1.1's. Both releases are built by ``make signoff`` from one checkout, release
+1.1 into ``build/flow`` and release 1.2 into ``build/eco``.
+
 Status
 ------
 

@@ -29,7 +29,7 @@ eco_layers = MIN_ROUTING_LAYER="$(call eco_setting,MIN_ROUTING_LAYER)" MAX_ROUTI
   MIN_CLK_ROUTING_LAYER="$(call eco_setting,MIN_CLK_ROUTING_LAYER)"
 
 .PHONY: eco-src eco-synth eco-flow eco-function eco-bench eco-scan-sim eco-bist-sim eco-four-state-sim eco-clock-report eco-views
-.PHONY: eco-signoff eco-signoff-run eco-netlist-sims
+.PHONY: eco-signoff eco-signoff-run eco-netlist-sims eco-picture
 eco-src: $(FLOW_STAMPS)/eco_src.$(ECO_SRC_KEY)
 eco-synth: $(FLOW_STAMPS)/eco_synth.$(ECO_SYNTH_KEY)
 eco-flow: $(FLOW_STAMPS)/eco_functional.$(ECO_STAGE_KEY)
@@ -134,3 +134,9 @@ eco-signoff: eco-flow
 	$(MAKE) eco-clock-report || status=1; \
 	python3 -c "import json,sys; v=json.load(open('$(ECO_SIGNOFF_OUT)/report.json'))['verdict']; print(v); sys.exit(v != 'PASS')" || status=1; \
 	exit $$status
+
+# layout picture with the ECO's new cells marked
+eco-picture: eco-flow
+	DATABASE=$(ECO_DB) BOXES=$(ECO_BUILD)/6_final.boxes NEW_CELLS="eco_* u_apb_regs.slot_peak*" \
+	  openroad -no_init -exit flow/picture.tcl
+	klayout -zz -r flow/picture.py -rd boxes=$(ECO_BUILD)/6_final.boxes -rd png=$(ECO_BUILD)/6_final.png

@@ -4,7 +4,7 @@ import klayout.lay as lay
 # usage: klayout -zz -r flow/picture.py -rd boxes=BOXES -rd png=OUT.png, with BOXES from flow/picture.tcl
 
 # A fresh layout with one box a cell, so the picture stays readable at this size.
-names = ["die", "cell", "macro", "keepout", "pin"]
+names = ["die", "cell", "macro", "keepout", "pin", "new"]
 picture = db.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("floorplan")
@@ -15,6 +15,8 @@ with open(boxes) as lines:
         box = db.Box(*map(int, corners))
         if kind == "pin":
             box = box.enlarged(400, 400)
+        if kind == "new":
+            box = box.enlarged(600, 600)
         canvas.shapes(layers[kind]).insert(box)
 
 view = lay.LayoutView()
@@ -27,6 +29,7 @@ styles = {
     "macro": ("#d08020", 0),
     "keepout": ("#d02020", 0),
     "pin": ("#202020", 0),
+    "new": ("#10a010", 0),
 }
 for number, name in enumerate(names):
     properties = lay.LayerProperties()

@@ -9,10 +9,11 @@ gating, March C- memory BIST and an IEEE 1149.1 TAP.
 
 <img src="runs/25_final.png" width="220" alt="final layout of runs 25 and 26 without fill cells: the header store and the eight banks in two rows, the keep-out at the northeast corner">
 
-The design is **signed off**: `make signoff` on run 26's database gave SIGNOFF PASS with all 27 applicable
+Release 1.1 is **signed off**: `make signoff` on run 26's database gave SIGNOFF PASS with all 27 applicable
 checks passed, and the project's own checks passed (runs/26_capture_clock_hold.rst, Second sign-off). The
 project's own clock targets of about 350 ps insertion and 50 ps skew at SS are missed, and stand in
-`signoff/pending` with their figures.
+`signoff/pending` with their figures. Release 1.2, which adds one register as an ECO, is not signed off
+(see Release 1.2 below).
 
 Run 26 is `make signoff` of commit b5ee70c on run 25's build, which `make signoff` built from a clean
 checkout and an empty build folder (resumed once across sessions, with the same stage keys), from synthesis
@@ -34,6 +35,36 @@ at 33 ports), and doc/deliverables.rst says what was run and what was not for ea
 rebuilt release 1.1 from a clean checkout of commit 6c46215 in one uninterrupted `make signoff` on 8 threads
 (5 h 55 min), and it signed off again with SIGNOFF PASS, 28 checks passed and every recorded figure equal to
 run 26's. Release 1.0 handed over run 18's database, whose release run failed on the items then open.
+
+## Release 1.2
+
+Release 1.2 adds the read-only register `SLOT_PEAK` at 0x01C, the most slots held at once since the core
+reset or the last write to it, and moves `ID` to 0x4D474302 (doc/interface.rst, Registers). Nothing changes
+at the pins. It is made as an ECO on release 1.1's final database (doc/plan.rst, Release 1.2): the RTL,
+testbench, model and scripts of release 1.1 stay as they are, so `make flow-final` still rebuilds release
+1.1's database from this checkout (its stage keys equal those of commit 6c46215), and the change is the
+four patches in `eco/`, which `make` applies to a copy in `build/eco/src`, with the ECO stage
+(`flow/eco.mk`: `flow/eco_registers.py`, `flow/eco_netlist.py`, `flow/eco_functional.tcl`) writing into
+`build/eco` and its own sign-off configuration `signoff/mgc_eco.toml` (name `mgc-eco`) with the release's
+limits, a `[frozen]` table against release 1.1's final database and the goals of at most 500 cells added,
+no start cell moved and at most 2,000 nets rerouted. `make signoff` runs the ECO and its sign-off after
+release 1.1's. The register and the ECO plan were reviewed before the patch was written (findings V1 to V8
+in doc/design_review.rst).
+
+**Release 1.2 is not signed off, and the ECO stage has not yet run on release 1.1's final database.** What
+has been run (runs/29_eco_slot_peak.rst):
+
+| Item | Result | Run |
+|---|---|---|
+| Patched bench, coverage, mutants (`make eco-function`) | 12 runs pass, `+test=slot_peak` included; 99.72% lines, 99.65% branches; 30 of 30 and 19 of 20 mutants (survivor 93 as in release 1.1) | commit 5d07060 |
+| `+test=slot_peak` on release 1.1's RTL | fails, as it must (0x01C ends with `pslverr`) | commit 5d07060 |
+| Changed registers | `read_data_c[5:0]`, `error_c` and the six new `slot_peak` flops | run 29 |
+| Cells added and removed by the edits | 162 gates and 6 flops added, 47 gates removed | run 29 |
+| Frozen comparison, clock tree database before and after the edits | 169 added, 47 removed, 0 resized, 0 moved | run 29 |
+| Scan chains after the edits | 636 to 640 flops; the expected description equals the one written from the edited database | run 29 |
+| New endpoints on placement estimates, routed database | hold 16.1 ps or more at FF after one delay cell | run 29 |
+| Nets whose wires the ECO clears | 112 of 281 nets with changed pins | run 29 |
+| Detailed route, final stage, sign-off of the ECO | not run | |
 
 Setup missed in four attempts before it closed: the ECO stage on global-route estimates (run 15, -137.0
 ps), the tracker's pair flops (run 16, placed -100.7 to -24.8 ps), the ECO stage on extracted parasitics
@@ -124,7 +155,8 @@ The test command, which CI runs, is (28 minutes for the content of commit 53316f
 
     make ci
 
-It runs `make lint`, then `signoff run signoff/mgc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement
+It runs `make lint`, then `signoff run signoff/mgc.toml --only lock,design,bench,coverage,mutants`, the same
+checks of release 1.2's patched copy (`make eco-function`), the flow through global placement
 with scan stitching and its checks (`make flow-ci`: no unconstrained endpoint, no constraint that matches
 nothing, legal macros, every supply pin connected, and `scripts/check_floorplan.tcl` on utilization, outline,
 keep-out, pin sides, macro orientation, scan flops and routing layers), and
@@ -142,7 +174,11 @@ keep-out, pin sides, macro orientation, scan flops and routing layers), and
 | `make clock-report` | insertion delay, skew and interface spread for each mode and corner (`scripts/clock_report.tcl`) |
 | `make views` | hand-off views of the final database in `build/views`: GDS, LEF, netlist, SPEF and Liberty at each corner, an SDC for each mode written by the timer with the budgets as numbers and no driving cells, and the chain description, then runs `make views-check` |
 | `make views-check` | reads the views back: LEF size and pins against the outline, the netlist and the Liberty, each mode's SDC against the netlist, the Liberty's setup and clock-to-output at 33 ports against flat timing with the same SPEF and SDC (within 5 ps), and the GDS top cell and pin labels against the LEF |
-| `make signoff` | the whole flow, `signoff run signoff/mgc.toml` and the project's own checks; hours, outside CI |
+| `make signoff` | the whole flow, `signoff run signoff/mgc.toml` and the project's own checks, then the same for release 1.2 (`make eco-signoff`); hours, outside CI |
+| `make eco-src`, `make eco-synth` | release 1.2's patched copy of the sources in `build/eco/src`, and its synthesis with the release's settings |
+| `make eco-function` | bench, coverage and mutants of the patched copy through the sign-off command (`signoff/mgc_eco.toml`) |
+| `make eco-flow` | the ECO stage on release 1.1's final database, into `build/eco` |
+| `make eco-signoff`, `make eco-views`, `make eco-picture` | the ECO's sign-off command and own checks, its hand-off views in `build/eco_views`, and its layout picture with the new cells marked |
 
 Each flow stage is keyed by a hash of its inputs, so it runs again only when an input's content changes.
 

@@ -6,9 +6,25 @@ Release 1.2 adds the ``SLOT_PEAK`` register as a functional ECO on release
 release 1.1 with ``make flow-final`` from a clean clone of commit 6c46215 on
 8 threads, the ECO's start, and the ECO stage's steps were tried on that
 rebuild's intermediate databases as each one was written. The rebuild's
-final database came too late in the session for the ECO stage itself, so
-this record holds the trials and no ECO result on release 1.1's final
-database.
+final database came at 5 h 28 min into the session, too late for the ECO
+stage to finish before the work had to land, so this record holds the trials
+and no routed ECO result on release 1.1's final database.
+
+Release 1.1 rebuilt
+-------------------
+
+The rebuild reached the final stage in 5 h 25 min with a peak resident size
+of 28.9 GB. It inserted the same 13,268 hold buffers after the tree as run 28
+and ended its threshold-voltage stage on run 28's line::
+
+   [INFO FLW-1028] 1 hold endpoints at the end of the rounds, 1 capture clock drivers one flavor faster; hold 0.6 ps at FF.
+
+Stage seconds: synth 237, floorplan 194, global_place 632, scan_stitch 9,
+detail_place 527, cts 1417, global_route 953, detail_route 3718, eco_extract
+94, eco 5222, eco_patch_extract 100, eco_clock 285, eco_patch 4684,
+eco_vt_extract 89, eco_vt 747, final 583. The ECO and patch stages took 22
+and 20 minutes longer than in run 28 because the ECO trials below ran beside
+them.
 
 Patched copy and changed registers
 ----------------------------------
@@ -92,10 +108,31 @@ stage at 27.6 GB. Its score had been raised beforehand so that the release's
 run would be the one to go on. Detailed routing, the second round and the
 final stage of the ECO have therefore not run.
 
+On the final database
+---------------------
+
+The ECO stage (``make eco-flow`` on 8 threads) was then started on the
+rebuild's final database, release 1.1's start, and gave the same edits as on
+the intermediate databases before the work had to land::
+
+   [INFO FLW-1101] 162 gates and 6 flops added, 47 gates removed, 7 registers take new data cones.
+   [INFO FLW-1102] 2618 filler and decap cells cleared around the new cells.
+   [INFO FLW-1104] Round 1: HB4xp67_ASAP7_75t_L in front of 1 endpoints, 0 more fillers cleared.
+   [INFO FLW-1105] 281 nets with changed pins, 112 of them lose their wires.
+
+On estimates at FF the new and changed data inputs read 33.6 ps or more of
+hold (the ``slot_peak`` inputs 49.3 to 67.2 ps), and the new scan inputs and
+chain successors 16.1 ps or more. The chains and the leaf driver are those
+given above. The 47
+removed gates, ``_158681_`` to ``_158726_`` and ``_168091_``, are listed
+under the frozen exceptions of ``signoff/mgc_eco.toml``. The stage was in the
+detailed route's pin access when the work landed, and its route, second
+round, final stage and every later step have not run.
+
 Not run
 -------
 
-The ECO stage on release 1.1's final database, the ECO's sign-off command
+The ECO stage's route and final stage on release 1.1's final database, the ECO's sign-off command
 beyond the bench, coverage and mutants of the patched copy (``make
 eco-function``: 5 checks passed, survivor 93 as in release 1.1), its own
 checks on the ECO's netlist, its views and its release run.

@@ -51,8 +51,8 @@ no start cell moved and at most 2,000 nets rerouted. `make signoff` runs the ECO
 release 1.1's. The register and the ECO plan were reviewed before the patch was written (findings V1 to V8
 in doc/design_review.rst).
 
-**Release 1.2 is not signed off, and the ECO stage has not yet run on release 1.1's final database.** What
-has been run (runs/29_eco_slot_peak.rst):
+**Release 1.2 is not signed off, and the ECO stage has not yet routed on release 1.1's final database.**
+What has been run (runs/29_eco_slot_peak.rst):
 
 | Item | Result | Run |
 |---|---|---|
@@ -64,6 +64,7 @@ has been run (runs/29_eco_slot_peak.rst):
 | Scan chains after the edits | 636 to 640 flops; the expected description equals the one written from the edited database | run 29 |
 | New endpoints on placement estimates, routed database | hold 16.1 ps or more at FF after one delay cell | run 29 |
 | Nets whose wires the ECO clears | 112 of 281 nets with changed pins | run 29 |
+| Edits on release 1.1's final database | the same 162 gates and 6 flops added, 47 gates removed; new endpoints at 16.1 ps or more of hold at FF on estimates | run 29 |
 | Detailed route, final stage, sign-off of the ECO | not run | |
 
 Setup missed in four attempts before it closed: the ECO stage on global-route estimates (run 15, -137.0

@@ -125,9 +125,19 @@ hold (the ``slot_peak`` inputs 49.3 to 67.2 ps), and the new scan inputs and
 chain successors 16.1 ps or more. The chains and the leaf driver are those
 given above. The 47
 removed gates, ``_158681_`` to ``_158726_`` and ``_168091_``, are listed
-under the frozen exceptions of ``signoff/mgc_eco.toml``. The stage was in the
-detailed route's pin access when the work landed, and its route, second
-round, final stage and every later step have not run.
+under the frozen exceptions of ``signoff/mgc_eco.toml``. On 8 threads, with
+nothing else running, the router's pin access took about 15 minutes and the
+first iteration began with 0 violations. At 20% it stopped on a pin of an
+untouched flop, as runs 15, 20 and 22 did, and the stage cleared the nets
+around it and began again (design review, V2)::
+
+   [ERROR DRT-1231] Pin gen_rsp\[3\].u_rsp_ingress.fifo\[780\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-1108] Attempt 1 stopped at a pin of gen_rsp\[3\].u_rsp_ingress.fifo\[780\]$_DFF_P_; 66 nets around it lose their wires.
+
+The second attempt was in progress when the work landed, and the route,
+second round, final stage and every later step have not run. Each attempt
+repeats the pin access for the whole design, so a stop of this kind costs
+about a quarter of an hour against the stage's 60-minute goal.
 
 Not run
 -------

@@ -299,15 +299,17 @@ The sender holds at most six credits per channel and sends a beat only with a
 credit. Each ``rspN_credit`` pulse returns one. After a core reset the sender
 holds none, and the block gives each channel exactly six pulses, in the first
 six cycles after the core leaves reset. From then on the block returns one
-credit for every beat when the beat leaves its buffer, whether the beat is
-stored or dropped. A checker can therefore require that the pulses since the
+credit for every beat, with a pulse in the cycle after the beat leaves its
+buffer, whether the beat is stored or dropped. A beat that leaves during the
+six initial pulses adds one pulse at their end. A checker can therefore require that the pulses since the
 last reset never exceed the beats received plus six, and that they equal it
 once the channel has been idle for a few cycles.
 
 Beats that break the burst rules are handled as follows. A beat of a hit at or
 beyond ceil(L/16) beats, which includes the single beat of a zero-length hit,
 and every beat after the first of a miss or an error are dropped without a
-count and never written. A hit burst shorter than ceil(L/16) beats leaves its
+count and never written, unless the slot has timed out since the burst's
+first beat, when they are stray. A hit burst shorter than ceil(L/16) beats leaves its
 last lines unwritten, and their bytes are undefined in the response. The tag
 of a continuation beat is not compared with that of its first beat. Beats
 received while the core is in reset are ignored. Which
@@ -560,7 +562,8 @@ only. Reserved bits read 0 and ignore writes.
      - ``REDIRECT_COUNT``
      - RO, write clears
      - 0
-     - keys redirected
+     - keys redirected, counted when the first beat is classified as a
+       redirect, also when a time-out then ends the key
 
 ``pstrb`` applies to the RW registers only. A write to ``IRQ_STATUS`` clears
 the bits set in ``pwdata[3:0]``, and a write to a counter clears all of it,
@@ -589,8 +592,10 @@ ends with ``pslverr``. ``ID`` reads 0x4D474302 in release 1.2 and 0x4D474301
 in release 1.1, so firmware can tell the two apart before it reads 0x01C.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its
-enable. It is formed in ``clk`` and reaches the port through a two-flop
-``pclk`` synchronizer, so it follows the register state a few cycles late.
+enable. It is formed in a ``clk`` flop and reaches the port through a two-flop
+``pclk`` synchronizer, and it changes at the second or third rising ``pclk``
+edge after the ``clk`` edge that follows a change of ``IRQ_STATUS`` or
+``IRQ_ENABLE``.
 
 TAP
 ---
@@ -882,9 +887,9 @@ results without starting it again.
        performed, and an earlier one may end with ``pslverr``.
    * - ``presetn``
      - An APB access whose setup phase is sampled at or after the fourth rising
-       ``pclk`` edge after ``presetn`` rises is performed. ``irq`` follows the
-       interrupt state again two ``pclk`` cycles after the APB interface leaves
-       reset.
+       ``pclk`` edge after ``presetn`` rises is performed. ``irq`` can be high
+       again from the second rising ``pclk`` edge after the APB interface
+       leaves reset, the fifth or sixth after ``presetn`` rises.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset with IDCODE selected, and the first
        rising ``tck`` edge with ``tms`` low moves it to Run-Test/Idle.

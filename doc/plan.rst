@@ -327,7 +327,7 @@ Rates
 
 The sustained load is 16-key batches with every response channel busy. The
 testbench measures it in the workload run, and the sign-off goals hold the
-figures as follows. The measured figures are given with the targets in the
+figures as follows. The rate goals are for ``WQ_DEPTH`` 3. The measured figures are given with the targets in the
 README.
 
 .. list-table:: Rate and latency goals
@@ -379,7 +379,8 @@ Miss and error
 
 A miss or an error is a single beat. The key is done with no lines and length
 0. Channel status 3 is reserved and is treated as an error. Any further beat of
-a miss or error burst is dropped without a count.
+a miss or error burst is dropped without a count, unless the slot has timed
+out since the first beat, when it is stray.
 
 Zero-length hits and over-long bursts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,11 +451,23 @@ The protection rests on two bounds:
 1. Every response arrives within ``QUARANTINE`` cycles of its lookup or never,
    and no lookup of a slot leaves after the slot has timed out. These are
    conditions on the hash-table side, given in the integration notes.
-2. A beat leaves its response buffer within a few dozen cycles of arriving.
-   At most five beats are ahead of it, each held only by crossbar and
-   write-queue waits and by the stall of a time-out sequence. A write queue
+2. A beat leaves its response buffer within 74 cycles of arriving, plus 20
+   cycles for each time-out sequence that starts in between. A write queue
    drains at least every other cycle, because the release reads a bank at most
-   every other cycle.
+   every other cycle, so a full queue takes a beat within 2 cycles and then at
+   least every 3 cycles. The crossbar's round robin lets each of the other
+   three channels in at most once ahead of a waiting beat, so a beat in the
+   crossbar register is taken within 2 + 3 x 3 = 11 cycles, and the next beat
+   of the channel reaches that register in the cycle after, 12 cycles a beat
+   in all. The six credits allow at most five beats ahead of the beat in the
+   port register, buffer and head register, and at most three more can be
+   held in the classify, skid and crossbar registers beyond them. The beat
+   therefore leaves after at most six beats have been taken by the crossbar,
+   that is 6 x 12 = 72 cycles, plus the 2 cycles through the port and head
+   registers. A time-out sequence stops every buffer for its drain step, which
+   waits for one beat a channel to be taken (12 cycles) and for the classify
+   and update registers to empty (3 cycles), and for its 5 write and finish
+   cycles, 20 cycles at most.
 
 A late beat that keeps the first bound arrives before the quarantine lifts.
 After the lift its slot returns to the beat's generation only after three more
@@ -487,7 +500,8 @@ exactly the beats whose tag no longer names an open key.
 
 A stray beat is dropped with its credit returned. Every stray beat is counted
 in ``STRAY_COUNT`` and sets the stray interrupt bit. Beats dropped in a
-redirect, in a miss or error burst or beyond a key's lines are not stray.
+redirect, in a miss or error burst or beyond a key's lines are not stray,
+unless the slot has timed out since the burst's first beat.
 Together with the time-out and the framing check this keeps one lost, late or
 corrupt response from stopping the port (design review, R7).
 
@@ -627,7 +641,8 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset frees every slot, sets every generation to 0, drops every response
-in flight and clears the credit counts, registers, counters and BIST results.
+in flight and clears the credit counts, registers, counters and BIST results,
+and the next request takes slot 0.
 A response on the egress stream is cut off without ``tlast``. The hash-table
 banks, the packet parser and the transmit scheduler take the same ``rst_n``.
 The banks restart their credit counts at 0, and the parser and the scheduler
@@ -1048,8 +1063,10 @@ Write queue depth
 row's upper five bits. Each unit of depth therefore costs 136 flops a queue and
 1,088 flops over the eight queues. The statement of work
 expects the sustained response rate to fall to about two beats a cycle at a
-depth of 2, below the 3.0 goal, so 3 is the smallest depth that can meet the
-rates. The count at the first synthesis sets the final depth.
+depth of 2. The testbench's workload run gives 3.374 response beats and 0.904
+egress beats a cycle at depth 2, against 3.482 and 0.910 at depth 3, so depth
+2 also meets the rates with this workload (run 30). The count at the first
+synthesis sets the final depth.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1091,7 +1108,8 @@ read of another slot takes their banks, and the response ahead has left the
 egress stream by the last response beat, with ``egr_tready`` high. Waits on
 those resources (interface specification, Requests that meet) are not part
 of the goal. The goal is a bound, and the cycle counts that the design
-takes, given below, are not requirements.
+takes, given below, are not requirements. With contention the latency is
+free, and only the rates bound it.
 
 .. list-table:: Release latency without contention
    :header-rows: 1

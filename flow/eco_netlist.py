@@ -115,9 +115,7 @@ new_flop_names = {name: name for name in new_flops}
 
 # net of the database that carries a cone's input
 def database_net(net):
-    if net in ports:
-        if ports[net] != "input":
-            fail(f"cone input {net} is an output port")
+    if ports.get(net) == "input":
         bterm = block.findBTerm(net)
         if bterm is None or bterm.getNet() is None:
             fail(f"port {net} is not in the database")
@@ -173,7 +171,7 @@ while pending:
     net = pending.pop()
     if net in cone_of:
         continue
-    if net not in driver and net not in ports:
+    if net not in driver and ports.get(net) != "input":
         fail(f"net {net} has no driver in the resynthesized netlist")
     existing = database_net(net)
     if existing is not None:

@@ -59,10 +59,15 @@ def yosys(script, log):
         fail(f"yosys failed, see {log}")
 
 
+# The clock gate cell is read as clock AND enable, so that a changed gate
+# enable shows as a changed clock port of its registers and stops the stage.
+cell_models = os.path.join(work, "cell_models.sv")
+
+
 def load(root, module):
-    sources = " ".join(os.path.join(root, name) for name in files)
+    sources = " ".join([os.path.join(root, name) for name in files] + [cell_models])
     return (f"read_slang {sources} --top {module}; proc; flatten; opt_clean; "
-            f"expose -evert-dff t:$*dff*; rename -hide w:* i:* o:* %u %d")
+            f"splitnets -driver; expose -evert-dff t:$*dff*; rename -hide w:* i:* o:* %u %d")
 
 
 def ports(root, module, tag):
@@ -73,6 +78,9 @@ def ports(root, module, tag):
 
 
 os.makedirs(work, exist_ok=True)
+with open(cell_models, "w") as file:
+    file.write("module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);\n"
+               "  assign GCLK = CLK & (ENA | SE);\nendmodule\n")
 registers = []
 for module in changed_modules:
     release_ports = ports(release_dir, module, "release")

@@ -1,12 +1,14 @@
 diff --git a/design.json b/design.json
-index b65445a..987b7f2 100644
+index b65445a..db7ab2c 100644
 --- a/design.json
 +++ b/design.json
-@@ -72,12 +72,12 @@
+@@ -71,13 +71,13 @@
+       "+test=short",
        "+test=bankq",
        "+test=drain",
-       "+test=small",
+-      "+test=small",
 -      "+test=errors",
++      "+test=small,header_hold",
 +      "+test=errors,model",
        "+test=resets",
        "+test=apb",

@@ -1,5 +1,5 @@
 diff --git a/tb/mgc_tb.sv b/tb/mgc_tb.sv
-index 396f38d..3f21b08 100644
+index 396f38d..624f4a3 100644
 --- a/tb/mgc_tb.sv
 +++ b/tb/mgc_tb.sv
 @@ -6,6 +6,7 @@ module mgc_tb;
@@ -39,7 +39,53 @@ index 396f38d..3f21b08 100644
  
    always @(posedge clk) begin
      if (cycle > watchdog_limit) begin
-@@ -814,6 +821,9 @@ module mgc_tb;
+@@ -576,6 +583,45 @@ module mgc_tb;
+       collision_cycles++;
+   end
+ 
++  // requests taken at the port
++
++  // Only a core reset ends a request before its tlast. A request cut by one keeps last cycle 0.
++  string test_label;
++  string request_case;
++  longint unsigned header_cycles [$];
++  longint unsigned last_cycles [$];
++  int unsigned low_cycles [$];
++  bit request_open;
++  int unsigned open_index;
++
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      request_open = 0;
++    end else begin
++      if (request_open && !req_tready) begin
++        if (low_cycles[open_index] == 0)
++          fail($sformatf("request stream, %s: req_tready low inside the request whose header was accepted at cycle %0d",
++                         request_case == "" ? {"test ", test_label} : request_case, header_cycles[open_index]));
++        low_cycles[open_index]++;
++      end
++      if (req_tvalid && req_tready) begin
++        if (!request_open) begin
++          open_index = header_cycles.size();
++          header_cycles.push_back(cycle);
++          last_cycles.push_back(0);
++          low_cycles.push_back(0);
++        end
++        if (req_tlast) begin
++          last_cycles[open_index] = cycle;
++          if (low_cycles[open_index] > 0)
++            $display("request stream: request with header at cycle %0d took its tlast at cycle %0d after %0d cycles with req_tready low",
++                     header_cycles[open_index], cycle, low_cycles[open_index]);
++        end
++        request_open = !req_tlast;
++      end
++    end
++  end
++
+   // no port takes a transfer while the core is in reset
+ 
+   int unsigned since_fall;
+@@ -814,6 +860,9 @@ module mgc_tb;
  
      // apb transfers
  
@@ -49,7 +95,7 @@ index 396f38d..3f21b08 100644
      task apb_access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
                      output bit [31:0] read_data, output bit error, output bit aborted);
        int unsigned waited;
-@@ -825,6 +835,7 @@ module mgc_tb;
+@@ -825,6 +874,7 @@ module mgc_tb;
        pwdata <= data;
        pstrb <= write ? strobe : 4'b0000;
        @(posedge pclk);
@@ -57,7 +103,37 @@ index 396f38d..3f21b08 100644
        apb_enable <= 1'b1;
        waited = 0;
        aborted = 0;
-@@ -1955,6 +1966,7 @@ module mgc_tb;
+@@ -1168,6 +1218,10 @@ module mgc_tb;
+       end
+     endtask
+ 
++    // times of the last window's edges, in ns
++    realtime window_start_time;
++    realtime window_end_time;
++
+     task measure_rates(input int unsigned window_start, input int unsigned window_end, input string what,
+                        output real response_rate, output real egress_rate);
+       longint unsigned base;
+@@ -1179,7 +1233,9 @@ module mgc_tb;
+       start_cycle = cycle;
+       start_response = response_beats;
+       start_egress = egress_beats;
++      window_start_time = $realtime;
+       wait_completed(base + window_end, what);
++      window_end_time = $realtime;
+       if (request_data.size() == 0)
+         fail($sformatf("%s: requests ran out before the end of the window, so it is not steady state", what));
+       response_rate = real'(response_beats - start_response) / real'(cycle - start_cycle);
+@@ -1201,6 +1257,8 @@ module mgc_tb;
+       measure_rates(16, 56, "workload", response_rate, egress_rate);
+       $display("FIGURE resp_beats_per_cycle %0.3f", response_rate);
+       $display("FIGURE egress_beats_per_cycle %0.3f", egress_rate);
++      $display("FIGURE workload_window_start_ns %0.3f", window_start_time);
++      $display("FIGURE workload_window_end_ns %0.3f", window_end_time);
+       check_counters();
+     endtask
+ 
+@@ -1955,6 +2013,7 @@ module mgc_tb;
        check_register(REG_STATUS, 32'h0, "STATUS");
        check_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
        check_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
@@ -65,7 +141,7 @@ index 396f38d..3f21b08 100644
        check_counters();
        if (irq)
          fail("irq high after reset");
-@@ -1999,7 +2011,7 @@ module mgc_tb;
+@@ -1999,7 +2058,7 @@ module mgc_tb;
        check_register(REG_STATUS, 32'h0, "STATUS after write");
  
        // unmapped and misaligned addresses
@@ -74,7 +150,7 @@ index 396f38d..3f21b08 100644
        unmapped[1] = 12'h038;
        unmapped[2] = 12'h100;
        unmapped[3] = 12'hFFC;
-@@ -2709,6 +2721,481 @@ module mgc_tb;
+@@ -2709,6 +2768,784 @@ module mgc_tb;
        check_counters();
      endtask
  
@@ -520,8 +596,311 @@ index 396f38d..3f21b08 100644
 +      check_counters();
 +    endtask
 +
++    // header conditions at the request stream
++
++    task wait_request_end(input int unsigned index, input int unsigned limit, output bit ended);
++      longint unsigned start;
++      start = cycle;
++      ended = 0;
++      while (!(last_cycles.size() > index && last_cycles[index] != 0)) begin
++        @(posedge clk);
++        if (cycle - start > limit)
++          return;
++      end
++      ended = 1;
++    endtask
++
++    // tvalid is held high from the header on, so a request taken whole has its beats in consecutive cycles
++    function void check_taken_whole(int unsigned index, int unsigned beats, string what);
++      if (last_cycles[index] == 0)
++        fail($sformatf("%s: the request whose header was accepted at cycle %0d has no tlast", what,
++                       header_cycles[index]));
++      else if (last_cycles[index] - header_cycles[index] != beats - 1)
++        fail($sformatf("%s: the request whose header was accepted at cycle %0d took its tlast at cycle %0d with req_tready low %0d cycles inside it, %0d beats back to back expected",
++                       what, header_cycles[index], last_cycles[index], low_cycles[index], beats));
++    endfunction
++
++    task test_header_hold();
++      header_split();
++      header_no_slot();
++      header_enable_cleared();
++      header_enable_sweep();
++      request_case = "";
++      check_register(REG_CTRL, 32'h1, "CTRL after the header cases");
++      check_counters();
++    endtask
++
++    // Two 16-key requests back to back, then again with the first one's lookups held back. The
++    // second header may wait for the split, but once it is taken its request must follow.
++    task header_split();
++      set_traffic(100, 100, 100, 0, 3, 3, 0);
++      for (int round = 0; round < 2; round++) begin
++        int unsigned first;
++        int unsigned serial;
++        bit ended;
++        ref_batch batch;
++        longint unsigned split_cycle;
++        longint unsigned start;
++
++        request_case = round == 0 ? "case 1, previous request still being split"
++                                  : "case 1, previous request still being split with its lookups held";
++        first = header_cycles.size();
++        serial = model.serial;
++        if (round == 1)
++          lookup_ready_percent = 0;
++        push_random_batch(16);
++        push_random_batch(16);
++        wait_request_end(first, 100, ended);
++        if (!ended) begin
++          fail($sformatf("%s: the first request has no tlast 100 cycles after it was queued", request_case));
++          lookup_ready_percent = 100;
++          wait_quiet(request_case);
++          continue;
++        end
++        @(negedge clk);
++        batch = null;
++        foreach (model.responses[i])
++          if (model.responses[i].serial == serial)
++            batch = model.responses[i];
++        if (batch == null) begin
++          fail($sformatf("%s: the first request was not allocated a slot", request_case));
++          lookup_ready_percent = 100;
++          wait_quiet(request_case);
++          continue;
++        end
++        if (round == 1) begin
++          repeat (60) @(posedge clk);
++          lookup_ready_percent = 100;
++        end
++
++        // the cycle in which the first request's last lookup left
++        start = cycle;
++        split_cycle = 0;
++        while (split_cycle == 0 && cycle - start < 200) begin
++          bit all_left;
++          all_left = 1;
++          for (int k = 0; k < batch.keys; k++) begin
++            if (batch.key[k].lookup_cycle == 0)
++              all_left = 0;
++            else if (batch.key[k].lookup_cycle > split_cycle)
++              split_cycle = batch.key[k].lookup_cycle;
++          end
++          if (!all_left) begin
++            split_cycle = 0;
++            @(posedge clk);
++          end
++        end
++        if (split_cycle == 0)
++          fail($sformatf("%s: the first request's lookups have not all left 200 cycles after its tlast", request_case));
++
++        wait_request_end(first + 1, 200, ended);
++        if (!ended)
++          fail($sformatf("%s: the second request has no tlast 200 cycles after the first request's lookups left",
++                         request_case));
++        else if (header_cycles[first + 1] > split_cycle + 32)
++          fail($sformatf("%s: the second header was accepted at cycle %0d, %0d cycles after the first request's last lookup left",
++                         request_case, header_cycles[first + 1], header_cycles[first + 1] - split_cycle));
++        check_taken_whole(first, 5, {request_case, ", first request"});
++        if (ended)
++          check_taken_whole(first + 1, 5, {request_case, ", second request"});
++        if (ended)
++          $display("%s: first request taken at cycles %0d to %0d, its lookups left by cycle %0d, second request taken at cycles %0d to %0d",
++                   request_case, header_cycles[first], last_cycles[first], split_cycle, header_cycles[first + 1],
++                   last_cycles[first + 1]);
++        wait_quiet(request_case);
++      end
++    endtask
++
++    // 31 slots held unanswered, then a 1-key request takes the last one and a 9-key request follows
++    task header_no_slot();
++      int unsigned first;
++      bit ended;
++      longint unsigned opened;
++
++      request_case = "case 2, no slot free";
++      apb_write(REG_TIMEOUT, 0);
++      set_traffic(100, 100, 100, 0, 3, 3, 0);
++      group_open[1] = 0;
++      hold_slots(SLOTS - 1, 1, request_case);
++      check_slot_count(SLOTS - 1, request_case);
++      first = header_cycles.size();
++      push_held(1, 1);
++      push_random_batch(9);
++      wait_request_end(first, 100, ended);
++      if (!ended)
++        fail($sformatf("%s: the 1-key request has no tlast 100 cycles after it was queued", request_case));
++      wait_sent(request_case);
++      check_slot_count(SLOTS, request_case);
++      repeat (40) @(posedge clk);
++      if (header_cycles.size() > first + 1)
++        fail($sformatf("%s: the 9-key request's header was accepted at cycle %0d, %0d cycles after the 1-key request's tlast took the last free slot, and no slot has been answered since",
++                       request_case, header_cycles[first + 1], header_cycles[first + 1] - last_cycles[first]));
++      else if (!req_tvalid || req_tdata[7:0] != 8'd9)
++        fail($sformatf("%s: the 9-key request's header is not presented (tvalid %b, n %0d)", request_case, req_tvalid,
++                       req_tdata[7:0]));
++
++      @(posedge clk);
++      opened = cycle;
++      group_open[1] = 1;
++      wait_request_end(first + 1, 2000, ended);
++      if (!ended)
++        fail($sformatf("%s: the 9-key request has no tlast 2000 cycles after the held slots were answered",
++                       request_case));
++      else
++        check_taken_whole(first + 1, 4, request_case);
++      $display("%s: 1-key request's tlast at cycle %0d, held slots answered from cycle %0d, 9-key request taken at cycles %0d to %0d",
++               request_case, last_cycles[first], opened, header_cycles.size() > first + 1 ? header_cycles[first + 1] : 0,
++               last_cycles.size() > first + 1 ? last_cycles[first + 1] : 0);
++      wait_quiet(request_case);
++      apb_write(REG_TIMEOUT, TIMEOUT_RESET);
++    endtask
++
++    // The last key beat of a 16-key request is held back while CTRL.enable is cleared. It must still be
++    // taken, and the next header must wait until enable is set again.
++    task header_enable_cleared();
++      int unsigned first;
++      bit ended;
++      bit [511:0] last_data;
++      bit last_flag;
++      longint unsigned beats;
++      longint unsigned start;
++      longint unsigned presented;
++      longint unsigned enable_setup;
++
++      request_case = "case 3, enable cleared inside a request";
++      set_traffic(100, 100, 100, 0, 3, 3, 0);
++      first = header_cycles.size();
++      beats = request_beats;
++      push_random_batch(16);
++      last_data = request_data.pop_back();
++      last_flag = request_last.pop_back();
++      start = cycle;
++      while (request_beats < beats + 4 && cycle - start < 100)
++        @(posedge clk);
++      if (request_beats != beats + 4)
++        fail($sformatf("%s: %0d beats of the request taken, 4 expected before the last", request_case,
++                       request_beats - beats));
++      apb_write(REG_CTRL, 32'h0);
++
++      @(negedge clk);
++      presented = cycle;
++      request_data.push_back(last_data);
++      request_last.push_back(last_flag);
++      push_random_batch(16);
++      wait_request_end(first, 100, ended);
++      if (!ended)
++        fail($sformatf("%s: the last key beat, presented from cycle %0d, not taken 100 cycles later", request_case,
++                       presented + 1));
++      else if (last_cycles[first] > presented + 1)
++        fail($sformatf("%s: the last key beat, presented from cycle %0d, taken at cycle %0d", request_case,
++                       presented + 1, last_cycles[first]));
++
++      repeat (100) @(posedge clk);
++      if (header_cycles.size() > first + 1)
++        fail($sformatf("%s: the next header was accepted at cycle %0d with CTRL.enable 0", request_case,
++                       header_cycles[first + 1]));
++      apb_write(REG_CTRL, 32'h1);
++      enable_setup = setup_cycle;
++      wait_request_end(first + 1, 100, ended);
++      if (!ended) begin
++        fail($sformatf("%s: the next request has no tlast 100 cycles after CTRL.enable was set again", request_case));
++      end else begin
++        if (header_cycles[first + 1] <= enable_setup)
++          fail($sformatf("%s: the next header was accepted at cycle %0d, before the write that sets CTRL.enable (setup phase ended at cycle %0d)",
++                         request_case, header_cycles[first + 1], enable_setup));
++        check_taken_whole(first + 1, 5, request_case);
++      end
++      $display("%s: last key beat taken at cycle %0d, next request taken at cycles %0d to %0d after the write that sets enable (setup phase ended at cycle %0d)",
++               request_case, last_cycles[first], header_cycles.size() > first + 1 ? header_cycles[first + 1] : 0,
++               last_cycles.size() > first + 1 ? last_cycles[first + 1] : 0, enable_setup);
++      wait_quiet(request_case);
++    endtask
++
++    // A 16-key request is let go in each clk cycle of a window around a write that clears CTRL.enable.
++    // A header taken before the clear acts must be followed by its whole request, and one that comes
++    // later must wait for enable. The core performs the write 3 or 4 cycles after the setup phase, so a
++    // header taken 10 or more cycles after it means that enable 0 was not seen.
++    task header_enable_sweep();
++      int unsigned taken;
++      int unsigned waited;
++      longint latest_taken;
++      longint earliest_waited;
++
++      request_case = "case 4, header presented as enable clears";
++      set_traffic(100, 100, 100, 0, 3, 3, 0);
++      taken = 0;
++      waited = 0;
++      latest_taken = -1000;
++      earliest_waited = 1000;
++      for (int step = 0; step < 18; step++) begin
++        int unsigned first;
++        bit ended;
++        bit [31:0] data;
++        bit error;
++        bit aborted;
++        longint unsigned clear_setup;
++        longint unsigned released;
++        longint offset;
++
++        first = header_cycles.size();
++        request_pause = 1;
++        push_random_batch(16);
++        clear_pclk_edge(0);
++        fork
++          apb_access(1'b1, REG_CTRL, 32'h0, 4'hF, data, error, aborted);
++          begin
++            #(2.0 * PCLK_PERIOD + real'(step - 4) * clk_period);
++            request_pause = 0;
++            released = cycle;
++          end
++        join
++        clear_setup = setup_cycle;
++        if (error || aborted)
++          fail($sformatf("%s: write to CTRL ended with pslverr %0d aborted %0d", request_case, error, aborted));
++        offset = longint'(released) - longint'(clear_setup);
++
++        if (header_cycles.size() > first) begin
++          taken++;
++          if (offset > latest_taken)
++            latest_taken = offset;
++          wait_request_end(first, 100, ended);
++          if (!ended)
++            fail($sformatf("%s: the request whose header was accepted at cycle %0d, %0d cycles after the setup phase of the write that clears CTRL.enable, has no tlast 100 cycles later",
++                           request_case, header_cycles[first], longint'(header_cycles[first]) - longint'(clear_setup)));
++          else
++            check_taken_whole(first, 5, request_case);
++          if (header_cycles[first] >= clear_setup + 10)
++            fail($sformatf("%s: header accepted at cycle %0d, %0d cycles after the setup phase of the write that clears CTRL.enable",
++                           request_case, header_cycles[first], longint'(header_cycles[first]) - longint'(clear_setup)));
++        end else begin
++          waited++;
++          if (offset < earliest_waited)
++            earliest_waited = offset;
++          repeat (40) @(posedge clk);
++          if (header_cycles.size() > first)
++            fail($sformatf("%s: header accepted at cycle %0d, %0d cycles after the setup phase of the write that clears CTRL.enable, while it waited 40 cycles",
++                           request_case, header_cycles[first], longint'(header_cycles[first]) - longint'(clear_setup)));
++        end
++
++        apb_write(REG_CTRL, 32'h1);
++        wait_request_end(first, 100, ended);
++        if (!ended)
++          fail($sformatf("%s: the request let go %0d cycles from the write's setup phase has no tlast 100 cycles after CTRL.enable was set again",
++                         request_case, offset));
++        else
++          check_taken_whole(first, 5, request_case);
++        wait_quiet(request_case);
++      end
++      $display("%s: headers let go up to %0d cycles after the write's setup phase were taken, and from %0d cycles they waited (%0d taken, %0d waited)",
++               request_case, latest_taken, earliest_waited, taken, waited);
++      if (taken == 0 || waited == 0)
++        fail($sformatf("%s: %0d headers taken and %0d held, so the window misses the write", request_case, taken,
++                       waited));
++    endtask
++
 +    // bench state that each test in a list starts from
 +    task defaults();
++      request_case = "";
 +      for (int g = 0; g < 8; g++)
 +        group_open[g] = g == 0;
 +      set_traffic(80, 80, 90, 0, 12, 3, 10);
@@ -556,7 +935,7 @@ index 396f38d..3f21b08 100644
    endclass
  
    sequencer run;
-@@ -2774,58 +3261,58 @@ module mgc_tb;
+@@ -2774,58 +3611,60 @@ module mgc_tb;
      response_valid = '0;
      rsp_first = '0;
      rsp_last = '0;
@@ -609,6 +988,7 @@ index 396f38d..3f21b08 100644
 +        run.defaults();
 +      run.power_on(tests[t] == "resets");
 +      watchdog_limit = cycle + 200000;
++      test_label = tests[t];
 +
 +      case (tests[t])
 +        "workload": run.test_workload();
@@ -629,6 +1009,7 @@ index 396f38d..3f21b08 100644
 +        end
 +        "model": run.test_model();
 +        "slot_peak": run.test_slot_peak();
++        "header_hold": run.test_header_hold();
 +        default: fail($sformatf("unknown test %s", tests[t]));
 +      endcase
      end

@@ -6,8 +6,11 @@ parser and sends responses on a 512-bit AXI4-Stream to the transmit scheduler,
 both on the west edge. It talks to the hash-table banks over four lookup
 channels and four response channels on the east edge. Configuration is on APB,
 and test access on a TAP and scan ports, all on the south edge. Every output
-comes straight from a flop, except ``scan_out`` after stitching, and every
-input is registered at the boundary.
+comes straight from a flop, except ``scan_out`` after stitching. Every input
+is registered at the boundary, and only handshake logic of up to four gates
+lies in front of those flops: ``req_tvalid`` and ``req_tlast`` decide the next
+``req_tready`` and the port register's load within the request stream's
+budget.
 
 The budget in the port tables is the share of the cycle left outside the
 block, counted from the mean clock arrival at the port registers. Inputs are
@@ -143,7 +146,19 @@ once and ``IRQ_STATUS.malformed`` is set.
 ``req_tready`` is low while the core is in reset, and at a header beat while
 ``CTRL.enable`` is 0, while no slot is free (the next slot in order is
 allocated or quarantined), or while the previous request is still being split.
-Inside a request the beats are taken without those conditions.
+Inside a request the beats are taken without those conditions, so
+``req_tready`` stays high from an accepted header beat to its ``req_tlast``.
+It is low in the cycle after every accepted beat with ``req_tlast``, and the
+conditions are then judged for the next header beat.
+
+At a waiting header beat, ``req_tready`` rises at most two ``clk`` cycles
+after the last of these events: the cycle in which the core performs a write
+that sets ``CTRL.enable``, the acceptance of the previous request's last
+lookup, the acceptance of the last egress beat of the previous response of the
+next slot in order, and the end of that slot's quarantine. It can rise
+earlier, because a request is split once its last lookup is loaded into its
+channel's register, and a slot is freed when its last lines are read, before
+its last egress beat is accepted.
 
 Lookup channels
 ---------------
@@ -999,7 +1014,12 @@ or the order is free and a checker must accept any order.
        above it lifts the quarantine at once.
    * - ``CTRL``
      - Enable cleared while a request is arriving
-     - The request is taken to its end, and the next header beat waits.
+     - The request is taken to its end, and the next header beat waits. A
+       header beat presented from the second ``clk`` cycle after the one in
+       which the core performs the write waits, and a request whose header was
+       accepted earlier is taken to its end. Setting enable acts with the same
+       latency, so ``req_tready`` can rise at a waiting header from the second
+       cycle after the write.
    * - Slot
      - A late response and the slot's reuse
      - Never matches, provided the hash-table side keeps the response time

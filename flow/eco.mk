@@ -66,8 +66,9 @@ $(FLOW_STAMPS)/eco_functional.$(ECO_STAGE_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
 	$(call flow_timed,RELEASE_DIR=. PATCHED_DIR=$(ECO_SRC) WORK=$(ECO_BUILD)/registers OUTPUT=$(ECO_BUILD)/registers.txt \
-	  python3 flow/eco_registers.py && \
+	  RELEASE_NETS=$(ECO_BUILD)/release_nets.txt python3 flow/eco_registers.py && \
 	  DATABASE=$(FINAL_DB) NETLIST=$(ECO_RESULTS)/1_2_yosys.v REGISTERS=$(ECO_BUILD)/registers.txt \
+	  RELEASE_NETS=$(ECO_BUILD)/release_nets.txt \
 	  CHAINS=$(FLOW_RESULTS)/mgc_chains.txt EXPECTED_CHAINS=$(ECO_CHAINS) OUTPUT=$(ECO_BUILD)/edits.tcl \
 	  openroad -python -exit flow/eco_netlist.py > $(ECO_BUILD)/eco_netlist.log 2>&1 && \
 	  DATABASE=$(FINAL_DB) OUTPUT=$(ECO_BUILD)/eco_1.odb EDITS=$(ECO_BUILD)/edits.tcl LOG=$(ECO_BUILD)/eco_1.log \

@@ -116,6 +116,34 @@ if {$first_round} {
   check_placement
   utl::info FLW 1102 "$fillers filler and decap cells cleared around the new cells."
 
+  # setup of the new logic
+  # The copied gates keep the sizes of a synthesis that saw none of their
+  # placed wires. Every start cell is dont_touch, and the start nets too while
+  # slew and load are repaired, so only new gates are sized and only new nets
+  # buffered. The setup repair then sizes new gates alone, because its
+  # buffering moves pins on start nets whatever their dont_touch.
+  estimate_parasitics -placement
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  unset_dont_touch [get_cells [concat $eco_new_cells $eco_new_flops]]
+  unset_dont_touch [get_nets -quiet eco_net_*]
+  repair_design
+  unset_dont_touch [get_nets *]
+  repair_timing -setup -setup_margin 10 -sequence "sizeup,swap" -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -max_passes 20
+  unset_dont_touch [get_cells *]
+  set repaired {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+      lappend repaired $inst
+    }
+  }
+  set new_cells [concat $new_cells $repaired]
+  set fillers [clear_fillers $repaired $halo]
+  place_new $new_cells
+  check_placement
+  utl::info FLW 1110 "Setup repair of the new logic: [llength $repaired] buffers added, $fillers more fillers cleared."
+
   # timing of the touched endpoints
   estimate_parasitics -placement
   foreach name [concat $eco_new_flops $eco_changed_flops] {

@@ -159,32 +159,112 @@ def new_output_net(cell, pin_name):
     return ("new", new_nets[key])
 
 
-# copy each cone back to registers, ports and macros
-pending = []
-cone_of = {}
-for flop in new_flops:
-    pending.append(cells[flop][1]["D"])
-for flop, inst in changed_flops:
-    pending.append(cells[flop][1]["D"])
-connections = []
-while pending:
-    net = pending.pop()
-    if net in cone_of:
+# nets that the patch keeps as <register>_release carry that register's
+# release next state, proved by eco_registers.py, so they start from the
+# release's own gates on the register's data pin
+release_nets = {}
+for line in open(os.environ["RELEASE_NETS"]):
+    if not line.strip():
         continue
+    net, register = line.split()
+    existing = database_registers.get(register, [])
+    if len(existing) != 1 or existing[0].findITerm("D").getNet() is None:
+        fail(f"{net}: register {register} has no single data net in the database")
+    release_nets[net] = existing[0].findITerm("D").getNet()
+    if net not in driver:
+        fail(f"{net} is not in the resynthesized netlist")
+info(f"{len(release_nets)} release next states reused")
+
+
+# A net through buffers and hold buffers to the net that its buffers repeat.
+def unbuffered(net):
+    for depth in range(100):
+        sources = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(sources) != 1 or not re.match(r"(BUF|HB)", sources[0].getInst().getMaster().getName()):
+            return net
+        upstream = sources[0].getInst().findITerm("A").getNet()
+        if upstream is None:
+            return net
+        net = upstream
+    return net
+
+
+def buffered_tree(net):
+    found = [net]
+    for current in found:
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and re.match(r"(BUF|HB)", inst.getMaster().getName()):
+                output_net = inst.findITerm("Y").getNet()
+                if output_net is not None and output_net not in found:
+                    found.append(output_net)
+    return found
+
+
+def logic_function(master_name):
+    return re.sub(r"x(p\d+|\d+(p\d+)?)f?_ASAP7_75t_[A-Z]+$", "", master_name)
+
+
+# A gate of the release with the same function and the same inputs, through
+# buffers, already drives the net that a copied gate would drive.
+def shared_gate(master, output_pin, inputs):
+    input_nets = {pin_name: unbuffered(block.findNet(name)) for pin_name, (kind, name) in inputs.items()}
+    first = next(iter(input_nets.values()))
+    for net in buffered_tree(first):
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or logic_function(inst.getMaster().getName()) != logic_function(master):
+                continue
+            pins_there = {term.getMTerm().getName(): term for term in inst.getITerms() if term.isInputSignal()}
+            if set(pins_there) != set(input_nets):
+                continue
+            if all(pins_there[pin_name].getNet() is not None and unbuffered(pins_there[pin_name].getNet()) == wanted
+                   for pin_name, wanted in input_nets.items()):
+                result = inst.findITerm(output_pin)
+                if result is not None and result.getNet() is not None:
+                    return result.getNet()
+    return None
+
+
+# copy each cone back to registers, ports and macros, bottom up
+sys.setrecursionlimit(20000)
+cone_of = {}
+shared = []
+
+
+def resolve(net):
+    if net in cone_of:
+        return cone_of[net]
+    if net in release_nets:
+        cone_of[net] = tcl_net_name(release_nets[net])
+        return cone_of[net]
     if net not in driver and ports.get(net) != "input":
         fail(f"net {net} has no driver in the resynthesized netlist")
     existing = database_net(net)
     if existing is not None:
         cone_of[net] = existing
-        continue
+        return existing
     source, source_pin = driver[net]
     master, pins = cells[source]
+    inputs = {pin_name: resolve(input_net) for pin_name, input_net in pins.items() if not is_output(master, pin_name)}
+    outputs = [pin_name for pin_name in pins if is_output(master, pin_name)]
+    if len(outputs) == 1 and inputs and all(kind == "old" for kind, name in inputs.values()):
+        found = shared_gate(master, source_pin, inputs)
+        if found is not None:
+            shared.append(source)
+            cone_of[net] = tcl_net_name(found)
+            return cone_of[net]
     if source not in new_cells:
         new_cells[source] = f"eco_cell_{len(new_cells)}"
     cone_of[net] = new_output_net(source, source_pin)
-    for pin_name, input_net in pins.items():
-        if not is_output(master, pin_name):
-            pending.append(input_net)
+    return cone_of[net]
+
+
+for flop in new_flops:
+    resolve(cells[flop][1]["D"])
+for flop, inst in changed_flops:
+    resolve(cells[flop][1]["D"])
+info(f"{len(shared)} gates found in the release with the same function and inputs")
 info(f"{len(new_cells)} gates copied from the resynthesized netlist")
 
 # new registers take the release's scan flop of the same drive and flavor
@@ -434,7 +514,9 @@ for flop, inst in changed_flops:
     commands.append(f"[$inst findITerm D] connect {net_ref(cone_of[cells[flop][1]['D']])}")
 
 # gates left without a load
+# A net that the new cones read stays, with the gates in front of it.
 kept = re.compile(r"(DFF|SDF|DLL|ICG|TAP|FILL|DECAP)")
+read_by_new = {name for kind, name in cone_of.values() if kind == "old"}
 removed = []
 gone = set()
 dead_nets = list(old_data_nets)
@@ -442,7 +524,7 @@ detached = {(inst.getName(), "D") for flop, inst in changed_flops}
 while dead_nets:
     name = dead_nets.pop()
     net = block.findNet(name)
-    if net is None or net.getBTerms() or net.getSigType() != "SIGNAL":
+    if net is None or net.getBTerms() or net.getSigType() != "SIGNAL" or name in read_by_new:
         continue
     live = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
             and iterm.getInst().getName() not in gone
@@ -457,7 +539,8 @@ while dead_nets:
         continue
     outputs = [iterm.getNet() for iterm in source.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
     if any([i for i in n.getITerms() if i.isInputSignal() and i.getInst().getName() not in gone
-            and (i.getInst().getName(), i.getMTerm().getName()) not in detached] or n.getBTerms() for n in outputs):
+            and (i.getInst().getName(), i.getMTerm().getName()) not in detached] or n.getBTerms()
+           or n.getName() in read_by_new for n in outputs):
         continue
     gone.add(source.getName())
     removed.append(source)

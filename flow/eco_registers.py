@@ -8,6 +8,7 @@ release_dir = os.path.abspath(os.environ["RELEASE_DIR"])
 patched_dir = os.path.abspath(os.environ["PATCHED_DIR"])
 work = os.path.abspath(os.environ["WORK"])
 output = os.environ["OUTPUT"]
+release_nets_output = os.environ["RELEASE_NETS"]
 
 
 def fail(message):
@@ -61,6 +62,7 @@ def yosys(script, log):
 
 # The clock gate cell is read as clock AND enable, so that a changed gate
 # enable shows as a changed clock port of its registers and stops the stage.
+# The buffer cell marks a release net in a patch.
 cell_models = os.path.join(work, "cell_models.sv")
 
 
@@ -77,10 +79,19 @@ def ports(root, module, tag):
     return {name: (port["direction"], len(port["bits"])) for name, port in netlist["ports"].items()}
 
 
+def load_keeping(root, module, base):
+    sources = " ".join([os.path.join(root, name) for name in files] + [cell_models])
+    return (f"read_slang {sources} --top {module}; proc; flatten; opt_clean; "
+            f"splitnets -driver; select -assert-count 1 w:{base}_release; expose w:{base}_release; "
+            f"expose -evert-dff t:$*dff*; rename -hide w:* i:* o:* %u %d")
+
+
 os.makedirs(work, exist_ok=True)
+release_nets = []
 with open(cell_models, "w") as file:
     file.write("module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);\n"
-               "  assign GCLK = CLK & (ENA | SE);\nendmodule\n")
+               "  assign GCLK = CLK & (ENA | SE);\nendmodule\n"
+               "module BUFx2_ASAP7_75t_R (output Y, input A);\n  assign Y = A;\nendmodule\n")
 registers = []
 for module in changed_modules:
     release_ports = ports(release_dir, module, "release")
@@ -123,6 +134,29 @@ for module in changed_modules:
     print(f"[INFO ECO] {module}: {unproven} register bits change their next state, "
           f"{sum(width for name, (direction, width) in added.items() if name.endswith('.d'))} are new.")
 
+    # A net that the patch keeps as <register>_release must equal the
+    # release's next state of that register, which the ECO then reuses.
+    module_text = next(read(os.path.join(patched_dir, name)) for name in files
+                       if re.search(rf"^\s*module\s+{module}\b", read(os.path.join(patched_dir, name)), re.M))
+    for base in re.findall(r"\(\*\s*keep\s*\*\)\s*logic\s+(\w+)_release\s*;", module_text):
+        if release_ports.get(base + ".d", ("", 0))[1] != 1:
+            fail(f"{module}: {base}_release names no single-bit register of the release")
+        status = os.path.join(work, f"{module}.{base}_release.status.txt")
+        script = (f"{load(release_dir, module)}; cd {module}; rename {base}.d {base}_release; cd ..; "
+                  f"select -assert-count 1 o:{base}_release; rename {module} release; design -stash release; "
+                  f"{load_keeping(patched_dir, module, base)}; cd {module}; delete -port w:{base}.d; rename -hide w:{base}.d; cd ..; "
+                  f"rename {module} patched; design -stash patched; "
+                  f"design -copy-from release -as release release; design -copy-from patched -as patched patched; "
+                  f"equiv_make release patched equiv; hierarchy -top equiv; "
+                  f"select -assert-count 1 w:{base}_release_gold; equiv_simple; tee -o {status} equiv_status")
+        yosys(script, os.path.join(work, f"{module}.{base}_release.log"))
+        if re.search(rf"Unproven \$equiv \S+ \\{base}_release_gold", read(status)):
+            fail(f"{module}: {base}_release differs from the release's next state of {base}, see {status}")
+        release_nets.append(f"{prefixes[module]}{base}_release {prefixes[module]}{base}")
+        print(f"[INFO ECO] {module}: {base}_release equals the release's next state of {base}.")
+
 with open(output, "w") as file:
     file.write("\n".join(registers) + "\n")
+with open(release_nets_output, "w") as file:
+    file.write("".join(line + "\n" for line in release_nets))
 print(f"[INFO ECO] {len(registers)} registers to implement: {' '.join(registers)}")

@@ -790,9 +790,21 @@ number of slots held at once since the core reset or the last write to it,
 and moves ``ID`` from 0x4D474301 to 0x4D474302 (interface specification,
 section Registers). Firmware that sizes its batches from ``SLOT_PEAK`` should
 read ``ID`` first, because on release 1.1 an access to 0x01C ends with
-``pslverr``. Nothing changes at the pins. The ports and their budgets, the
-outline, the pin shapes and order, the power grid, the bumps and the
-keep-out are those of release 1.1, so the abstract LEF does not change.
+``pslverr``.
+
+Release 1.2 also decides ``req_tready`` for a header beat at its handshake
+(interface specification, section Request stream). The packet parser sees
+``req_tready`` low in the cycle after every accepted beat with
+``req_tlast``, a header beat held off while ``CTRL.enable`` is 0, no slot is
+free or the previous request is still being split, and every request whose
+header was accepted taken to its end without a stall. Release 1.1 took the
+beat after a ``req_tlast`` whatever those conditions and could then stall the
+request at its first key beat, so a parser that cannot pause inside a packet
+needs release 1.2.
+
+The ports and their budgets, the outline, the pin shapes and order, the power
+grid, the bumps and the keep-out are those of release 1.1, so both releases
+have the same abstract LEF.
 
 Release 1.2 is an ECO on release 1.1's final layout (specification, section
 Release 1.2). Its new cells sit in the south band beside the register block,

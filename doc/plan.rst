@@ -1132,7 +1132,8 @@ Release 1.2
 -----------
 
 Release 1.1 is signed off, and release 1.2 adds one register, ``SLOT_PEAK``,
-as a functional ECO on release 1.1's final layout. Firmware sizes the batches
+and decides ``req_tready`` for a header beat at its handshake, as one
+functional ECO on release 1.1's final layout. Firmware sizes the batches
 that it keeps in flight from the number of slots that the block actually
 holds at once under load, and ``STATUS`` gives only the count at the moment
 of the read. The register's function is given in the interface
@@ -1159,6 +1160,24 @@ Only three groups of flops change their next state: the six new flops, bits
 sets the write strobe, but no other register decodes that address, so every
 other register keeps its function.
 
+Request stream
+~~~~~~~~~~~~~~
+
+Release 1.1 loaded ``req_tready`` from the beat in the port register, one
+cycle behind the beat being accepted, so the beat after a ``tlast`` was taken
+whatever the header conditions. In release 1.2 ``req_tready`` is loaded with
+0 in the cycle after a beat with ``tlast`` is accepted, and the conditions are
+then judged for the next header beat as before. ``header_ok`` stays set in the
+cycle in which a header is accepted, so the header is taken from the port
+register in the next cycle and its key beats follow without a stall. Only
+``req_tready`` and ``header_ok`` change their next state. ``req_tvalid`` and
+``req_tlast`` now reach the ``req_tready`` flop through a few gates, within
+the request stream's budget.
+
+The patch keeps release 1.1's next states of the two registers as nets behind
+a buffer cell, which synthesis cannot look through, so that the new next
+states are built on them, and the ECO builds them on the release's own gates.
+
 ECO plan
 ~~~~~~~~
 
@@ -1177,8 +1196,12 @@ of its own and never writes into the release's build.
    proved equal, is changed.
 #. For each changed register the fan-in cone of its data input is copied from
    the new netlist into release 1.1's final database as new cells. The cone
-   ends at register outputs and ports, which are found in the database by
-   name. Gates of the old cones that are left without a load are removed.
+   ends at register outputs and input ports, which are found in the database
+   by name, and at the nets that the patch marks as a register's release next
+   state, each proved equal to it and taken from that register's data net in
+   the database. A gate whose function and inputs, through buffers, equal
+   those of a gate in the database uses that gate's output. Gates of the old
+   cones that are left without a load are removed.
 #. New registers are ``SDFHx1`` scan flops like every other, with the scan
    enable on ``scan_en``. Each hangs on the nearest leaf clock buffer of
    ``clk`` that is not a clock gate and drives at most 23 registers, so that no
@@ -1187,7 +1210,9 @@ of its own and never writes into the release's build.
 #. Each new cell is placed at the mean of the cells that it connects to, and
    detailed placement then moves only new cells into free sites, with every
    cell of the release ``LOCKED``. Filler cells are taken out only within 4 um
-   of a new cell and are put back around it.
+   of a new cell and are put back around it. The new gates are then sized and
+   their nets buffered for slew, load and setup, with every cell and net of
+   the release ``dont_touch``.
 #. Each new flop enters the nearest scan chain that holds fewer than 640
    flops, after the nearest ``clk`` flop whose successor is also a ``clk``
    flop, so that no lockup latch changes its launching clock (design review,

@@ -25,11 +25,13 @@ set ports {
 # The chip applies the clock uncertainty to the model itself, so it is left
 # out of both figures here.
 set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
 
 # Setup is the time before the capturing edge at the clock port by which the
-# input must arrive. Clock-to-output is the arrival at the output from the
-# clock's rising edge at the clock port, half a period later for tdo, which
-# changes on the falling edge of tck.
+# input must arrive, and hold the time after the edge for which it must stay.
+# Clock-to-output is the arrival at the output from the clock's rising edge at
+# the clock port, half a period later for tdo, which changes on the falling
+# edge of tck.
 proc figure {port} {
   if {[get_property $port direction] eq "input"} {
     set ends [find_timing_paths -from $port -path_delay max]
@@ -51,28 +53,41 @@ proc figure {port} {
   return [list clock_to_output [get_name [get_property $end startpoint_clock]] [get_property $last arrival]]
 }
 
-# with the OCV derates of the constraints, as the block is signed off
-set derated {}
-foreach {interface names} $ports {
-  foreach name $names {
-    dict set derated $name [figure [get_ports $name]]
-  }
-}
-
-# without derates, as write_timing_model makes the model
-unset_timing_derate
+# The figures keep the OCV derates of the constraints, as the block is signed
+# off. The budgets refer to register clock pins, whose derated latency and
+# common path credit would count into a figure, so each port is timed from or
+# to the edge at its clock port alone, as the model is timed in the chip.
 set report [open $::env(FIGURES) w]
 set untimed {}
 foreach {interface names} $ports {
   foreach name $names {
-    set plain [figure [get_ports $name]]
-    if {![llength $plain]} {
+    set port [get_ports $name]
+    set budgeted [figure $port]
+    if {![llength $budgeted]} {
       lappend untimed $name
       continue
     }
-    lassign $plain kind clock value
-    puts $report [list $interface $name $kind $clock [format %.2f $value] \
-      [format %.2f [lindex [dict get $derated $name] 2]]]
+    lassign $budgeted kind clock
+    if {$kind eq "setup"} {
+      unset_input_delay $port
+      set_input_delay 0 -clock [get_clocks $clock] $port
+    } else {
+      unset_output_delay $port
+      set_output_delay 0 -clock [get_clocks $clock] $port
+    }
+    lassign [figure $port] kind clock value
+    puts $report [list $interface $name $kind $clock [format %.2f $value]]
+    if {$kind ne "setup"} {
+      continue
+    }
+    set ends [find_timing_paths -from $port -path_delay min]
+    if {![llength $ends]} {
+      lappend untimed $name
+      continue
+    }
+    set start [lindex [get_property [lindex $ends 0] points] 0]
+    puts $report [list $interface $name hold $clock \
+      [format %.2f [expr {[get_property $start arrival] - [get_property [lindex $ends 0] slack]}]]]
   }
 }
 foreach port [get_ports *] {

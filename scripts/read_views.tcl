@@ -156,24 +156,24 @@ foreach row $rows {
   lassign $row interface name kind clock
   if {$kind eq "setup"} {
     set_input_delay 0 -clock $clock [get_ports $name]
-  } else {
+  } elseif {$kind eq "clock_to_output"} {
     set_output_delay 0 -clock $clock [get_ports $name]
   }
 }
 
-# A model figure differs from the flat one by the interpolation of its tables
-# and, at an output, by the block's own wire to the pin, which the model's
-# load axis leaves out.
+# A model figure differs from the flat one, which carries the OCV derates, by
+# the interpolation of its tables and, at an output, by the block's own wire
+# to the pin, which the model's load axis leaves out.
 set tolerance 5.0
 set outside {}
-puts [format "%-9s %-15s %-15s %9s %9s %7s %9s %7s" interface port figure model flat diff derated ocv]
+puts [format "%-9s %-15s %-15s %9s %9s %7s" interface port figure model flat diff]
 foreach row $rows {
-  lassign $row interface name kind clock flat derated
+  lassign $row interface name kind clock flat
   set port [get_ports $name]
-  if {$kind eq "setup"} {
-    set ends [find_timing_paths -from $port -path_delay max]
-  } else {
-    set ends [find_timing_paths -to $port -path_delay max]
+  switch $kind {
+    setup {set ends [find_timing_paths -from $port -path_delay max]}
+    hold {set ends [find_timing_paths -from $port -path_delay min]}
+    default {set ends [find_timing_paths -to $port -path_delay max]}
   }
   if {![llength $ends]} {
     puts [format "%-9s %-15s %-15s %9s %9.1f" $interface $name $kind none $flat]
@@ -183,18 +183,19 @@ foreach row $rows {
   set end [lindex $ends 0]
   if {$kind eq "setup"} {
     set model [expr {[dict get $periods $clock] - [get_property $end slack]}]
+  } elseif {$kind eq "hold"} {
+    set model [expr {-[get_property $end slack]}]
   } else {
     set model [get_property [lindex [get_property $end points] end] arrival]
   }
   set difference [expr {$model - $flat}]
-  puts [format "%-9s %-15s %-15s %9.1f %9.1f %7.1f %9.1f %7.1f" $interface $name $kind $model $flat \
-    $difference $derated [expr {$derated - $flat}]]
+  puts [format "%-9s %-15s %-15s %9.1f %9.1f %7.1f" $interface $name $kind $model $flat $difference]
   if {abs($difference) > $tolerance} {
     lappend outside $name
   }
 }
 check {[llength $rows] > 0 && [llength $outside] == 0} \
-  "model against flat timing within $tolerance ps at [llength $rows] ports, outside [join [lrange $outside 0 4]]"
+  "model against flat timing within $tolerance ps in [llength $rows] figures, outside [join [lrange $outside 0 4]]"
 
 if {$failures > 0} {
   puts "read_views: $failures failed"

@@ -90,7 +90,8 @@ views: flow-final
 
 # The views are read back as delivered: LEF and Liberty against the die and
 # each other, the model against flat timing of the netlist with the same SPEF
-# and SDC, and the GDS against the LEF.
+# and SDC, the GDS against the LEF, and the LEF's opening below M5 against the
+# keep-out of the database.
 views-check:
 	mkdir -p $(VIEWS_DIR)/check
 	for corner in slow fast; do \
@@ -105,6 +106,8 @@ views-check:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
 	done
 	$(PYTHON_EXE) scripts/read_gds.py $(VIEWS_DIR)/mgc.gds $(VIEWS_DIR)/mgc.lef
+	DATABASE=$(FINAL_DB) LEF=$(VIEWS_DIR)/mgc.lef TECH_LEF=$$($(ORFS) print-TECH_LEF | sed 's/^TECH_LEF: //') \
+	  openroad -python -exit scripts/check_lef_keepout.py
 
 # the whole design from a clean checkout to GDS, the sign-off command and the
 # project's own checks, for release 1.1 and then for the release 1.2 ECO;

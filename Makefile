@@ -58,10 +58,13 @@ clock-report: flow-final
 	  cat build/clocks/$$mode.$$corner.rpt; \
 	done; done
 
-# hand-off views: GDS, LEF, netlist, SPEF and Liberty at each corner, SDC for
-# each mode, chain description, then the read-back that the chip will run
+# hand-off views: GDS, LEF, netlist, SPEF, a max and a min Liberty at each
+# corner, SDC for each mode, chain description, then the read-back that the
+# chip will run
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 4
+# left empty for a placed database, whose views then take the placement estimate
+VIEWS_RCX ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # outline fixed at rtl freeze
 VIEWS_DIE := 200.556 320.760
 slow_libs = $$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
@@ -72,7 +75,7 @@ views: flow-final
 	for corner in slow fast; do \
 	  libs=$$(if [ $$corner = slow ]; then echo $(slow_libs); else echo $(fast_libs); fi); \
 	  CORNER=$$corner LIB_FILES="$$libs" DATABASE=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) \
-	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(if $(VIEWS_RCX),RCX_RULES=$(VIEWS_RCX)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    openroad -threads $(VIEWS_THREADS) -no_init -exit flow/views.tcl > $(VIEWS_DIR)/parasitics_$$corner.log 2>&1 || exit 1; \
 	done
 	for mode in func shift capture bist; do \
@@ -81,17 +84,19 @@ views: flow-final
 	done
 	for corner in slow fast; do \
 	  libs=$$(if [ $$corner = slow ]; then echo $(slow_libs); else echo $(fast_libs); fi); \
-	  CORNER=$$corner LIB_FILES="$$libs" DATABASE=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) \
-	    openroad -threads $(VIEWS_THREADS) -no_init -exit flow/views_model.tcl > $(VIEWS_DIR)/model_$$corner.log 2>&1 || exit 1; \
+	  for delay in max min; do \
+	    CORNER=$$corner DELAY=$$delay LIB_FILES="$$libs" DATABASE=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) \
+	      openroad -threads $(VIEWS_THREADS) -no_init -exit flow/views_model.tcl > $(VIEWS_DIR)/model_$${corner}_$$delay.log 2>&1 || exit 1; \
+	  done; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/mgc.gds
 	cp $(FLOW_RESULTS)/mgc_chains.txt $(VIEWS_DIR)/
 	$(MAKE) views-check
 
 # The views are read back as delivered: LEF and Liberty against the die and
-# each other, the model against flat timing of the netlist with the same SPEF
-# and SDC, the GDS against the LEF, and the LEF's opening below M5 against the
-# keep-out of the database.
+# each other, the max and min models against the late and early flat timing of
+# the netlist with the same SPEF and SDC, the GDS against the LEF, and the
+# LEF's opening below M5 against the keep-out of the database.
 views-check:
 	mkdir -p $(VIEWS_DIR)/check
 	for corner in slow fast; do \

@@ -1,6 +1,8 @@
-# One corner a session, because with several corners loaded the fast model
+# One library a session, because with several corners loaded the fast model
 # takes the slow clock-to-output.
 set corner $::env(CORNER)
+set delay $::env(DELAY)
+set name mgc_${corner}_$delay
 set out $::env(VIEWS_DIR)
 
 foreach file $::env(LIB_FILES) {
@@ -10,8 +12,13 @@ read_db $::env(DATABASE)
 read_spef $out/mgc_$corner.spef
 read_sdc $out/func.sdc
 
-write_timing_model -library_name mgc_$corner $out/mgc_$corner.lib
-set file [open $out/mgc_$corner.lib]
+# The timer keeps the reduced parasitics of a net from its first delay
+# calculation. Timing is brought up to date before the writer sets the output
+# loads aside, so that the flat arrivals below see them as the chip will
+# (without this, lkp2_data[95] came out 19 ps early).
+report_wns -digits 1
+write_timing_model -library_name $name $out/$name.lib
+set file [open $out/$name.lib]
 set text [read $file]
 close $file
 
@@ -19,9 +26,13 @@ close $file
 # write_timing_model sets the derates of the constraints aside. Each arc is
 # then moved by the difference that the derates make to flat timing, so that
 # it carries the derate as the block's own sign-off splits it between data and
-# clock paths. A setup or hold arc moves with the slack at its pin, a
-# clock-to-output arc with the arrival at its pin and a clock tree path arc
-# with the clock latency.
+# clock paths. A setup or hold arc moves with the slack at its pin and a clock
+# tree path arc with the clock latency.
+#
+# The writer gives one clock-to-output table, from the latest arrival. The max
+# library keeps the latest derated arrival and the min library gets the
+# earliest, so that the chip is never optimistic for setup with the one or for
+# hold with the other.
 set arcs {}
 set edges {}
 foreach line [split $text \n] {
@@ -84,7 +95,7 @@ dict for {pin relateds} $port_related {
   }
 }
 
-proc arc_figures {arcs shared port_clocks} {
+proc arc_figures {arcs shared port_clocks output_delay} {
   sta::redirect_string_begin
   report_clock_latency -digits 4
   set report [sta::redirect_string_end]
@@ -111,11 +122,19 @@ proc arc_figures {arcs shared port_clocks} {
       set delay [expr {[string match hold_* $type] ? "min" : "max"}]
       set port [get_ports $pin]
       if {[regexp {^(rising|falling)_edge$} $type -> edge]} {
+        if {$output_delay eq ""} {
+          continue
+        }
         set clocks [dict get $port_clocks $related]
         set from [expr {$pin in $shared ? [list -[string map {rising rise falling fall} $edge]_from $clocks] : {}}]
-        set ends [find_timing_paths {*}$from -${rf}_to $port -path_delay max]
+        set ends [find_timing_paths {*}$from -${rf}_to $port -path_delay $output_delay]
         if {[llength $ends]} {
-          dict set figures $arc $rf [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+          # from the launching edge, the falling edge of tck for tdo
+          set end [lindex $ends 0]
+          set clock [get_property $end startpoint_clock]
+          set scale [expr {[get_property $clock period] / [$clock period]}]
+          set launch [expr {[$clock time [string map {rising rise falling fall} $edge]] * $scale}]
+          dict set figures $arc $rf [expr {[get_property [lindex [get_property $end points] end] arrival] - $launch}]
         }
         continue
       }
@@ -135,9 +154,36 @@ proc arc_figures {arcs shared port_clocks} {
   return $figures
 }
 
-set derated [arc_figures $arcs $shared $port_clocks]
+set derated [arc_figures $arcs $shared $port_clocks $delay]
 unset_timing_derate
-set plain [arc_figures $arcs $shared $port_clocks]
+set plain [arc_figures $arcs $shared $port_clocks ""]
+
+# The writer adds the driver's delay for the chip's load to the arrival at the
+# pin, but leaves out the charge of that load through the block's own wire
+# from the output buffer (6 ps at lkp2_data[95]). Each clock-to-output table
+# is therefore moved to the flat arrival at the load of the constraints, which
+# the chip sees on top of the pin's own capacitance.
+set loads {}
+set constraints [open $out/func.sdc]
+while {[gets $constraints line] >= 0} {
+  if {[regexp {^set_load -pin_load ([0-9.eE+-]+) \[get_ports \{([^\}]+)\}\]} $line -> load port]} {
+    dict set loads $port $load
+  }
+}
+close $constraints
+
+proc interpolate {axis values x} {
+  set last [expr {[llength $axis] - 1}]
+  set i 0
+  while {$i < $last - 1 && $x > [lindex $axis $i+1]} {
+    incr i
+  }
+  set x0 [lindex $axis $i]
+  set x1 [lindex $axis $i+1]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values $i+1]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
 
 set lines {}
 set missing {}
@@ -145,6 +191,9 @@ set largest 0.0
 set rf_of_table {cellrise rise cellfall fall riseconstraint rise fallconstraint fall}
 foreach line [split $text \n] {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.eE+-]+)} $line -> capacitance]} {
+  } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> axis]} {
+    set axis [lmap value [split $axis ,] {string trim $value}]
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     set related ""
     set sense ""
@@ -153,14 +202,24 @@ foreach line [split $text \n] {
   } elseif {[regexp {^\s*timing_type\s*:\s*([a-z_]+)} $line -> type]} {
   } elseif {[regexp {^\s*(cell|rise|fall)_(rise|fall|constraint|transition)\(} $line -> first second]} {
     set table $first$second
+    set axis {}
   } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail] && [dict exists $rf_of_table $table]} {
     set arc [list $pin $related $type $sense]
     set rf [dict get $rf_of_table $table]
     set values [split $values ,]
-    if {![dict exists $derated $arc $rf] || ![dict exists $plain $arc $rf]} {
+    set output [regexp {^(rising|falling)_edge$} $type]
+    if {![dict exists $derated $arc $rf] || (!$output && ![dict exists $plain $arc $rf])
+        || ($output && ![dict exists $loads $pin])} {
       lappend missing "$pin $type $rf"
     } else {
-      set shift [expr {[dict get $derated $arc $rf] - [dict get $plain $arc $rf]}]
+      if {$output && [llength $values] > 1} {
+        set written [interpolate $axis $values [expr {$capacitance + [dict get $loads $pin]}]]
+      } elseif {$output} {
+        set written [lindex $values 0]
+      } else {
+        set written [dict get $plain $arc $rf]
+      }
+      set shift [expr {[dict get $derated $arc $rf] - $written}]
       set largest [expr {max($largest, abs($shift))}]
       set line $head[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]$tail
     }
@@ -181,7 +240,7 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [format %.4f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
 if {[regsub {(\n\s*cell\s*\(\s*"?mgc"?\s*\)\s*\{\s*\n\s*area\s*:\s*)[0-9.eE+-]+[ \t]*;?} $text "\\1$area;" text] != 1} {
-  puts "views_model: no area line under cell mgc in mgc_$corner.lib"
+  puts "views_model: no area line under cell mgc in $name.lib"
   exit 1
 }
 
@@ -193,11 +252,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
   set pattern [format {\n\s*pin\("%s"\)\s*\{[^{}]*\}} [$bterm getName]]
   if {[regsub $pattern $text "" text] != 1} {
-    puts "views_model: no pin [$bterm getName] in mgc_$corner.lib"
+    puts "views_model: no pin [$bterm getName] in $name.lib"
     exit 1
   }
 }
-set file [open $out/mgc_$corner.lib w]
+set file [open $out/$name.lib w]
 puts -nonewline $file $text
 close $file
-puts "views_model: mgc_$corner.lib written, area $area um2"
+puts "views_model: $name.lib written, area $area um2"

@@ -29,9 +29,9 @@ set_clock_uncertainty -hold 0 [all_clocks]
 
 # Setup is the time before the capturing edge at the clock port by which the
 # input must arrive, and hold the time after the edge for which it must stay.
-# Clock-to-output is the arrival at the output from the clock's rising edge at
-# the clock port, half a period later for tdo, which changes on the falling
-# edge of tck.
+# Clock-to-output is the latest and the earliest arrival at the output from
+# the clock's rising edge at the clock port, half a period later for tdo,
+# which changes on the falling edge of tck.
 proc figure {port} {
   if {[get_property $port direction] eq "input"} {
     set ends [find_timing_paths -from $port -path_delay max]
@@ -50,7 +50,7 @@ proc figure {port} {
   }
   set end [lindex $ends 0]
   set last [lindex [get_property $end points] end]
-  return [list clock_to_output [get_name [get_property $end startpoint_clock]] [get_property $last arrival]]
+  return [list clock_to_output_max [get_name [get_property $end startpoint_clock]] [get_property $last arrival]]
 }
 
 # The figures keep the OCV derates of the constraints, as the block is signed
@@ -77,17 +77,25 @@ foreach {interface names} $ports {
     }
     lassign [figure $port] kind clock value
     puts $report [list $interface $name $kind $clock [format %.2f $value]]
-    if {$kind ne "setup"} {
-      continue
+
+    if {$kind eq "setup"} {
+      set ends [find_timing_paths -from $port -path_delay min]
+    } else {
+      set ends [find_timing_paths -to $port -path_delay min]
     }
-    set ends [find_timing_paths -from $port -path_delay min]
     if {![llength $ends]} {
       lappend untimed $name
       continue
     }
-    set start [lindex [get_property [lindex $ends 0] points] 0]
-    puts $report [list $interface $name hold $clock \
-      [format %.2f [expr {[get_property $start arrival] - [get_property [lindex $ends 0] slack]}]]]
+    set end [lindex $ends 0]
+    if {$kind eq "setup"} {
+      set start [lindex [get_property $end points] 0]
+      puts $report [list $interface $name hold $clock \
+        [format %.2f [expr {[get_property $start arrival] - [get_property $end slack]}]]]
+    } else {
+      set last [lindex [get_property $end points] end]
+      puts $report [list $interface $name clock_to_output_min $clock [format %.2f [get_property $last arrival]]]
+    }
   }
 }
 foreach port [get_ports *] {

@@ -76,19 +76,27 @@ close $figures
 lassign [compare_names $lef_pins $netlist_pins] only_lef only_netlist count
 check {$count == 0} "LEF pins against netlist ports, only in LEF $only_lef, only in netlist $only_netlist"
 
-# timing model
-read_liberty $views/mgc_$corner.lib
-set cell [get_lib_cells -quiet mgc_$corner/mgc]
-check {[llength $cell] == 1} "Liberty cell mgc in library mgc_$corner"
-if {[llength $cell] != 1} {
-  exit 1
+# timing models
+# The chip reads the max library for setup and the min library for hold, as
+# this top does, and both must hold the same cell.
+read_liberty -max $views/mgc_${corner}_max.lib
+read_liberty -min $views/mgc_${corner}_min.lib
+foreach delay {max min} {
+  set library mgc_${corner}_$delay
+  set cell [get_lib_cells -quiet $library/mgc]
+  check {[llength $cell] == 1} "Liberty cell mgc in library $library"
+  if {[llength $cell] != 1} {
+    exit 1
+  }
+  set area [get_property $cell area]
+  check {abs($area - $width * $height) < 0.01} [format "$library area %.3f um2, LEF %.3f um2" $area [expr {$width * $height}]]
+  dict set library_pins $delay [lsort [lmap pin [get_lib_pins $library/mgc/*] {get_name $pin}]]
 }
-set area [get_property $cell area]
-check {abs($area - $width * $height) < 0.01} [format "Liberty area %.3f um2, LEF %.3f um2" $area [expr {$width * $height}]]
+check {[dict get $library_pins max] eq [dict get $library_pins min]} "pins of the max and min libraries alike"
 
 set buses {}
 set lib_pins {}
-foreach pin [get_lib_pins mgc_$corner/mgc/*] {
+foreach pin [get_lib_pins mgc_${corner}_max/mgc/*] {
   set name [get_name $pin]
   if {[regexp {^(.+)\[([0-9]+)\]$} $name -> bus bit]} {
     dict lappend buses $bus $bit
@@ -156,27 +164,29 @@ foreach row $rows {
   lassign $row interface name kind clock
   if {$kind eq "setup"} {
     set_input_delay 0 -clock $clock [get_ports $name]
-  } elseif {$kind eq "clock_to_output"} {
+  } elseif {$kind eq "clock_to_output_max"} {
     set_output_delay 0 -clock $clock [get_ports $name]
   }
 }
 
 # A model figure differs from the flat one, which carries the OCV derates, by
-# the interpolation of its tables and, at an output, by the block's own wire
-# to the pin, which the model's load axis leaves out.
+# the interpolation of its tables. The latest clock-to-output comes from the
+# max library and the earliest from the min library.
 set tolerance 5.0
 set outside {}
-puts [format "%-9s %-15s %-15s %9s %9s %7s" interface port figure model flat diff]
+puts [format "%-9s %-15s %-19s %9s %9s %7s" interface port figure model flat diff]
 foreach row $rows {
   lassign $row interface name kind clock flat
   set port [get_ports $name]
   switch $kind {
     setup {set ends [find_timing_paths -from $port -path_delay max]}
     hold {set ends [find_timing_paths -from $port -path_delay min]}
-    default {set ends [find_timing_paths -to $port -path_delay max]}
+    clock_to_output_max {set ends [find_timing_paths -to $port -path_delay max]}
+    clock_to_output_min {set ends [find_timing_paths -to $port -path_delay min]}
+    default {set ends {}}
   }
   if {![llength $ends]} {
-    puts [format "%-9s %-15s %-15s %9s %9.1f" $interface $name $kind none $flat]
+    puts [format "%-9s %-15s %-19s %9s %9.1f" $interface $name $kind none $flat]
     lappend outside $name
     continue
   }
@@ -189,7 +199,7 @@ foreach row $rows {
     set model [get_property [lindex [get_property $end points] end] arrival]
   }
   set difference [expr {$model - $flat}]
-  puts [format "%-9s %-15s %-15s %9.1f %9.1f %7.1f" $interface $name $kind $model $flat $difference]
+  puts [format "%-9s %-15s %-19s %9.1f %9.1f %7.1f" $interface $name $kind $model $flat $difference]
   if {abs($difference) > $tolerance} {
     lappend outside $name
   }

@@ -132,6 +132,43 @@ if {$first_round} {
   repair_timing -setup -setup_margin 10 -sequence "sizeup,swap" -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -max_passes 20
   unset_dont_touch [get_cells *]
+
+  # The new cones start on release nets whose own paths can be close to the
+  # limit. Cells on the worst clk path to each new or changed register that
+  # still misses take the SLVT flavor of their master, which has the same
+  # footprint, so no start cell moves. Registers keep theirs, so the clock
+  # tree's sinks stay as they are. The flow constraints also time rst_n
+  # through the test-mode reset select, which no mode of the sign-off times,
+  # and those paths are left alone.
+  set data_pins {}
+  foreach name [concat $eco_new_flops $eco_changed_flops] {
+    lappend data_pins [get_pins -of_objects [get_cells $name] -filter "name==D"]
+  }
+  set flavor_swaps 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set swapped 0
+    foreach pin $data_pins {
+      foreach end [find_timing_paths -to $pin -path_delay max -path_group clk -group_path_count 1] {
+        if {[get_property $end slack] >= 10.0} {
+          continue
+        }
+        foreach point [get_property $end points] {
+          set cell [get_cells -quiet -of_objects [get_property $point pin]]
+          if {$cell eq "" || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $cell ref_name] -> stem]
+              || [regexp {^(SDF|DFF|DLL|ICG|TAP|FILL|DECAP)} [get_property $cell ref_name]]} {
+            continue
+          }
+          replace_cell $cell ${stem}SL
+          incr swapped
+        }
+      }
+    }
+    if {!$swapped} {
+      break
+    }
+    incr flavor_swaps $swapped
+    estimate_parasitics -placement
+  }
   set repaired {}
   foreach inst [$block getInsts] {
     if {![dict exists $placed [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
@@ -142,7 +179,7 @@ if {$first_round} {
   set fillers [clear_fillers $repaired $halo]
   place_new $new_cells
   check_placement
-  utl::info FLW 1110 "Setup repair of the new logic: [llength $repaired] buffers added, $fillers more fillers cleared."
+  utl::info FLW 1110 "Setup repair of the new logic: [llength $repaired] buffers added, $flavor_swaps cells on the worst paths made SLVT, $fillers more fillers cleared."
 
   # timing of the touched endpoints
   estimate_parasitics -placement

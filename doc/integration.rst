@@ -123,9 +123,9 @@ M2 and M5 to M9, all over its whole outline.
 
 The chip may therefore route nothing over the block on M1 to M9. Its only
 wiring inside the outline is the process monitor's, on M1 to M4 in the
-keep-out and in the obstructed strips beside it. The abstract LEF blocks M1
-to M9 over the whole outline, the keep-out included, so it does not yet show
-the opening below M5 (see Hand-off views).
+keep-out and in the obstructed strips beside it. The abstract LEF leaves that
+region open on M1 to M4 and obstructs the rest of the outline on every layer
+(see Hand-off views).
 
 Clocks
 ------
@@ -715,7 +715,8 @@ after the level ``mgc``. The slow corner is SS (0.63 V, 100 C) and the fast
 corner FF (0.77 V, 0 C) of the cell Liberty, with the macros' typical views at
 both. Both corners are extracted with the platform's one set of OpenRCX
 rules, so they differ only in the cell Liberty. Each corner's Liberty is
-written from the ``func`` constraints and that corner's SPEF.
+written from the ``func`` constraints and that corner's SPEF, as a maximum
+and a minimum library.
 
 .. list-table::
    :header-rows: 1
@@ -730,12 +731,15 @@ written from the ``func`` constraints and that corner's SPEF.
    * - LEF
      - ``mgc.lef``
      - abstract with pins and supply pins. Every layer that holds a shape of
-       the block is one obstruction over the whole outline, the keep-out
-       included.
+       the block is obstructed over the whole outline, except M1 to M4 over
+       the keep-out and its strips to the north and east die edges (x 168.396
+       to 200.556 um, y 288.600 to 320.760 um)
    * - Liberty
-     - ``mgc_slow.lib``, ``mgc_fast.lib``
-     - timing model of the ports in the ``func`` mode, with the input drivers
-       left to the chip
+     - ``mgc_slow_max.lib``, ``mgc_slow_min.lib``, ``mgc_fast_max.lib``,
+       ``mgc_fast_min.lib``
+     - timing model of the ports in the ``func`` mode with the block's 5% OCV,
+       with the input drivers left to the chip. The chip reads the max library
+       of a corner for setup and the min library for hold
    * - Netlist
      - ``mgc.v``
      - final netlist with the chains stitched, taps, fill and decaps left out
@@ -752,35 +756,45 @@ written from the ``func`` constraints and that corner's SPEF.
      - ``mgc_chains.txt``
      - the chain description, as written at global placement
 
-The views have limits that the chip must know. The Liberty covers the ``func``
-mode only, so the test modes must be timed flat from the netlist, the SPEF and
-the mode constraints. The LEF blocks the keep-out on every layer, although
-the chip may route into it below M5. The SDC files in the views need nothing
-of the build machine, but the mode files in ``constraints/`` still take the
-mean arrival from the sign-off environment. The chain description in the views
-comes from the globally placed database, and the scan shift simulation reads
-the same description and checks it against the final netlist.
+The Liberty carries the block's own sign-off timing at 5% OCV, so the chip
+must not derate the ``mgc`` instance again, but applies its own clock
+uncertainty. The timer's model writer sets the derates aside, so
+``flow/views_model.tcl`` moves each arc to the derated flat figure: input
+setup and hold arcs by the derated slack at the port, clock tree path arcs to
+the early and late derated insertion delay, and clock-to-output to the latest
+derated arrival at the port in the max library and the earliest in the min
+library, at the constraints' 5 fF load.
 
-The read-back of the views on run 15's clock tree database found these
-limits of the Liberty model:
+The views have limits that the chip must know:
 
-- It has no OCV derates, because the timer's model writer sets them aside.
-  Flat timing with the derates of the constraints was 12.3 to 35.4 ps larger
-  at the compared ports.
-- Its clock-to-output on ``clk`` holds the block's insertion delay in clock
-  tree path arcs, which count only on a propagated clock. A chip that times
-  the model with ideal clocks loses the insertion delay.
-- Its output arcs leave out the wire from an output buffer to its pin
-  (``lkp2_data[95]`` 4.7 ps at SS and 5.6 ps at FF below flat timing, with
-  its buffer 73 um from the pin).
+- The Liberty covers the ``func`` mode only, so the test modes must be timed
+  flat from the netlist, the SPEF and the mode constraints.
+- Clock-to-output is exact at 5 fF. The tables keep the slope of the output
+  buffer alone and leave out the block's wire to the pin, so away from that
+  load they can be optimistic, up to about 15 ps for setup at 20 fF and 3.6
+  ps for hold at 1 fF at ``lkp2_data[95]`` (SS, on the clock tree database
+  of the release rebuild with placement parasitics). The output slew leaves
+  out the wire too.
 - Its area is the die's 64,330.3 um2, and the supply pins are in the LEF and
   not in the model or the netlist.
+- The SDC files in the views need nothing of the build machine, but the mode
+  files in ``constraints/`` still take the mean arrival from the sign-off
+  environment. The chain description in the views comes from the globally
+  placed database, and the scan shift simulation reads the same description
+  and checks it against the final netlist.
 
-Run 15 then wrote the views from its final database with ``make views``, and
-``make views-check`` passed at both corners, the Liberty within 5 ps of flat
-timing at all 33 ports and the GDS labels on their LEF pins. Run 26's views
-passed the same read-back at both corners, the Liberty within 3.7 ps of flat
-timing at every compared port.
+``make views-check`` reads the views back: the LEF against the die, the
+netlist and the Liberty; the LEF's opening on M1 to M4 against the region
+that the keep-out check checks, with no opening above M4; each mode's SDC
+against the netlist; both libraries of each corner, read with
+``read_liberty -max`` and ``-min`` as a chip does, against derated flat
+timing of the netlist with the same SPEF and SDC within 5 ps, setup and
+maximum clock-to-output on the max library and hold and minimum
+clock-to-output on the min library; and the GDS labels against the LEF pins.
+The libraries were written and read back this way on the clock tree database
+of a release 1.1 rebuild with placement parasitics (run 31), every compared
+figure within 0.05 ps at both corners; the views of a final database have not
+yet been written with these scripts.
 
 Release 1.2
 -----------

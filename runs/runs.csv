@@ -36,3 +36,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 28_release_1_1_clean_checkout,6c46215,GDS and make signoff,10.0,0,0.56,0 (global route),0 (patch route),18079.9,128781,make signoff of release 1.1 from a clean checkout into an empty build in one uninterrupted session on 8 threads with the locked limits beside it: SIGNOFF PASS with 28 checks passed (lock 2 of 2); flow 274 min; whole run 5 h 55 min peak 28.8 GB; --record left runs/signoff.csv unchanged so every recorded figure equals run 26 and the figures of this row are run 26's; clock report as run 26 (clk 341.2 to 416.8 ps at SS skew 75.6 ps); scan shift BIST four-state macro power floorplan and keep-out checks passed; power 77.61 mW (estimate)
 29_eco_slot_peak,6c46215 (patched copy: eco/ at 5d07060),ECO stage trials on the intermediate databases of a release 1.1 rebuild,,,,,,,,make flow-final of a clean clone of 6c46215 on 8 threads as the ECO start; ECO trials beside it: 13 changed registers (7 changed and 6 new); 162 gates copied and 47 removed; chains 636 to 640 with the expected description equal to the one written from the edited database; on the routed database 2613 fillers cleared; new endpoints hold 16.1 ps or more at FF on estimates after one delay cell; frozen probe 169 added 47 removed 0 moved; 112 of 281 changed nets cleared; detailed route stopped in its first iteration (0 violations at 10%) by the out-of-memory killer beside the release ECO stage; on the final database the same edits (162 gates and 6 flops added; 47 removed; 112 of 281 nets cleared) and the stage still in the router pin access when the work landed
 30_write_queue_depth_2,release 1.1 RTL with WQ_DEPTH_DEFAULT 2 in a copy,bench workload run only,,,,,,,,workload at write queue depth 2: 3.374 response and 0.904 egress beats a cycle (3.482 and 0.910 at depth 3); the other runs coverage and mutants not tried at depth 2
+31_release_1_2_request_stream,release 1.1 RTL with eco/ patches (mend and SLOT_PEAK),ECO stage trials on the global route database of a release 1.1 rebuild,,,,,,,,request-stream mend: 12 of 12 bench runs fail on the unmended RTL and pass with the mend (3.558 and 0.913 beats a cycle); ECO edits 163 gates and 6 flops added 22 shared 47 removed 22 cells made SLVT; worst clk path to req_tready and header_ok +7.1 ps on estimates (first trial -282.3 ps with 325 copied gates); final database not reached in the session

@@ -9,86 +9,54 @@ gating, March C- memory BIST and an IEEE 1149.1 TAP.
 
 <img src="runs/25_final.png" width="220" alt="final layout of runs 25 and 26 without fill cells: the header store and the eight banks in two rows, the keep-out at the northeast corner">
 
-Release 1.1 is **signed off**: `make signoff` on run 26's database gave SIGNOFF PASS with all 27 applicable
-checks passed, and the project's own checks passed (runs/26_capture_clock_hold.rst, Second sign-off). The
-project's own clock targets of about 350 ps insertion and 50 ps skew at SS are missed, and stand in
-`signoff/pending` with their figures. Release 1.2, which adds one register as an ECO, is not signed off
-(see Release 1.2 below).
+Release 1.1 is **signed off**: `make signoff` of commit b5ee70c gave SIGNOFF PASS with all 27 applicable
+checks passed and the project's own checks passed (runs/26_capture_clock_hold.rst), and `signoff run
+signoff/mgc.toml --release` on that database passed with 28 checks, the recorded figures included. A clean
+checkout of commit 6c46215 rebuilt it in one `make signoff` on 8 threads in 5 h 55 min and signed off again
+with every recorded figure equal (runs/28_release_1_1_clean_checkout.rst). Release 1.0 handed over run 18's
+database, whose release run failed on the items then open.
 
-Run 26 is `make signoff` of commit b5ee70c on run 25's build, which `make signoff` built from a clean
-checkout and an empty build folder (resumed once across sessions, with the same stage keys), from synthesis
-through the clock structure, detailed route, the ECO stage, the patch stage and the threshold-voltage stage
-to GDS (runs/25_clean_checkout.rst, runs/26_capture_clock_hold.rst). Only
-the threshold-voltage stage ran again, with the one change that run 25's sign-off asked for: a hold miss
-that the stage's rounds can't mend gets its capture register's gate copy one flavor faster. Every check of
-the sign-off command then passed, with setup +10.0 ps at SS, hold +0.56 ps at FF, clock-pin slew 57.2 ps at
-TT, no pin over the slew limit and static drop 1.59% and 1.64% against 2.4% (estimates, because the SRAMs
-have typical views only). That first run still printed SIGNOFF FAIL, because the clone's pending list held
-three rows under which nothing failed any more. With them removed, the second run on the same database
-printed SIGNOFF PASS. Scan shift through every chain, BIST on all thirteen macros, the four-state check and
-the floorplan, keep-out and macro power checks passed on the final netlist in both runs.
-
-Release 1.1 hands over run 26's database. `signoff run signoff/mgc.toml --release` on it gave SIGNOFF
-PASS with 28 checks passed, the recorded figures included (runs/26_capture_clock_hold.rst, Release run).
-The hand-off views are built from it and read back at both corners (the model within 3.7 ps of flat timing
-at 33 ports), and doc/deliverables.rst says what was run and what was not for each deliverable. Run 28 then
-rebuilt release 1.1 from a clean checkout of commit 6c46215 in one uninterrupted `make signoff` on 8 threads
-(5 h 55 min), and it signed off again with SIGNOFF PASS, 28 checks passed and every recorded figure equal to
-run 26's. Release 1.0 handed over run 18's database, whose release run failed on the items then open.
+Since that sign-off the configuration averages power and drop over the workload's steady window, with the
+macro charges derived again on that window, and the hand-off views carry the 5% OCV and open the keep-out
+below M5. Release 1.1 has not been signed off again with these changes. The project's own clock targets of about 350 ps insertion and 50 ps skew at SS are
+missed by four attempts (clock structure, leaf balance, leaf drivers sized by load, leaf driver flavors)
+and stand in `signoff/pending`: `clk` registers see 341.2 to 416.8 ps at SS (mean 392.5 ps, skew 75.6 ps).
+The trunk sets most of the mean, and lightly loaded leaf buffers (earliest) against fully loaded RVT gate
+copies in the bank channels (latest) set the spread (runs/25_clean_checkout.rst, Clock report).
 
 ## Release 1.2
 
 Release 1.2 adds the read-only register `SLOT_PEAK` at 0x01C, the most slots held at once since the core
-reset or the last write to it, and moves `ID` to 0x4D474302 (doc/interface.rst, Registers). Nothing changes
-at the pins. It is made as an ECO on release 1.1's final database (doc/plan.rst, Release 1.2): the RTL,
-testbench, model and scripts of release 1.1 stay as they are, so `make flow-final` still rebuilds release
-1.1's database from this checkout (its stage keys equal those of commit 6c46215), and the change is the
-four patches in `eco/`, which `make` applies to a copy in `build/eco/src`, with the ECO stage
-(`flow/eco.mk`: `flow/eco_registers.py`, `flow/eco_netlist.py`, `flow/eco_functional.tcl`) writing into
-`build/eco` and its own sign-off configuration `signoff/mgc_eco.toml` (name `mgc-eco`) with the release's
-limits, a `[frozen]` table against release 1.1's final database and the goals of at most 500 cells added,
-no start cell moved and at most 2,000 nets rerouted. `make signoff` runs the ECO and its sign-off after
-release 1.1's. The register and the ECO plan were reviewed before the patch was written (findings V1 to V8
-in doc/design_review.rst).
+reset or the last write to it, moves `ID` to 0x4D474302, and mends the request stream: `req_tready` is
+decided for a header beat at its handshake, so a header is held off while `CTRL.enable` is 0, no slot is
+free or the previous request is still being split, and a request whose header was accepted is taken to its
+end (doc/interface.rst, Request stream and Registers). Nothing changes at the pins.
 
-**Release 1.2 is not signed off, and the ECO stage has not yet routed on release 1.1's final database.**
-What has been run (runs/29_eco_slot_peak.rst):
+It is made as an ECO on release 1.1's final database (doc/plan.rst, Release 1.2). The RTL, testbench, model
+and scripts of release 1.1 stay as they are, so `make flow-final` still rebuilds release 1.1's database from
+this checkout (its stage keys equal those of commit 6c46215). The change is the patches in `eco/`
+(`slot_peak_rtl.patch`, `req_ready_rtl.patch`, `slot_peak_model.patch`, `release_1_2_tb.patch`,
+`release_1_2_design.patch`), which `make` applies to a copy in `build/eco/src`. The ECO stage
+(`flow/eco.mk`) synthesizes the copy with the release's settings, finds the registers whose next state
+changes by equivalence of the two RTL versions (`flow/eco_registers.py`), copies their new data cones into
+the database, reusing the release's next-state nets that the patch marks and any release gate of the same
+function and inputs, and sweeps the dead gates (`flow/eco_netlist.py`), then places, sizes, repairs hold,
+routes and fills only the new logic (`flow/eco_functional.tcl`) into `build/eco`. `signoff/mgc_eco.toml`
+(name `mgc-eco`) holds the release's limits, a `[frozen]` table against release 1.1's final database and
+the goals of at most 500 cells added, no start cell moved and at most 2,000 nets rerouted. `make signoff`
+runs the ECO and its sign-off after release 1.1's.
+
+**Release 1.2 is not signed off, and the ECO stage has not yet run on release 1.1's final database.** What
+has been run:
 
 | Item | Result | Run |
 |---|---|---|
-| Patched bench, coverage, mutants (`make eco-function`) | 12 runs pass, `+test=slot_peak` included; 99.72% lines, 99.65% branches; 30 of 30 and 19 of 20 mutants (survivor 93 as in release 1.1) | commit 5d07060 |
-| `+test=slot_peak` on release 1.1's RTL | fails, as it must (0x01C ends with `pslverr`) | commit 5d07060 |
-| Changed registers | `read_data_c[5:0]`, `error_c` and the six new `slot_peak` flops | run 29 |
-| Cells added and removed by the edits | 162 gates and 6 flops added, 47 gates removed | run 29 |
-| Frozen comparison, clock tree database before and after the edits | 169 added, 47 removed, 0 resized, 0 moved | run 29 |
-| Scan chains after the edits | 636 to 640 flops; the expected description equals the one written from the edited database | run 29 |
-| New endpoints on placement estimates, routed database | hold 16.1 ps or more at FF after one delay cell | run 29 |
-| Nets whose wires the ECO clears | 112 of 281 nets with changed pins | run 29 |
-| Edits on release 1.1's final database | the same 162 gates and 6 flops added, 47 gates removed; new endpoints at 16.1 ps or more of hold at FF on estimates | run 29 |
-| Detailed route, final stage, sign-off of the ECO | not run | |
-
-Setup missed in four attempts before it closed: the ECO stage on global-route estimates (run 15, -137.0
-ps), the tracker's pair flops (run 16, placed -100.7 to -24.8 ps), the ECO stage on extracted parasitics
-with a full reroute (run 18, -71.8 ps), and a packer change that placed at -162.4 ps and is not merged
-(run 19). The patch stage (run 20) took it to -41.0 ps, and the threshold-voltage stage (run 23) moved
-cells on the failing paths to a faster flavor of the same footprint, which needs no route. Run 24 added
-leaf clock driver flavors for clock-pin slew and port offsets, and run 25 the scan stitch that begins a
-chain holding both clock domains on `clk` flops (commit 299b8a6) and the patch stage's stronger drivers
-for nets near the slew limit (commit f8622a4). Run 26 moved the capture gate copy of the last hold miss
-one flavor faster (commit b5ee70c). SLVT stays at 7.8% of the cells.
-
-The `clk` insertion and skew targets of the project (about 350 ps and 50 ps at SS) were missed by the
-clock structure (run 13), the leaf balance (run 16), leaf drivers sized by load (run 21) and leaf driver
-flavors (runs 24 and 25). Runs 25 and 26 read 341.2 to 416.8 ps at SS (mean 392.5 ps, skew 75.6 ps). The trunk
-sets most of the mean, and lightly loaded leaf buffers (earliest) and fully loaded RVT gate copies in the
-bank channels (latest) set the spread (runs/25_clean_checkout.rst, Clock report).
-
-The patch stage takes the tree builder's dummy loads off the register clock nets, upsizes or splits the
-leaf clock drivers whose registers see too much slew, times the shift-mode hold paths between `pclk` and
-`clk`, and repairs slew, setup and hold with one more full detailed route (runs/20_eco_patch.rst). A trim
-stage meant to mend the last slew pins and the early lookup register with an incremental route stopped
-on DRT-1231 at an unchanged pin, and its full reroute stayed at 2,745 violations, so it is not merged
-(runs/22_eco_trim.rst).
+| Patched bench, coverage, mutants (`make eco-function`) | 12 runs pass, `+test=slot_peak` and the request-stream cases of `+test=header_hold` included; 99.72% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants (survivor 93 as in release 1.1) | run 31 |
+| Request-stream cases on release 1.1's RTL with the SLOT_PEAK patch | every one of the 12 runs fails at the check that `req_tready` stays high from an accepted header to its `tlast` | run 31 |
+| Sustained rates with the mend | 3.558 response and 0.913 egress beats a cycle (release 1.1: 3.482 and 0.910) | run 31 |
+| Changed registers | `req_tready`, `header_ok`, `read_data_c[5:0]`, `error_c` and six new `slot_peak` flops; the two release next states proved equal to the nets that the patch marks | run 31 |
+| ECO edits on the release rebuild's global route database | 163 gates and 6 flops added, 22 release gates shared, 47 gates removed, 22 cells made SLVT; chains 636 to 640; worst clk path to `req_tready` and `header_ok` +7.1 ps and `slot_peak` inputs +41.9 ps or more on placement estimates | run 31 |
+| Detailed route, final stage, sign-off of the ECO on the final database | not run | |
 
 ## RTL freeze
 
@@ -173,8 +141,8 @@ keep-out, pin sides, macro orientation, scan flops and routing layers), and
 | `make flow-final` | the flow through clock tree, routing, the ECO stage, its patch stage and the threshold-voltage stage, fill and GDS |
 | `make scan-sim`, `make bist-sim`, `make four-state-sim` | the project's own netlist simulations on the final database |
 | `make clock-report` | insertion delay, skew and interface spread for each mode and corner (`scripts/clock_report.tcl`) |
-| `make views` | hand-off views of the final database in `build/views`: GDS, LEF, netlist, SPEF and Liberty at each corner, an SDC for each mode written by the timer with the budgets as numbers and no driving cells, and the chain description, then runs `make views-check` |
-| `make views-check` | reads the views back: LEF size and pins against the outline, the netlist and the Liberty, each mode's SDC against the netlist, the Liberty's setup and clock-to-output at 33 ports against flat timing with the same SPEF and SDC (within 5 ps), and the GDS top cell and pin labels against the LEF |
+| `make views` | hand-off views of the final database in `build/views`: GDS, LEF (open on M1 to M4 over the keep-out), netlist, SPEF, a max and a min Liberty at each corner with the 5% OCV, an SDC for each mode written by the timer with the budgets as numbers and no driving cells, and the chain description, then runs `make views-check` |
+| `make views-check` | reads the views back: LEF size, pins and keep-out opening against the outline, the keep-out check's region, the netlist and the Liberty, each mode's SDC against the netlist, both libraries of each corner against derated flat timing with the same SPEF and SDC (within 5 ps), and the GDS top cell and pin labels against the LEF |
 | `make signoff` | the whole flow, `signoff run signoff/mgc.toml` and the project's own checks, then the same for release 1.2 (`make eco-signoff`); hours, outside CI |
 | `make eco-src`, `make eco-synth` | release 1.2's patched copy of the sources in `build/eco/src`, and its synthesis with the release's settings |
 | `make eco-function` | bench, coverage and mutants of the patched copy through the sign-off command (`signoff/mgc_eco.toml`) |

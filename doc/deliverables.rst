@@ -77,13 +77,19 @@ macros rests on their typical-only views, so it is an estimate.
    * - Hand-off views
      - ``make views`` and ``make views-check``, in ``build/views/``
      - 26
-     - Read back at both corners. The LEF matches the die and its 2,354
-       signal pins, the Liberty's area and pins match the LEF, the Liberty
-       lies within 3.7 ps of flat timing at all 33 compared ports, and the
-       GDS carries its 2,356 pin labels on their LEF pin shapes.
-     - The Liberty covers the ``func`` mode only and has no OCV derates
-       (flat timing with them is 9.1 to 34.9 ps slower). Macro timing and
-       power are estimates from typical-only views.
+     - Read back at both corners on run 26's views. The LEF matches the die
+       and its 2,354 signal pins, the Liberty's area and pins match the LEF,
+       and the GDS carries its 2,356 pin labels on their LEF pin shapes. The
+       scripts now write a max and a min Liberty per corner with the 5% OCV
+       and open the LEF over the keep-out below M5; on the clock tree
+       database of a release 1.1 rebuild (run 31) both libraries lay within
+       0.05 ps of derated flat timing at 66 figures a corner, and the LEF's
+       opening matched the keep-out check's region.
+     - Run 26's views hold a single Liberty without OCV derates. The new
+       scripts have not yet written the views of a final database. The
+       Liberty covers the ``func`` mode only, and its clock-to-output is
+       exact at 5 fF only. Macro timing and power are estimates from
+       typical-only views.
    * - Integration notes
      - ``doc/integration.rst``
      - 26
@@ -123,7 +129,8 @@ timing and power come from typical-only views. The latest figures:
    * - Port register offset from the ``clk`` mean, SS
      - 38.6 ps
      - 44.4 ps
-   * - Static drop, ``VDD`` and ``VSS`` at 77.6 mW (estimates)
+   * - Static drop, ``VDD`` and ``VSS`` at 77.6 mW averaged over the whole
+       workload run (estimates; the steady window is not yet measured)
      - 1.59% and 1.64%
      - 2.4%
    * - ``clk`` insertion and skew at SS (project targets, not sign-off

@@ -316,16 +316,18 @@ holds none, and the block gives each channel exactly six pulses, in the first
 six cycles after the core leaves reset. From then on the block returns one
 credit for every beat, with a pulse in the cycle after the beat leaves its
 buffer, whether the beat is stored or dropped. A beat that leaves during the
-six initial pulses adds one pulse at their end. A checker can therefore require that the pulses since the
-last reset never exceed the beats received plus six, and that they equal it
-once the channel has been idle for a few cycles.
+six initial pulses adds one pulse at their end. A checker can therefore
+require that the pulses since the last reset never exceed the beats received
+plus six, and that they equal it once the channel has been idle for a few
+cycles.
 
 Beats that break the burst rules are handled as follows. A beat of a hit at or
 beyond ceil(L/16) beats, which includes the single beat of a zero-length hit,
 and every beat after the first of a miss or an error are dropped without a
 count and never written, unless the slot has timed out since the burst's
-first beat, when they are stray. A hit burst shorter than ceil(L/16) beats leaves its
-last lines unwritten, and their bytes are undefined in the response. The tag
+first beat, when they are stray. A hit burst shorter than ceil(L/16) beats
+leaves its last lines unwritten, and their bytes are undefined in the
+response. The tag
 of a continuation beat is not compared with that of its first beat. Beats
 received while the core is in reset are ignored. Which
 beats are stray, and so counted in ``STRAY_COUNT``, and which are dropped as
@@ -1014,9 +1016,8 @@ or the order is free and a checker must accept any order.
        above it lifts the quarantine at once.
    * - ``CTRL``
      - Enable cleared while a request is arriving
-     - The request is taken to its end, and the next header beat waits. A
-       header beat presented from the second ``clk`` cycle after the one in
-       which the core performs the write waits, and a request whose header was
+     - A header beat presented from the second ``clk`` cycle after the one in
+       which the core performs the write waits. A request whose header was
        accepted earlier is taken to its end. Setting enable acts with the same
        latency, so ``req_tready`` can rise at a waiting header from the second
        cycle after the write.

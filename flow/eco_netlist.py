@@ -298,10 +298,13 @@ def net_anchor(name):
 
 
 # Each new cell sits at the mean of the cells that it connects to: the
-# drivers of its inputs in the database, the registers that it feeds, and
-# its new neighbours, which move in turn.
+# drivers of its inputs in the database and its new neighbours, which move
+# in turn. A gate that drives a changed register's data pin sits at that
+# register, so that the release's driver of the old data net keeps its
+# wire and the new gates add no long one behind it.
 neighbours = {cell: [] for cell in list(new_cells) + new_flops}
 fixed = {cell: [] for cell in neighbours}
+pinned = {}
 feeds = {cells[flop][1]["D"]: centre(inst) for flop, inst in changed_flops}
 for cell in neighbours:
     master, pins = cells[cell]
@@ -311,6 +314,7 @@ for cell in neighbours:
         if is_output(master, pin_name):
             if net in feeds:
                 fixed[cell].append(feeds[net])
+                pinned[cell] = feeds[net]
             continue
         reference = cone_of.get(net)
         if reference is None:
@@ -324,9 +328,11 @@ anchors = [point for points in fixed.values() for point in points]
 if not anchors:
     fail("no placed cell anchors the new logic")
 start = (sum(p[0] for p in anchors) / len(anchors), sum(p[1] for p in anchors) / len(anchors))
-position = {cell: start for cell in neighbours}
+position = {cell: pinned.get(cell, start) for cell in neighbours}
 for round_number in range(50):
     for cell in neighbours:
+        if cell in pinned:
+            continue
         points = fixed[cell] + [position[other] for other in neighbours[cell]]
         if points:
             position[cell] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))

@@ -119,6 +119,21 @@ Four changes followed, each tried in turn:
      - +41.9 to +45.5 ps
      - +7.1 ps
 
+The worst clk path of the last step still ended in a long wire from the new
+gates to ``req_tready``: the gate that drives the register's data pin sat at
+the mean of its neighbours, among them the request port's buffers at the west
+edge, and its wire added 26.7 ps and a 91.8 ps slew at the data pin. A gate
+that drives a changed register's data pin now sits at that register, so that
+the release's driver of the old data net keeps its wire. On the database after
+the release's own ECO stage (``5_5_eco_clock``, estimates, SS), which is
+closer to the final one, the worst clk path to ``req_tready`` and
+``header_ok`` went from -4.8 ps with 17 cells made SLVT to +37.7 ps with 9,
+and the ``slot_peak`` data inputs stayed at +46.4 ps or more::
+
+   [INFO FLW-1110] Setup repair of the new logic: 0 buffers added, 9 cells on the worst paths made SLVT, 0 more fillers cleared.
+   -1231.7   data arrival time
+      37.7   slack (MET)
+
 The mend itself costs 8 gates; the rest is SLOT_PEAK's, whose 47 removed
 gates are those listed under the frozen exceptions. The flow constraints also
 time ``rst_n`` through the test-mode reset select into both registers (-277.3

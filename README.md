@@ -55,7 +55,7 @@ has been run:
 | Request-stream cases on release 1.1's RTL with the SLOT_PEAK patch | every one of the 12 runs fails at the check that `req_tready` stays high from an accepted header to its `tlast` | run 31 |
 | Sustained rates with the mend | 3.558 response and 0.913 egress beats a cycle (release 1.1: 3.482 and 0.910) | run 31 |
 | Changed registers | `req_tready`, `header_ok`, `read_data_c[5:0]`, `error_c` and six new `slot_peak` flops; the two release next states proved equal to the nets that the patch marks | run 31 |
-| ECO edits on the release rebuild's global route database | 163 gates and 6 flops added, 22 release gates shared, 47 gates removed, 22 cells made SLVT; chains 636 to 640; worst clk path to `req_tready` and `header_ok` +7.1 ps and `slot_peak` inputs +41.9 ps or more on placement estimates | run 31 |
+| ECO edits on the release rebuild's database after its ECO stage | 163 gates and 6 flops added, 22 release gates shared, 47 gates removed, 9 cells made SLVT; chains 636 to 640; worst clk path to `req_tready` and `header_ok` +37.7 ps and `slot_peak` inputs +46.4 ps or more on placement estimates | run 31 |
 | Detailed route, final stage, sign-off of the ECO on the final database | not run | |
 
 ## RTL freeze

@@ -128,7 +128,7 @@ eco-netlist-sims: eco-flow
 eco-signoff: eco-flow
 	status=0; \
 	$(MAKE) --output-sync=target -j2 eco-signoff-run eco-netlist-sims || status=1; \
-	python3 scripts/check_macro_power.py $(ECO_SIGNOFF_OUT)/power/instances.tsv || status=1; \
+	python3 scripts/check_macro_power.py $(ECO_SIGNOFF_OUT)/power/instances.tsv --config signoff/mgc_eco.toml || status=1; \
 	FLOORPLAN_DB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_DB=$(ECO_DB) FINAL=1 \
 	  CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	DATABASE=$(ECO_DB) openroad -python -exit scripts/check_keepout.py || status=1; \

@@ -82,9 +82,10 @@ macros rests on their typical-only views, so it is an estimate.
        and the GDS carries its 2,356 pin labels on their LEF pin shapes. The
        scripts now write a max and a min Liberty per corner with the 5% OCV
        and open the LEF over the keep-out below M5; on the clock tree
-       database of a release 1.1 rebuild (run 31) both libraries lay within
-       0.05 ps of derated flat timing at 66 figures a corner, and the LEF's
-       opening matched the keep-out check's region.
+       database of a release 1.1 rebuild (run 31) and on the routed
+       database of run 32 both libraries lay within 0.05 ps of derated flat
+       timing at 66 figures a corner, and the LEF's opening matched the
+       keep-out check's region.
      - Run 26's views hold a single Liberty without OCV derates. The new
        scripts have not yet written the views of a final database. The
        Liberty covers the ``func`` mode only, and its clock-to-output is
@@ -130,8 +131,13 @@ timing and power come from typical-only views. The latest figures:
      - 38.6 ps
      - 44.4 ps
    * - Static drop, ``VDD`` and ``VSS`` at 77.6 mW averaged over the whole
-       workload run (estimates; the steady window is not yet measured)
+       workload run, run 26's final database (estimates)
      - 1.59% and 1.64%
+     - 2.4%
+   * - Static drop, ``VDD`` and ``VSS`` at 96.9 mW over the workload's
+       steady window, run 32's routed database ahead of the last stages
+       (estimates; no final database measured over the window)
+     - 1.98% and 2.03%
      - 2.4%
    * - ``clk`` insertion and skew at SS (project targets, not sign-off
        limits)

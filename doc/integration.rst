@@ -414,26 +414,31 @@ Workload power
 ~~~~~~~~~~~~~~
 
 The sign-off command takes the block's power from the testbench's sustained
-workload. Run 28's sign-off gave the figures below, the same total as run
-26's. The total includes 1.90 mW of leakage. The figures are estimates,
-because the macros have typical views only.
+workload, averaged over the window in which the bench measures its rates
+(response 16 to 56, 901.764 to 1544.676 ns of the run), so that the fill
+after reset and the drain of the last batches are left out. Run 32 gave the
+figures below on the routed database of a release 1.1 rebuild, ahead of the
+release's ECO, patch and threshold-voltage stages. The total includes
+1.87 mW of leakage. The figures are estimates, because the macros have
+typical views only. The whole workload run averaged 77.61 mW on run 28's
+final database.
 
-.. list-table:: Power on the workload, run 28 sign-off (estimates)
+.. list-table:: Power over the workload's steady window, run 32 (estimates)
    :header-rows: 1
    :widths: 40 20
 
    * - Group
      - Power (mW)
    * - clock
-     - 13.18
+     - 16.19
    * - sequential
-     - 14.03
+     - 19.67
    * - combinational
-     - 18.62
+     - 27.94
    * - macros
-     - 31.79
+     - 33.09
    * - total
-     - 77.61
+     - 96.89
 
 Drop share
 ~~~~~~~~~~
@@ -447,9 +452,10 @@ is the chip's share and adds to the block's. A chip that fed the block through
 a chip-level grid instead of bumps directly above it would add that grid's
 drop too, and must take it from its own share.
 
-Run 26's sign-off gave 1.59% on ``VDD`` and 1.64% on ``VSS`` at the
-workload's 77.6 mW, which is 1.99% and 2.05% at 1.25 times the power. These
-are estimates, because the macros have typical views only. The analysis
+Over the workload's steady window, run 32's routed database gave 1.98% on
+``VDD`` and 2.03% on ``VSS`` at 96.9 mW, which is 2.48% and 2.54% at 1.25
+times the power. These are estimates, because the macros have typical views
+only, and the final database has not yet been analysed over the window. The analysis
 covers the functional workload only, and neither scan shift nor BIST has been
 analysed.
 
@@ -497,6 +503,11 @@ analysed.
      - 1.64%
      - 1.99%
      - 2.05%
+   * - run 32, steady window, routed database, feed along each pad
+     - 1.98%
+     - 2.03%
+     - 2.48%
+     - 2.54%
    * - limit
      - 2.4%
      - 2.4%
@@ -855,8 +866,10 @@ project's own checks passed.
        TT against 60 ps, no capacitance violation, every port buffered
      - run 26 sign-off, met
    * - Static drop
-     - ``VDD`` 1.59%, ``VSS`` 1.64% at 77.6 mW against 2.4% (estimates)
-     - run 26 sign-off, met
+     - ``VDD`` 1.98%, ``VSS`` 2.03% at 96.9 mW over the steady window
+       against 2.4% (estimates), on the routed database ahead of the last
+       stages
+     - run 32, met on the routed database
    * - Final netlist against the RTL
      - proved, with 6 of 64,724 compare points resting on random simulation
      - run 26 sign-off

@@ -37,3 +37,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 29_eco_slot_peak,6c46215 (patched copy: eco/ at 5d07060),ECO stage trials on the intermediate databases of a release 1.1 rebuild,,,,,,,,make flow-final of a clean clone of 6c46215 on 8 threads as the ECO start; ECO trials beside it: 13 changed registers (7 changed and 6 new); 162 gates copied and 47 removed; chains 636 to 640 with the expected description equal to the one written from the edited database; on the routed database 2613 fillers cleared; new endpoints hold 16.1 ps or more at FF on estimates after one delay cell; frozen probe 169 added 47 removed 0 moved; 112 of 281 changed nets cleared; detailed route stopped in its first iteration (0 violations at 10%) by the out-of-memory killer beside the release ECO stage; on the final database the same edits (162 gates and 6 flops added; 47 removed; 112 of 281 nets cleared) and the stage still in the router pin access when the work landed
 30_write_queue_depth_2,release 1.1 RTL with WQ_DEPTH_DEFAULT 2 in a copy,bench workload run only,,,,,,,,workload at write queue depth 2: 3.374 response and 0.904 egress beats a cycle (3.482 and 0.910 at depth 3); the other runs coverage and mutants not tried at depth 2
 31_release_1_2_request_stream,release 1.1 RTL with eco/ patches (mend and SLOT_PEAK),ECO stage trials on the global route database of a release 1.1 rebuild,,,,,,,,request-stream mend: 12 of 12 bench runs fail on the unmended RTL and pass with the mend (3.558 and 0.913 beats a cycle); ECO edits 163 gates and 6 flops added 22 shared 47 removed 22 cells made SLVT; worst clk path to req_tready and header_ok +7.1 ps on estimates (first trial -282.3 ps with 325 copied gates); final database not reached in the session
+32_steady_window_power,6c46215 (stage keys of e3feb46),routed database (5_2_route) of a release 1.1 rebuild; power and drop only,,,,0 (global route),0 (detailed route),,,"make flow-final of a clean clone of e3feb46 on 8 threads; the final database was not reached in the session (ECO stage 5510 s, then the patch stage running); signoff --only power,ir on 5_2_route over the steady window 901.764 to 1544.676 ns: 96.89 mW (77.61 over the whole run in run 26), drop VDD 1.98% VSS 2.03% against 2.4% (2.48% and 2.54% at 1.25 times); macro_mw 0.0 for the register files refused by the command, then 0.38/0.18 and 0.40/0.20 mW, check_macro_power passes; views rehearsal on 5_2_route: both libraries within 5 ps of derated flat timing at 66 figures a corner, LEF opening check passed"

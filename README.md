@@ -18,7 +18,9 @@ database, whose release run failed on the items then open.
 
 Since that sign-off the configuration averages power and drop over the workload's steady window, and the
 hand-off views carry the 5% OCV and open the keep-out below M5. Release 1.1 has not been signed off again
-with these changes. The project's own clock targets of about 350 ps insertion and 50 ps skew at SS are
+with these changes. Over the window, the routed database of a release 1.1 rebuild, ahead of the release's
+last stages, draws 96.9 mW and drops 1.98% on `VDD` and 2.03% on `VSS` against 2.4%
+(runs/32_steady_window_power.rst). The project's own clock targets of about 350 ps insertion and 50 ps skew at SS are
 missed by four attempts (clock structure, leaf balance, leaf drivers sized by load, leaf driver flavors)
 and stand in `signoff/pending`: `clk` registers see 341.2 to 416.8 ps at SS (mean 392.5 ps, skew 75.6 ps).
 The trunk sets most of the mean, and lightly loaded leaf buffers (earliest) against fully loaded RVT gate
@@ -90,9 +92,9 @@ to 58.39%.
 | Slew, capacitance, port buffers | Liberty and SDC limits | no pin over 320 ps (worst 307.1 ps at FF) or over capacitance, every port buffered; clock-pin slew 57.2 ps at TT against 60. Run 23: 16 pins over 320 ps at SS, clock-pin slew 62.9 ps | sign-off run 26 (b5ee70c) | met |
 | Routing | M2 to M7, no violation | 0 violations after 8 router iterations (67 min, peak 28.1 GB on 8 threads) in the patch stage's reroute; the kit has no antenna rules | sign-off run 26 (b5ee70c) | met |
 | DRC, LVS | the kit's deck; every pin on its net | DRC deck clean but for 16 rules that stock blocks break too (139 of 693 windows); 0 shorts, 0 opens of 131,487 nets | sign-off run 26 (b5ee70c) | met |
-| Keep-out | no cell, no wire below M5 | none; the hand-off LEF leaves M1 to M4 open over the keep-out and its strips to the die edges | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 26; `scripts/check_lef_keepout.py` on the LEF of the rebuild's clock tree database, run 31 | met |
-| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 1.59%, VSS 1.64% at 77.6 mW averaged over the whole workload run, whose fill and drain make it lighter than the sustained load (estimate: the SRAMs have typical views only); not yet measured over the steady window | sign-off run 26 (b5ee70c) | open |
-| Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | 3.209 to 3.229 and 1.203 to 1.211 mW over the whole workload run; not yet derived over the steady window | `scripts/check_macro_power.py`, run 26 | open |
+| Keep-out | no cell, no wire below M5 | none; the hand-off LEF leaves M1 to M4 open over the keep-out and its strips to the die edges | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 26; `scripts/check_lef_keepout.py` on the LEF of a rebuild's clock tree database (run 31) and routed database (run 32) | met |
+| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 1.98%, VSS 2.03% at 96.9 mW over the workload's steady window (2.48% and 2.54% at 1.25 times), on the routed database ahead of the release's ECO, patch and threshold-voltage stages (estimate: the SRAMs have typical views only); not yet measured on a final database. Run 26's final database: 1.59% and 1.64% at 77.6 mW over the whole workload run | `signoff run --only power,ir` on run 32's `5_2_route` (dc06e5a) | met on the routed database, final open |
+| Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | banks 3.228 to 3.261 mW, register files 1.447 to 1.489 mW, header store 1.229 mW over the steady window | `scripts/check_macro_power.py` on run 32's `5_2_route` | met on the routed database, final open |
 | Cells | about 50,000 (locked ceiling 150,000 logic cells) | 96,195 logic cells, 104,906 at synthesis, 128,781 placed | sign-off run 26 (b5ee70c) | over the estimate, within the ceiling |
 | Outline | 1.6:1, west and east long, 53% utilization | die 200.556 x 320.760 um (1.5994); the final layout fills 52.74% of the core less the keep-out | `scripts/check_floorplan.tcl`, run 26 | met |
 | SLVT share | at most 35% of cells | 7.8% (10,097 of 128,781) | `scripts/check_floorplan.tcl`, run 26 | met |

@@ -1210,9 +1210,14 @@ of its own and never writes into the release's build.
 #. Each new cell is placed at the mean of the cells that it connects to, and
    detailed placement then moves only new cells into free sites, with every
    cell of the release ``LOCKED``. Filler cells are taken out only within 4 um
-   of a new cell and are put back around it. The new gates are then sized and
-   their nets buffered for slew, load and setup, with every cell and net of
-   the release ``dont_touch``.
+   of a new cell and are put back around it. A new gate more than 50 um from
+   the driver of a release net that it reads is moved behind a new buffer at
+   that driver, because the release net cannot be buffered. The new gates are
+   then sized and their nets buffered for slew, load and setup, with every
+   cell and net of the release ``dont_touch``. A repair buffer that lands on
+   a macro is moved beside the nearest macro edge, and filler cells are taken
+   out within 15 um of each repair buffer, so that a gap wide enough for it
+   is found between the locked cells.
 #. Each new flop enters the nearest scan chain that holds fewer than 640
    flops, after the nearest ``clk`` flop whose successor is also a ``clk``
    flop, so that no lockup latch changes its launching clock (design review,

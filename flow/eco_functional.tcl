@@ -108,6 +108,56 @@ proc place_new {cells} {
   }
 }
 
+# A repeater that the repair puts on a straight wire across a macro has no row
+# within reach of the legalizer, so it goes to the nearest spot beside a macro
+# edge that lies clear of every macro.
+proc overlaps_macro {x y width height boxes} {
+  foreach box $boxes {
+    if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc move_off_macros {cells} {
+  set margin [expr {2 * $::dbu}]
+  set core [$::block getCoreArea]
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach cell $cells {
+    lassign [$cell getLocation] x y
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    if {![overlaps_macro $x $y $width $height $boxes]} {
+      continue
+    }
+    set best {}
+    foreach box $boxes {
+      foreach spot [list [list [expr {[$box xMin] - $margin - $width}] $y] [list [expr {[$box xMax] + $margin}] $y] \
+                         [list $x [expr {[$box yMin] - $margin - $height}]] [list $x [expr {[$box yMax] + $margin}]]] {
+        lassign $spot sx sy
+        if {$sx < [$core xMin] || $sx + $width > [$core xMax] || $sy < [$core yMin] || $sy + $height > [$core yMax]
+            || [overlaps_macro $sx $sy $width $height $boxes]} {
+          continue
+        }
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $sx $sy]
+        }
+      }
+    }
+    $cell setLocation [lindex $best 1] [lindex $best 2]
+    incr moved
+  }
+  return $moved
+}
+
 set halo [expr {4 * $dbu}]
 set endpoints {}
 if {$first_round} {
@@ -115,6 +165,42 @@ if {$first_round} {
   place_new $new_cells
   check_placement
   utl::info FLW 1102 "$fillers filler and decap cells cleared around the new cells."
+
+  # new loads far out on start nets
+  # Start nets are not buffered, so a new gate far from the driver of the
+  # start net that it reads would stretch that net past the slew limit (551 ps
+  # at a gate 263 um from the driver). Such loads go behind a buffer at the
+  # driver, and the new net beyond it is repaired with the others.
+  set reach [expr {50 * $dbu}]
+  set far {}
+  foreach inst $new_cells {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || ![$term isInputSignal] || [$net getSigType] ne "SIGNAL"
+          || [string match eco_net_* [$net getName]]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [lsearch -exact $new_cells [$driver getInst]] >= 0} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      lassign [$inst getLocation] lx ly
+      if {abs($dx - $lx) + abs($dy - $ly) > $reach} {
+        set pin [get_pins -of_objects [get_cells [regsub -all {[][]} [$inst getName] {\\&}]] \
+          -filter "name==[[$term getMTerm] getName]"]
+        dict lappend far [$net getName] $pin
+        dict set far_drivers [$net getName] [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+      }
+    }
+  }
+  set index 0
+  dict for {name pins} $far {
+    incr index
+    insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_R -location [dict get $far_drivers $name] \
+      -buffer_name eco_far_$index -net_name eco_net_far_$index
+  }
+  utl::info FLW 1111 "[llength [concat {*}[dict values $far]]] new loads on $index start nets far from their drivers take a buffer at the driver."
 
   # setup of the new logic
   # The copied gates keep the sizes of a synthesis that saw none of their
@@ -126,8 +212,10 @@ if {$first_round} {
   set_dont_touch [get_cells *]
   set_dont_touch [get_nets *]
   unset_dont_touch [get_cells [concat $eco_new_cells $eco_new_flops]]
+  unset_dont_touch [get_cells -quiet eco_far_*]
   unset_dont_touch [get_nets -quiet eco_net_*]
   repair_design
+  utl::info FLW 1112 "[sta::max_slew_violation_count] pins over their slew limit on placement estimates after the repair."
   unset_dont_touch [get_nets *]
   repair_timing -setup -setup_margin 10 -sequence "sizeup,swap" -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -max_passes 20
@@ -176,10 +264,11 @@ if {$first_round} {
     }
   }
   set new_cells [concat $new_cells $repaired]
-  set fillers [clear_fillers $repaired $halo]
+  set off_macros [move_off_macros $repaired]
+  set fillers [clear_fillers $repaired [expr {15 * $dbu}]]
   place_new $new_cells
   check_placement
-  utl::info FLW 1110 "Setup repair of the new logic: [llength $repaired] buffers added, $flavor_swaps cells on the worst paths made SLVT, $fillers more fillers cleared."
+  utl::info FLW 1110 "Setup repair of the new logic: [llength $repaired] buffers added ($off_macros moved off macros), $flavor_swaps cells on the worst paths made SLVT, $fillers more fillers cleared."
 
   # timing of the touched endpoints
   estimate_parasitics -placement

@@ -75,22 +75,19 @@ macros rests on their typical-only views, so it is an estimate.
      - The logs are not committed, so the run records hold the result
        lines.
    * - Hand-off views
-     - ``make views`` and ``make views-check``, in ``build/views/``
-     - 26
-     - Read back at both corners on run 26's views. The LEF matches the die
-       and its 2,354 signal pins, the Liberty's area and pins match the LEF,
-       and the GDS carries its 2,356 pin labels on their LEF pin shapes. The
-       scripts now write a max and a min Liberty per corner with the 5% OCV
-       and open the LEF over the keep-out below M5; on the clock tree
-       database of a release 1.1 rebuild (run 31) and on the routed
-       database of run 32 both libraries lay within 0.05 ps of derated flat
-       timing at 66 figures a corner, and the LEF's opening matched the
-       keep-out check's region.
-     - Run 26's views hold a single Liberty without OCV derates. The new
-       scripts have not yet written the views of a final database. The
-       Liberty covers the ``func`` mode only, and its clock-to-output is
+     - ``make views`` and ``make views-check``, in ``build/views/``;
+       ``make eco-views`` for release 1.2, in ``build/eco_views/``
+     - 33, 34
+     - Read back at both corners on the views of release 1.1's final
+       database (run 33) and of release 1.2's ECO database (run 34). The LEF
+       matches the die and its 2,354 signal pins and is open on M1 to M4
+       over the keep-out check's region only, the Liberty's area and pins
+       match the LEF, both libraries of each corner equal derated flat
+       timing to 0.1 ps at 66 figures, and the GDS carries its 2,356 pin
+       labels on their LEF pin shapes.
+     - The Liberty covers the ``func`` mode only, and its clock-to-output is
        exact at 5 fF only. Macro timing and power are estimates from
-       typical-only views.
+       typical-only views. Release 1.2's database is not signed off.
    * - Integration notes
      - ``doc/integration.rst``
      - 26
@@ -106,7 +103,9 @@ The block is signed off. ``make signoff`` on run 26's final database gave
 ``SIGNOFF PASS`` with all 27 applicable checks passed, the release run on the
 same database gave ``SIGNOFF PASS`` with 28, and the project's own checks
 passed. Release 1.1 hands over that database. Static drop passed, but it is an estimate, because the SRAM
-timing and power come from typical-only views. The latest figures:
+timing and power come from typical-only views. Release 1.2's ECO database (run 34) is not signed off: its
+sign-off failed on the slew at two new gates, and every other check passed. The latest figures of release
+1.1:
 
 .. list-table::
    :header-rows: 1
@@ -134,10 +133,10 @@ timing and power come from typical-only views. The latest figures:
        workload run, run 26's final database (estimates)
      - 1.59% and 1.64%
      - 2.4%
-   * - Static drop, ``VDD`` and ``VSS`` at 96.9 mW over the workload's
-       steady window, run 32's routed database ahead of the last stages
-       (estimates; no final database measured over the window)
-     - 1.98% and 2.03%
+   * - Static drop, ``VDD`` and ``VSS`` at 95.1 mW over the workload's
+       steady window, release 1.1's final database rebuilt in run 33
+       (estimates)
+     - 1.97% and 2.00%
      - 2.4%
    * - ``clk`` insertion and skew at SS (project targets, not sign-off
        limits)

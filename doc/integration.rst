@@ -415,30 +415,35 @@ Workload power
 
 The sign-off command takes the block's power from the testbench's sustained
 workload, averaged over the window in which the bench measures its rates
-(response 16 to 56, 901.764 to 1544.676 ns of the run), so that the fill
-after reset and the drain of the last batches are left out. Run 32 gave the
-figures below on the routed database of a release 1.1 rebuild, ahead of the
-release's ECO, patch and threshold-voltage stages. The total includes
-1.87 mW of leakage. The figures are estimates, because the macros have
-typical views only. The whole workload run averaged 77.61 mW on run 28's
-final database.
+(response 16 to 56, 901.764 to 1544.676 ns of the release 1.1 run), so that
+the fill after reset and the drain of the last batches are left out. The
+figures below are those of release 1.1's final database (run 33) and of
+release 1.2's ECO database (run 34). Each total includes 1.90 mW of leakage.
+The figures are estimates, because the macros have typical views only. The
+whole workload run averaged 77.61 mW on run 28's final database.
 
-.. list-table:: Power over the workload's steady window, run 32 (estimates)
+.. list-table:: Power over the workload's steady window (estimates)
    :header-rows: 1
-   :widths: 40 20
+   :widths: 40 20 20
 
    * - Group
-     - Power (mW)
+     - Release 1.1, run 33 (mW)
+     - Release 1.2, run 34 (mW)
    * - clock
-     - 16.19
+     - 14.20
+     - 14.18
    * - sequential
-     - 19.67
+     - 19.47
+     - 19.42
    * - combinational
-     - 27.94
+     - 28.38
+     - 28.45
    * - macros
      - 33.09
+     - 33.03
    * - total
-     - 96.89
+     - 95.13
+     - 95.07
 
 Drop share
 ~~~~~~~~~~
@@ -452,12 +457,12 @@ is the chip's share and adds to the block's. A chip that fed the block through
 a chip-level grid instead of bumps directly above it would add that grid's
 drop too, and must take it from its own share.
 
-Over the workload's steady window, run 32's routed database gave 1.98% on
-``VDD`` and 2.03% on ``VSS`` at 96.9 mW, which is 2.48% and 2.54% at 1.25
-times the power. These are estimates, because the macros have typical views
-only, and the final database has not yet been analysed over the window. The analysis
-covers the functional workload only, and neither scan shift nor BIST has been
-analysed.
+Over the workload's steady window, release 1.1's final database (run 33)
+gave 1.97% on ``VDD`` and 2.00% on ``VSS`` at 95.1 mW, which is 2.46% and
+2.50% at 1.25 times the power, and release 1.2's ECO database (run 34) gave
+1.96% and 2.00%. These are estimates, because the macros have typical views
+only. The analysis covers the functional workload only, and neither scan
+shift nor BIST has been analysed.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -508,6 +513,16 @@ analysed.
      - 2.03%
      - 2.48%
      - 2.54%
+   * - run 33, steady window, release 1.1's final database
+     - 1.97%
+     - 2.00%
+     - 2.46%
+     - 2.50%
+   * - run 34, sign-off, steady window, release 1.2's ECO database
+     - 1.96%
+     - 2.00%
+     - 2.45%
+     - 2.49%
    * - limit
      - 2.4%
      - 2.4%
@@ -802,10 +817,9 @@ against the netlist; both libraries of each corner, read with
 timing of the netlist with the same SPEF and SDC within 5 ps, setup and
 maximum clock-to-output on the max library and hold and minimum
 clock-to-output on the min library; and the GDS labels against the LEF pins.
-The libraries were written and read back this way on the clock tree database
-of a release 1.1 rebuild with placement parasitics (run 31), every compared
-figure within 0.05 ps at both corners; the views of a final database have not
-yet been written with these scripts.
+On release 1.1's final database (run 33) and on release 1.2's ECO database
+(run 34) every compared figure of both corners was equal to derated flat
+timing to 0.1 ps.
 
 Release 1.2
 -----------
@@ -829,11 +843,15 @@ needs release 1.2.
 
 The ports and their budgets, the outline, the pin shapes and order, the power
 grid, the bumps and the keep-out are those of release 1.1, so both releases
-have the same abstract LEF.
+have the same abstract LEF (the files of runs 33 and 34 are equal byte for
+byte). The Liberty differs: ``req_tready`` leaves 37 ps later at the slow
+corner (599.9 against 562.7 ps, max library), because its flop now also feeds
+the new next-state logic.
 
 Release 1.2 is an ECO on release 1.1's final layout (specification, section
-Release 1.2). Its new cells sit in the south band beside the register block,
-and two scan chains take the six new flops, so release 1.2 has a chain
+Release 1.2). Most of its new cells sit in the south band beside the register
+block, and the rest beside the logic whose signals they read, the request
+port's registers at the west edge among them. Two scan chains take the six new flops, so release 1.2 has a chain
 description of its own, which a test program must use in place of release
 1.1's. Both releases are built by ``make signoff`` from one checkout, release
 1.1 into ``build/flow`` and release 1.2 into ``build/eco``.
@@ -841,10 +859,13 @@ description of its own, which a test program must use in place of release
 Status
 ------
 
-Run 26 built the latest final layout on the fixed outline, from a clean
-checkout through ``make signoff`` of commit b5ee70c, and the views are
-written from it. ``make signoff`` on it gave ``SIGNOFF PASS``, and the
-project's own checks passed.
+Run 26 built release 1.1's final layout on the fixed outline, from a clean
+checkout through ``make signoff`` of commit b5ee70c. ``make signoff`` on it
+gave ``SIGNOFF PASS``, and the project's own checks passed. Run 33 rebuilt
+the same layout from a clean clone, and the release 1.1 views are written
+from it. Release 1.2's ECO database (run 34) is not signed off, because two
+of its new gates break the slew limit. The table gives release 1.1's
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -866,10 +887,9 @@ project's own checks passed.
        TT against 60 ps, no capacitance violation, every port buffered
      - run 26 sign-off, met
    * - Static drop
-     - ``VDD`` 1.98%, ``VSS`` 2.03% at 96.9 mW over the steady window
-       against 2.4% (estimates), on the routed database ahead of the last
-       stages
-     - run 32, met on the routed database
+     - ``VDD`` 1.97%, ``VSS`` 2.00% at 95.1 mW over the steady window
+       against 2.4% (estimates)
+     - run 33, met
    * - Final netlist against the RTL
      - proved, with 6 of 64,724 compare points resting on random simulation
      - run 26 sign-off
@@ -880,5 +900,7 @@ project's own checks passed.
      - 636 to 637 flops
      - run 26
    * - Views read back
-     - passed at both corners, the Liberty within 3.7 ps of flat timing
-     - run 26
+     - passed at both corners, both libraries of each corner equal to
+       derated flat timing to 0.1 ps at 66 figures, the LEF's opening over
+       the keep-out checked
+     - run 33

@@ -119,7 +119,7 @@ eco-views: eco-flow
 	$(MAKE) views FINAL_DB=$(ECO_DB) FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=build/eco_views
 
 eco-signoff-run: eco-flow
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) || true
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) --record || true
 
 eco-netlist-sims: eco-flow
 	$(MAKE) -k eco-scan-sim eco-bist-sim eco-four-state-sim

@@ -17,11 +17,12 @@ with every recorded figure equal (runs/28_release_1_1_clean_checkout.rst). Relea
 database, whose release run failed on the items then open.
 
 Since that sign-off the configuration averages power and drop over the workload's steady window, and the
-hand-off views carry the 5% OCV and open the keep-out below M5. Release 1.1 has not been signed off again
-with these changes. Over the window, the routed database of a release 1.1 rebuild, ahead of the release's
-last stages, draws 96.9 mW and drops 1.98% on `VDD` and 2.03% on `VSS` against 2.4%
-(runs/32_steady_window_power.rst). The project's own clock targets of about 350 ps insertion and 50 ps skew at SS are
-missed by four attempts (clock structure, leaf balance, leaf drivers sized by load, leaf driver flavors)
+hand-off views carry the 5% OCV and open the keep-out below M5. On release 1.1's final database, rebuilt from
+a clean clone, power and drop over the window passed (95.1 mW, 1.97% on `VDD` and 2.00% on `VSS` against
+2.4%) and the views were written and read back (runs/33_release_1_1_final_window.rst). Release 1.1's whole
+sign-off has not been run again with these changes.
+
+The project's own clock targets of about 350 ps insertion and 50 ps skew at SS are missed by four attempts (clock structure, leaf balance, leaf drivers sized by load, leaf driver flavors)
 and stand in `signoff/pending`: `clk` registers see 341.2 to 416.8 ps at SS (mean 392.5 ps, skew 75.6 ps).
 The trunk sets most of the mean, and lightly loaded leaf buffers (earliest) against fully loaded RVT gate
 copies in the bank channels (latest) set the spread (runs/25_clean_checkout.rst, Clock report).
@@ -48,17 +49,35 @@ routes and fills only the new logic (`flow/eco_functional.tcl`) into `build/eco`
 the goals of at most 500 cells added, no start cell moved and at most 2,000 nets rerouted. `make signoff`
 runs the ECO and its sign-off after release 1.1's.
 
-**Release 1.2 is not signed off, and the ECO stage has not yet run on release 1.1's final database.** What
-has been run:
+**Release 1.2 is not signed off.** Run 34 ran the ECO stage on release 1.1's final database (63.9 minutes on
+8 threads) and its sign-off gave SIGNOFF FAIL on one check: two new gates see 551.1 and 507.6 ps of slew
+against 320 ps, because they read a start net 263 and 218 um from its driver, and the stage buffered only
+new nets. Every other check and every own check passed (runs/34_release_1_2_eco.rst, layout in
+runs/34_eco_final.png). The ECO stage now puts such loads behind a buffer at the driver, which left no pin
+over the slew limit on placement estimates; that version has not yet been routed or signed off, and the item
+stands in `signoff/pending`.
+
+| Figure | Release 1.1 (run 33's final database) | Release 1.2 (run 34) |
+|---|---|---|
+| Cells added, removed, resized, moved | none | 173 (163 gates, 6 flops, 4 delay cells), 47, 9 (SLVT in place), 0 |
+| Nets rerouted | none | 429 |
+| Setup at SS, hold at FF, every mode | +10.0 ps, +0.56 ps (runs 26 and 28) | +9.6 ps, +0.56 ps |
+| Pins over the slew limit | 0 | 2 (551.1 and 507.6 ps at SS) |
+| Power over the steady window, drop `VDD`, `VSS` | 95.13 mW, 1.97%, 2.00% | 95.07 mW, 1.96%, 2.00% |
+| Scan chains | 32 of 636 to 637 flops | 32 of 636 to 640 flops, every chain shifts |
+| Sustained response and egress beats a cycle | 3.482, 0.910 | 3.558, 0.913 |
+| ECO stage time, 8 threads | not applicable | 63.9 min against the own figure of 60 (12 min of it a route attempt stopped by DRT-1231) |
+
+What else has been run on release 1.2:
 
 | Item | Result | Run |
 |---|---|---|
-| Patched bench, coverage, mutants (`make eco-function`) | 12 runs pass, `+test=slot_peak` and the request-stream cases of `+test=header_hold` included; 99.72% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants (survivor 93 as in release 1.1) | run 31 |
 | Request-stream cases on release 1.1's RTL with the SLOT_PEAK patch | every one of the 12 runs fails at the check that `req_tready` stays high from an accepted header to its `tlast` | run 31 |
-| Sustained rates with the mend | 3.558 response and 0.913 egress beats a cycle (release 1.1: 3.482 and 0.910) | run 31 |
-| Changed registers | `req_tready`, `header_ok`, `read_data_c[5:0]`, `error_c` and six new `slot_peak` flops; the two release next states proved equal to the nets that the patch marks | run 31 |
-| ECO edits on the release rebuild's database after its ECO stage | 163 gates and 6 flops added, 22 release gates shared, 47 gates removed, 9 cells made SLVT; chains 636 to 640; worst clk path to `req_tready` and `header_ok` +37.7 ps and `slot_peak` inputs +46.4 ps or more on placement estimates | run 31 |
-| Detailed route, final stage, sign-off of the ECO on the final database | not run | |
+| Patched bench, coverage, mutants | 12 runs pass, `+test=slot_peak` and the request-stream cases of `+test=header_hold` included; 99.72% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants (survivor 93 as in release 1.1) | run 34 sign-off |
+| Changed registers | `req_tready`, `header_ok`, `read_data_c[5:0]`, `error_c` and six new `slot_peak` flops; the two release next states proved equal to the nets that the patch marks | runs 31 and 34 |
+| Equivalence and RTL | the ECO's final netlist equal to the resynthesized copy, and to the patched RTL with 6 of 64,742 compare points resting on random simulation | run 34 sign-off |
+| Frozen design | ports, pins, pin order, outline, placement and clock tree kept but for the 47 removed gates and the six new clock sinks | run 34 sign-off |
+| Views | LEF, SPEF, netlist, SDC and the max and min Liberty of each corner read back, 66 figures a corner equal to derated flat timing, LEF opening over the keep-out checked | run 34, `make eco-views` |
 
 ## RTL freeze
 
@@ -71,6 +90,9 @@ was placed in a core sized from the synthesized netlist (187.110 x 301.860 um), 
 to 58.39%.
 
 ## Targets and measured results
+
+The figures are those of release 1.1, the signed-off release, unless a row names another run. Release 1.2's
+figures stand in the table under Release 1.2.
 
 | Target | Specification | Measured | Run (commit) | State |
 |---|---|---|---|---|
@@ -92,9 +114,9 @@ to 58.39%.
 | Slew, capacitance, port buffers | Liberty and SDC limits | no pin over 320 ps (worst 307.1 ps at FF) or over capacitance, every port buffered; clock-pin slew 57.2 ps at TT against 60. Run 23: 16 pins over 320 ps at SS, clock-pin slew 62.9 ps | sign-off run 26 (b5ee70c) | met |
 | Routing | M2 to M7, no violation | 0 violations after 8 router iterations (67 min, peak 28.1 GB on 8 threads) in the patch stage's reroute; the kit has no antenna rules | sign-off run 26 (b5ee70c) | met |
 | DRC, LVS | the kit's deck; every pin on its net | DRC deck clean but for 16 rules that stock blocks break too (139 of 693 windows); 0 shorts, 0 opens of 131,487 nets | sign-off run 26 (b5ee70c) | met |
-| Keep-out | no cell, no wire below M5 | none; the hand-off LEF leaves M1 to M4 open over the keep-out and its strips to the die edges | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 26; `scripts/check_lef_keepout.py` on the LEF of a rebuild's clock tree database (run 31) and routed database (run 32) | met |
-| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 1.98%, VSS 2.03% at 96.9 mW over the workload's steady window (2.48% and 2.54% at 1.25 times), on the routed database ahead of the release's ECO, patch and threshold-voltage stages (estimate: the SRAMs have typical views only); not yet measured on a final database. Run 26's final database: 1.59% and 1.64% at 77.6 mW over the whole workload run | `signoff run --only power,ir` on run 32's `5_2_route` (dc06e5a) | met on the routed database, final open |
-| Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | banks 3.228 to 3.261 mW, register files 1.447 to 1.489 mW, header store 1.229 mW over the steady window | `scripts/check_macro_power.py` on run 32's `5_2_route` | met on the routed database, final open |
+| Keep-out | no cell, no wire below M5 | none; the hand-off LEF leaves M1 to M4 open over the keep-out and its strips to the die edges | `scripts/check_keepout.py`, `scripts/check_floorplan.tcl`, run 26; `scripts/check_lef_keepout.py` on the views of run 33's final database | met |
+| IR drop | 3% at 1.25 times the workload, locked as 2.4% at the workload | VDD 1.97%, VSS 2.00% at 95.1 mW over the workload's steady window (2.46% and 2.50% at 1.25 times); estimate, the SRAMs have typical views only. Run 26 over the whole workload run: 1.59% and 1.64% at 77.6 mW | `signoff run --only power,ir` on run 33's final database (dc06e5a) | met |
+| Macro power in the drop analysis | 3.2 mW a bank, 1.2 mW each other macro | banks 3.228 to 3.261 mW, register files 1.447 to 1.489 mW, header store 1.229 mW over the steady window | `scripts/check_macro_power.py` on run 33's final database | met |
 | Cells | about 50,000 (locked ceiling 150,000 logic cells) | 96,195 logic cells, 104,906 at synthesis, 128,781 placed | sign-off run 26 (b5ee70c) | over the estimate, within the ceiling |
 | Outline | 1.6:1, west and east long, 53% utilization | die 200.556 x 320.760 um (1.5994); the final layout fills 52.74% of the core less the keep-out | `scripts/check_floorplan.tcl`, run 26 | met |
 | SLVT share | at most 35% of cells | 7.8% (10,097 of 128,781) | `scripts/check_floorplan.tcl`, run 26 | met |

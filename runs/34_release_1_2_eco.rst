@@ -141,6 +141,25 @@ the fillers taken out within 15 um of a repair buffer (10,038 filler and
 decap cells, all put back by the fill step), the same placement passed with
 a largest move of 1.2 um.
 
+The stage then ran on with these changes (stage key ``e624c46dcfced85e``
+of the scripts in commit a786f34) through its detailed route, beside ci::
+
+   [INFO FLW-1110] Setup repair of the new logic: 4 buffers added (2 moved off macros), 9 cells on the worst paths made SLVT, 10038 more fillers cleared.
+   [INFO FLW-1103] placed: u_apb_regs.slot_peak[5]$_SDFFE_PN0P_/D setup 59.6 ps, hold 66.1 ps
+   [INFO FLW-1105] 320 nets with changed pins, 143 of them lose their wires.
+   [WARNING FLW-1108] Attempt 1 stopped at a pin of gen_rsp\[3\].u_rsp_ingress.fifo\[780\]$_DFF_P_; 66 nets around it lose their wires.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-1109] Extracted: setup -104.8 ps at SS, hold 0.6 ps at FF, 0 endpoints miss hold.
+
+The setup figure is again the flow constraints' ``rst_n`` maximum delay. On
+that routed database and the stage's own extraction, OpenSTA at SS with
+the flow constraints (a check of the project's, not the sign-off) found no
+pin over its slew limit, with 64.5 ps at ``eco_cell_51/A`` and 52.2 ps at
+``eco_cell_55/B``. The ``slot_peak`` data inputs gained about 27 ps of setup
+on estimates (+59.6 ps or more against +32.1 ps), since their cones no longer
+drive the long branches. The stage's final step and the sign-off of this
+database had not run when the work landed.
+
 Clock report
 ------------
 
@@ -202,5 +221,5 @@ Not run
 Release 1.1's whole sign-off with the window and the new views did not
 finish: the out-of-memory killer stopped it twice beside the ECO's route and
 sign-off, as it was set up to. The ECO stage with the far-load buffers has
-been tried through its placement only, and its route, sign-off and the
-release run of ``mgc-eco`` have not run.
+run through its detailed route only, and its fill and GDS, its sign-off,
+views and the release run of ``mgc-eco`` have not run.

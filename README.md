@@ -53,8 +53,9 @@ runs the ECO and its sign-off after release 1.1's.
 8 threads) and its sign-off gave SIGNOFF FAIL on one check: two new gates see 551.1 and 507.6 ps of slew
 against 320 ps, because they read a start net 263 and 218 um from its driver, and the stage buffered only
 new nets. Every other check and every own check passed (runs/34_release_1_2_eco.rst, layout in
-runs/34_eco_final.png). The ECO stage now puts such loads behind a buffer at the driver, which left no pin
-over the slew limit on placement estimates; that version has not yet been routed or signed off, and the item
+runs/34_eco_final.png). The ECO stage now puts such loads behind a buffer at the driver (commit a786f34).
+That version routed with no violation, and an OpenSTA check of the project's own on its extraction found no
+pin over the slew limit (64.5 and 52.2 ps at the two pins), but it has not yet been signed off, so the item
 stands in `signoff/pending`.
 
 | Figure | Release 1.1 (run 33's final database) | Release 1.2 (run 34) |

@@ -28,10 +28,15 @@ function:
 # model sets a timescale and the RTL does not, so the lint is given the same one.
 LINT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-lint:
+# Kit cells are instantiated only in the wrappers, in the release and in the patched copy.
+KIT_CELL_WRAPPERS := mgc_clock_gate.sv mgc_sram_256x128.sv mgc_sram_64x256.sv mgc_regfile_128x64.sv mgc_keep_buffer.sv
+
+lint: $(FLOW_STAMPS)/eco_src.$(ECO_SRC_KEY)
 	verilator --lint-only -Wall --timescale 1ns/10ps --top-module mgc -Irtl rtl/lint.vlt \
 	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
 	  model/macro/macro_clocks.sv model/macro/*.v -v $(LINT_CELLS)
+	python3 scripts/check_kit_cells.py design.json $(KIT_CELL_WRAPPERS)
+	python3 scripts/check_kit_cells.py $(ECO_SRC)/design.json $(KIT_CELL_WRAPPERS)
 
 # own netlist simulations on the final netlist, outside ci
 scan-sim: flow-final

@@ -1,8 +1,14 @@
-diff --git a/design.json b/design.json
-index b65445a..db7ab2c 100644
 --- a/design.json
 +++ b/design.json
-@@ -71,13 +71,13 @@
+@@ -5,6 +5,7 @@
+     "rtl/mgc_clock_gate.sv",
+     "rtl/mgc_sync.sv",
+     "rtl/mgc_reset_sync.sv",
++    "rtl/mgc_keep_buffer.sv",
+     "rtl/mgc_sram_256x128.sv",
+     "rtl/mgc_sram_64x256.sv",
+     "rtl/mgc_regfile_128x64.sv",
+@@ -71,13 +72,13 @@
        "+test=short",
        "+test=bankq",
        "+test=drain",

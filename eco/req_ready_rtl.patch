@@ -7,7 +7,7 @@
 +  logic         header_arrive;
 +
 +  // release 1.1's next states of header_ok and req_tready
-+  // Each passes a buffer cell, which synthesis cannot look through, so the new next states are
++  // Each passes a kept buffer, which synthesis cannot look through, so the new next states are
 +  // built on these nets, and the ECO builds them on the release's own gates.
 +  logic         header_ok_release_d;
 +  logic         req_tready_release_d;
@@ -41,14 +41,14 @@
 +  assign header_ok_release_d = rst_n && header_ok_next;
 +  assign req_tready_release_d = rst_n && ((state_next != EXPECT_HEADER) || header_ok_next);
 +
-+  BUFx2_ASAP7_75t_R u_header_ok_release (
-+    .A (header_ok_release_d),
-+    .Y (header_ok_release)
++  mgc_keep_buffer u_header_ok_release (
++    .a (header_ok_release_d),
++    .y (header_ok_release)
 +  );
 +
-+  BUFx2_ASAP7_75t_R u_req_tready_release (
-+    .A (req_tready_release_d),
-+    .Y (req_tready_release)
++  mgc_keep_buffer u_req_tready_release (
++    .a (req_tready_release_d),
++    .y (req_tready_release)
 +  );
  
    always_ff @(posedge clk) begin
@@ -70,3 +70,17 @@
        header_high <= header_take;
        if (header_take) begin
          key_beat <= '0;
+--- /dev/null
++++ b/rtl/mgc_keep_buffer.sv
+@@ -0,0 +1,11 @@
++module mgc_keep_buffer (
++  input  logic a,
++  output logic y
++);
++
++  BUFx2_ASAP7_75t_R u_buffer (
++    .A (a),
++    .Y (y)
++  );
++
++endmodule

@@ -25,9 +25,22 @@ def read(path):
 design = json.load(open(os.path.join(release_dir, "design.json")))
 top = design["top"]
 files = design["files"]
-patched_files = json.load(open(os.path.join(patched_dir, "design.json")))["files"]
-if [os.path.relpath(name, patched_dir) for name in patched_files] != files:
-    fail("the patch adds, removes or reorders RTL files, which this stage does not handle")
+patched_files = [os.path.relpath(name, patched_dir)
+                 for name in json.load(open(os.path.join(patched_dir, "design.json")))["files"]]
+if [name for name in patched_files if name in files] != files:
+    fail("the patch removes or reorders RTL files, which this stage does not handle")
+
+# An added file may only hold new modules, such as a wrapper that a changed
+# module instantiates.
+release_modules = set()
+for name in files:
+    release_modules.update(re.findall(r"^\s*module\s+(\w+)", read(os.path.join(release_dir, name)), re.M))
+for name in patched_files:
+    if name not in files:
+        for module in re.findall(r"^\s*module\s+(\w+)", read(os.path.join(patched_dir, name)), re.M):
+            if module in release_modules:
+                fail(f"{name} adds module {module}, which the release already has")
+file_lists = {release_dir: files, patched_dir: patched_files}
 
 # modules of the changed files
 changed_modules = []
@@ -67,7 +80,7 @@ cell_models = os.path.join(work, "cell_models.sv")
 
 
 def load(root, module):
-    sources = " ".join([os.path.join(root, name) for name in files] + [cell_models])
+    sources = " ".join([os.path.join(root, name) for name in file_lists[root]] + [cell_models])
     return (f"read_slang {sources} --top {module}; proc; flatten; opt_clean; "
             f"splitnets -driver; expose -evert-dff t:$*dff*; rename -hide w:* i:* o:* %u %d")
 
@@ -80,7 +93,7 @@ def ports(root, module, tag):
 
 
 def load_keeping(root, module, base):
-    sources = " ".join([os.path.join(root, name) for name in files] + [cell_models])
+    sources = " ".join([os.path.join(root, name) for name in file_lists[root]] + [cell_models])
     return (f"read_slang {sources} --top {module}; proc; flatten; opt_clean; "
             f"splitnets -driver; select -assert-count 1 w:{base}_release; expose w:{base}_release; "
             f"expose -evert-dff t:$*dff*; rename -hide w:* i:* o:* %u %d")

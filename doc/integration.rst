@@ -834,7 +834,8 @@ read ``ID`` first, because on release 1.1 an access to 0x01C ends with
 Release 1.2 also decides ``req_tready`` for a header beat at its handshake
 (interface specification, section Request stream). The packet parser sees
 ``req_tready`` low in the cycle after every accepted beat with
-``req_tlast``, a header beat held off while ``CTRL.enable`` is 0, no slot is
+``req_tlast``, and in the cycle after that too when that beat was a header
+beat, a header beat held off while ``CTRL.enable`` is 0, no slot is
 free or the previous request is still being split, and every request whose
 header was accepted taken to its end without a stall. Release 1.1 took the
 beat after a ``req_tlast`` whatever those conditions and could then stall the

@@ -148,8 +148,9 @@ once and ``IRQ_STATUS.malformed`` is set.
 allocated or quarantined), or while the previous request is still being split.
 Inside a request the beats are taken without those conditions, so
 ``req_tready`` stays high from an accepted header beat to its ``req_tlast``.
-It is low in the cycle after every accepted beat with ``req_tlast``, and the
-conditions are then judged for the next header beat.
+It is low in the cycle after every accepted beat with ``req_tlast``, and in
+the cycle after that too when that beat was a header beat, and the conditions
+are then judged for the next header beat.
 
 At a waiting header beat, ``req_tready`` rises at most two ``clk`` cycles
 after the last of these events: the cycle in which the core performs a write

@@ -77,8 +77,10 @@ implementation plan and the derivation of the main sizes and margins.
      - ``mgc_mbist``
      - March C- controller for all thirteen macros
    * - Wrappers
-     - ``mgc_clock_gate``, ``mgc_sync``, ``mgc_reset_sync``
-     - clock gate with test enable, two-flop synchronizer, reset synchronizer
+     - ``mgc_clock_gate``, ``mgc_sync``, ``mgc_reset_sync``,
+       ``mgc_keep_buffer``
+     - clock gate with test enable, two-flop synchronizer, reset
+       synchronizer, kept buffer (release 1.2 patch, see Release 1.2)
 
 Normal operation
 ----------------
@@ -1175,8 +1177,12 @@ register in the next cycle and its key beats follow without a stall. Only
 the request stream's budget.
 
 The patch keeps release 1.1's next states of the two registers as nets behind
-a buffer cell, which synthesis cannot look through, so that the new next
-states are built on them, and the ECO builds them on the release's own gates.
+``mgc_keep_buffer``, a wrapper of one buffer cell, which synthesis cannot look
+through, so that the new next states are built on them, and the ECO builds
+them on the release's own gates. The buffers are not in the layout, because
+the ECO takes each of these nets from its register's data net in the release.
+Kit cells are instantiated only in the wrappers, which ``make lint`` checks in
+the release's RTL and in the patched copy.
 
 ECO plan
 ~~~~~~~~

@@ -275,7 +275,7 @@ if {$first_round} {
   foreach name [concat $eco_new_flops $eco_changed_flops] {
     lappend endpoints [get_pins -of_objects [get_cells $name] -filter "name==D"]
   }
-  foreach name [concat $eco_new_flops $eco_scan_successors] {
+  foreach name [lsort -unique [concat $eco_new_flops $eco_scan_successors]] {
     lappend endpoints [get_pins -of_objects [get_cells $name] -filter "name==SI"]
   }
   set hold_margin 15.0

@@ -162,7 +162,7 @@ keep-out, pin sides, macro orientation, scan flops and routing layers), and
 | `make function` | bench, coverage and mutants through the sign-off command |
 | `make model` | the Murphi models (about three minutes, outside CI) |
 | `make flow-place`, `make flow-timing` | the flow through detailed placement and its func-mode timing report |
-| `make lint` | Verilator lint of the RTL with `-Wall`, the kit's model of the clock gate cell and the waivers in `rtl/lint.vlt` |
+| `make lint` | Verilator lint of the RTL with `-Wall`, the kit's model of the clock gate cell and the waivers in `rtl/lint.vlt`, and `scripts/check_kit_cells.py`, which fails on a kit cell instantiated outside the wrapper files in the RTL or in release 1.2's patched copy |
 | `make flow-final` | the flow through clock tree, routing, the ECO stage, its patch stage and the threshold-voltage stage, fill and GDS |
 | `make scan-sim`, `make bist-sim`, `make four-state-sim` | the project's own netlist simulations on the final database |
 | `make clock-report` | insertion delay, skew and interface spread for each mode and corner (`scripts/clock_report.tcl`) |

@@ -77,9 +77,9 @@ macros rests on their typical-only views, so it is an estimate.
    * - Hand-off views
      - ``make views`` and ``make views-check``, in ``build/views/``;
        ``make eco-views`` for release 1.2, in ``build/eco_views/``
-     - 33, 34
+     - 33, 35
      - Read back at both corners on the views of release 1.1's final
-       database (run 33) and of release 1.2's ECO database (run 34). The LEF
+       database (run 33) and of release 1.2's ECO database (run 35). The LEF
        matches the die and its 2,354 signal pins and is open on M1 to M4
        over the keep-out check's region only, the Liberty's area and pins
        match the LEF, both libraries of each corner equal derated flat
@@ -87,7 +87,7 @@ macros rests on their typical-only views, so it is an estimate.
        labels on their LEF pin shapes.
      - The Liberty covers the ``func`` mode only, and its clock-to-output is
        exact at 5 fF only. Macro timing and power are estimates from
-       typical-only views. Release 1.2's database is not signed off.
+       typical-only views.
    * - Integration notes
      - ``doc/integration.rst``
      - 26
@@ -103,9 +103,11 @@ The block is signed off. ``make signoff`` on run 26's final database gave
 ``SIGNOFF PASS`` with all 27 applicable checks passed, the release run on the
 same database gave ``SIGNOFF PASS`` with 28, and the project's own checks
 passed. Release 1.1 hands over that database. Static drop passed, but it is an estimate, because the SRAM
-timing and power come from typical-only views. Release 1.2's ECO database (run 34) is not signed off: its
-sign-off failed on the slew at two new gates, and every other check passed. The latest figures of release
-1.1:
+timing and power come from typical-only views. Release 1.2's ECO database (run 35) is signed off too:
+the project's own checks passed in ``make eco-signoff``, and ``signoff run signoff/mgc_eco.toml --release``
+gave ``SIGNOFF PASS`` with 29 checks. Its setup is +10.0 ps at SS and its hold +0.556 ps at FF in every mode, no pin is over the
+slew limit (worst 303.9 ps at SS), and its drop is 1.96% on ``VDD`` and 2.00% on ``VSS``. The latest
+figures of release 1.1:
 
 .. list-table::
    :header-rows: 1

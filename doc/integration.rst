@@ -418,7 +418,7 @@ workload, averaged over the window in which the bench measures its rates
 (response 16 to 56, 901.764 to 1544.676 ns of the release 1.1 run), so that
 the fill after reset and the drain of the last batches are left out. The
 figures below are those of release 1.1's final database (run 33) and of
-release 1.2's ECO database (run 34). Each total includes 1.90 mW of leakage.
+release 1.2's ECO database (run 35). Each total includes 1.90 mW of leakage.
 The figures are estimates, because the macros have typical views only. The
 whole workload run averaged 77.61 mW on run 28's final database.
 
@@ -428,7 +428,7 @@ whole workload run averaged 77.61 mW on run 28's final database.
 
    * - Group
      - Release 1.1, run 33 (mW)
-     - Release 1.2, run 34 (mW)
+     - Release 1.2, run 35 (mW)
    * - clock
      - 14.20
      - 14.18
@@ -459,7 +459,7 @@ drop too, and must take it from its own share.
 
 Over the workload's steady window, release 1.1's final database (run 33)
 gave 1.97% on ``VDD`` and 2.00% on ``VSS`` at 95.1 mW, which is 2.46% and
-2.50% at 1.25 times the power, and release 1.2's ECO database (run 34) gave
+2.50% at 1.25 times the power, and release 1.2's ECO database (run 35) gave
 1.96% and 2.00%. These are estimates, because the macros have typical views
 only. The analysis covers the functional workload only, and neither scan
 shift nor BIST has been analysed.
@@ -518,7 +518,7 @@ shift nor BIST has been analysed.
      - 2.00%
      - 2.46%
      - 2.50%
-   * - run 34, sign-off, steady window, release 1.2's ECO database
+   * - run 35, sign-off, steady window, release 1.2's ECO database
      - 1.96%
      - 2.00%
      - 2.45%
@@ -818,7 +818,7 @@ timing of the netlist with the same SPEF and SDC within 5 ps, setup and
 maximum clock-to-output on the max library and hold and minimum
 clock-to-output on the min library; and the GDS labels against the LEF pins.
 On release 1.1's final database (run 33) and on release 1.2's ECO database
-(run 34) every compared figure of both corners was equal to derated flat
+(run 35) every compared figure of both corners was equal to derated flat
 timing to 0.1 ps.
 
 Release 1.2
@@ -844,9 +844,9 @@ needs release 1.2.
 
 The ports and their budgets, the outline, the pin shapes and order, the power
 grid, the bumps and the keep-out are those of release 1.1, so both releases
-have the same abstract LEF (the files of runs 33 and 34 are equal byte for
+have the same abstract LEF (the files of runs 33 and 35 are equal byte for
 byte). The Liberty differs: ``req_tready`` leaves 37 ps later at the slow
-corner (599.9 against 562.7 ps, max library), because its flop now also feeds
+corner (600.1 against 562.7 ps, max library), because its flop now also feeds
 the new next-state logic.
 
 Release 1.2 is an ECO on release 1.1's final layout (specification, section
@@ -864,9 +864,9 @@ Run 26 built release 1.1's final layout on the fixed outline, from a clean
 checkout through ``make signoff`` of commit b5ee70c. ``make signoff`` on it
 gave ``SIGNOFF PASS``, and the project's own checks passed. Run 33 rebuilt
 the same layout from a clean clone, and the release 1.1 views are written
-from it. Release 1.2's ECO database (run 34) is not signed off, because two
-of its new gates break the slew limit. The table gives release 1.1's
-figures.
+from it. Release 1.2's ECO database (run 35) is signed off as well
+(the release run of its sign-off configuration gave ``SIGNOFF PASS``), with setup +10.0 ps at SS, hold +0.556 ps at FF and no pin
+over the slew limit. The table gives release 1.1's figures.
 
 .. list-table::
    :header-rows: 1

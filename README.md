@@ -20,7 +20,10 @@ Since that sign-off the configuration averages power and drop over the workload'
 hand-off views carry the 5% OCV and open the keep-out below M5. On release 1.1's final database, rebuilt from
 a clean clone, power and drop over the window passed (95.1 mW, 1.97% on `VDD` and 2.00% on `VSS` against
 2.4%) and the views were written and read back (runs/33_release_1_1_final_window.rst). Release 1.1's whole
-sign-off has not been run again with these changes.
+sign-off has not been run again with these changes: each of three attempts, beside ECO runs, was stopped by
+the out-of-memory killer (runs 33 and 35), so `runs/signoff.csv` still holds its whole-run power of 77.61 mW.
+
+Release 1.2 is signed off as well (Release 1.2 below).
 
 The project's own clock targets of about 350 ps insertion and 50 ps skew at SS are missed by four attempts (clock structure, leaf balance, leaf drivers sized by load, leaf driver flavors)
 and stand in `signoff/pending`: `clk` registers see 341.2 to 416.8 ps at SS (mean 392.5 ps, skew 75.6 ps).
@@ -49,36 +52,36 @@ routes and fills only the new logic (`flow/eco_functional.tcl`) into `build/eco`
 the goals of at most 500 cells added, no start cell moved and at most 2,000 nets rerouted. `make signoff`
 runs the ECO and its sign-off after release 1.1's.
 
-**Release 1.2 is not signed off.** Run 34 ran the ECO stage on release 1.1's final database (63.9 minutes on
-8 threads) and its sign-off gave SIGNOFF FAIL on one check: two new gates see 551.1 and 507.6 ps of slew
-against 320 ps, because they read a start net 263 and 218 um from its driver, and the stage buffered only
-new nets. Every other check and every own check passed (runs/34_release_1_2_eco.rst, layout in
-runs/34_eco_final.png). The ECO stage now puts such loads behind a buffer at the driver (commit a786f34).
-That version routed with no violation, and an OpenSTA check of the project's own on its extraction found no
-pin over the slew limit (64.5 and 52.2 ps at the two pins), but it has not yet been signed off, so the item
-stands in `signoff/pending`.
+**Release 1.2 is signed off.** Run 35 ran the ECO stage on release 1.1's final database (67.9 minutes on 8
+threads, stage key d9c4c9e6f4675e26 of commit a141515). In `make eco-signoff` every own check passed, and
+the sign-off command failed only on the pending row of the old slew item, which had nothing left under it.
+With that row removed, `signoff run signoff/mgc_eco.toml --release` on the same database gave SIGNOFF PASS
+with 29 checks passed, the recorded figures included (runs/35_release_1_2_signoff.rst, layout in runs/35_eco_final.png). New loads far from
+a start net's driver sit behind a buffer at that driver, so no pin is over the slew limit. Run 34, the
+stage without those buffers, failed on the slew at two new gates (551.1 and 507.6 ps against 320 ps).
 
-| Figure | Release 1.1 (run 33's final database) | Release 1.2 (run 34) |
+| Figure | Release 1.1 (run 33's final database) | Release 1.2 (run 35) |
 |---|---|---|
-| Cells added, removed, resized, moved | none | 173 (163 gates, 6 flops, 4 delay cells), 47, 9 (SLVT in place), 0 |
-| Nets rerouted | none | 429 |
-| Setup at SS, hold at FF, every mode | +10.0 ps, +0.56 ps (runs 26 and 28) | +9.6 ps, +0.56 ps |
-| Pins over the slew limit | 0 | 2 (551.1 and 507.6 ps at SS) |
+| Cells added, removed, resized, moved | none | 175 (163 gates, 6 flops, 4 buffers, 2 delay cells), 47, 9 (SLVT in place), 0 |
+| Nets rerouted | none | 427 |
+| Setup at SS, hold at FF, every mode | +10.0 ps, +0.56 ps (runs 26 and 28) | +10.0 ps, +0.556 ps |
+| Pins over the slew limit | 0 | 0 (worst 303.9 ps at SS on a release net) |
 | Power over the steady window, drop `VDD`, `VSS` | 95.13 mW, 1.97%, 2.00% | 95.07 mW, 1.96%, 2.00% |
 | Scan chains | 32 of 636 to 637 flops | 32 of 636 to 640 flops, every chain shifts |
 | Sustained response and egress beats a cycle | 3.482, 0.910 | 3.558, 0.913 |
-| ECO stage time, 8 threads | not applicable | 63.9 min against the own figure of 60 (12 min of it a route attempt stopped by DRT-1231) |
+| ECO stage time, 8 threads | not applicable | 67.9 min against the own figure of 60 (about 14 min of it a route attempt stopped by DRT-1231) |
 
 What else has been run on release 1.2:
 
 | Item | Result | Run |
 |---|---|---|
 | Request-stream cases on release 1.1's RTL with the SLOT_PEAK patch | every one of the 12 runs fails at the check that `req_tready` stays high from an accepted header to its `tlast` | run 31 |
-| Patched bench, coverage, mutants | 12 runs pass, `+test=slot_peak` and the request-stream cases of `+test=header_hold` included; 99.72% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants (survivor 93 as in release 1.1) | run 34 sign-off |
-| Changed registers | `req_tready`, `header_ok`, `read_data_c[5:0]`, `error_c` and six new `slot_peak` flops; the two release next states proved equal to the nets that the patch marks | runs 31 and 34 |
-| Equivalence and RTL | the ECO's final netlist equal to the resynthesized copy, and to the patched RTL with 6 of 64,742 compare points resting on random simulation | run 34 sign-off |
-| Frozen design | ports, pins, pin order, outline, placement and clock tree kept but for the 47 removed gates and the six new clock sinks | run 34 sign-off |
-| Views | LEF, SPEF, netlist, SDC and the max and min Liberty of each corner read back, 66 figures a corner equal to derated flat timing, LEF opening over the keep-out checked | run 34, `make eco-views` |
+| Patched bench, coverage, mutants | 12 runs pass, `+test=slot_peak` and the request-stream cases of `+test=header_hold` included; 99.72% lines, 99.66% branches; 30 of 30 and 19 of 20 mutants (survivor 93 as in release 1.1) | run 35 sign-off |
+| Changed registers | `req_tready`, `header_ok`, `read_data_c[5:0]`, `error_c` and six new `slot_peak` flops; the two release next states proved equal to the nets that the patch marks | runs 31, 34 and 35 |
+| Equivalence and RTL | the ECO's final netlist equal to the resynthesized copy, and to the patched RTL with 6 of 64,742 compare points resting on random simulation | run 35 sign-off |
+| Frozen design | ports, pins, pin order, outline, placement and clock tree kept but for the 47 removed gates and the six new clock sinks | run 35 sign-off |
+| Kit cells in the RTL | only in the wrapper files, in release 1.1's RTL and in the patched copy (`make lint`); the patch of commit 90ea7cc failed it with two buffer cells in `mgc_req_ingress` | run 35 |
+| Views | LEF, SPEF, netlist, SDC and the max and min Liberty of each corner read back, 66 figures a corner equal to derated flat timing, LEF opening over the keep-out checked, LEF equal to release 1.1's | run 35, `make eco-views` |
 
 ## RTL freeze
 

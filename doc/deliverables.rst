@@ -102,7 +102,9 @@ Status
 The block is signed off. ``make signoff`` on run 26's final database gave
 ``SIGNOFF PASS`` with all 27 applicable checks passed, the release run on the
 same database gave ``SIGNOFF PASS`` with 28, and the project's own checks
-passed. Release 1.1 hands over that database. Static drop passed, but it is an estimate, because the SRAM
+passed. Release 1.1 hands over that database. Its rebuild from a clean clone (run 33) gave ``SIGNOFF
+PASS`` with 27 checks again under the configuration that averages power over the workload's steady
+window. Static drop passed, but it is an estimate, because the SRAM
 timing and power come from typical-only views. Release 1.2's ECO database (run 35) is signed off too:
 the project's own checks passed in ``make eco-signoff``, and ``signoff run signoff/mgc_eco.toml --release``
 gave ``SIGNOFF PASS`` with 29 checks. Its setup is +10.0 ps at SS and its hold +0.556 ps at FF in every mode, no pin is over the

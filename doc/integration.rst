@@ -863,7 +863,8 @@ Status
 Run 26 built release 1.1's final layout on the fixed outline, from a clean
 checkout through ``make signoff`` of commit b5ee70c. ``make signoff`` on it
 gave ``SIGNOFF PASS``, and the project's own checks passed. Run 33 rebuilt
-the same layout from a clean clone, and the release 1.1 views are written
+the same layout from a clean clone, its sign-off with power over the
+steady window gave ``SIGNOFF PASS``, and the release 1.1 views are written
 from it. Release 1.2's ECO database (run 35) is signed off as well
 (the release run of its sign-off configuration gave ``SIGNOFF PASS``), with setup +10.0 ps at SS, hold +0.556 ps at FF and no pin
 over the slew limit. The table gives release 1.1's figures.

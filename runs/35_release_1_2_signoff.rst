@@ -209,13 +209,33 @@ Before and after
    :width: 220
    :alt: release 1.2 final layout with the ECO's new cells marked
 
+Release 1.1 sign-off
+--------------------
+
+Release 1.1's whole sign-off with the steady window, started beside the
+release run above, was stopped by the out-of-memory killer after its
+equivalence check, as twice in run 33. Run again afterwards on run 33's final
+database beside ci (``signoff run signoff/mgc.toml --record`` and the own
+checks, 62 minutes), it passed::
+
+   PASS  electrical   25 of 25 items passed, 1090 s
+   PASS  ir           2 of 2 items passed, 2927 s
+   PASS  routing      6 of 6 items passed, 3254 s
+   SIGNOFF PASS mgc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   check_macro_power: PASS
+   check_floorplan: all passed
+
+Setup was +10.0 ps at SS and hold +0.556 ps at FF in every mode, no pin was
+over the slew limit (worst 303.8 ps at SS), and drop was 1.97% on ``VDD``
+and 2.00% on ``VSS`` at 95.13 mW. ``--record`` replaced release 1.1's power
+in ``runs/signoff.csv`` (77.61 mW over the whole workload run) with the
+window's 95.13 mW, and left every other recorded figure as it was. The
+release run of ``mgc`` was not repeated.
+
 Not run
 -------
 
-Release 1.1's whole sign-off with the steady window was started beside the
-release run and stopped by the out-of-memory killer after its equivalence
-check, as in run 33, so ``runs/signoff.csv`` still holds release 1.1's power
-as the whole-run 77.61 mW. ``make eco-signoff`` was not run again after the
+``make eco-signoff`` was not run again after the
 pending row was removed, since the release run covers every check of the
 command. The DRT-1231 retry at ``gen_rsp[3].u_rsp_ingress.fifo[780]`` still
 costs about 14 minutes of each ECO run.

@@ -40,4 +40,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 32_steady_window_power,6c46215 (stage keys of e3feb46),routed database (5_2_route) of a release 1.1 rebuild; power and drop only,,,,0 (global route),0 (detailed route),,,"make flow-final of a clean clone of e3feb46 on 8 threads; the final database was not reached in the session (ECO stage 5510 s, then the patch stage running); signoff --only power,ir on 5_2_route over the steady window 901.764 to 1544.676 ns: 96.89 mW (77.61 over the whole run in run 26), drop VDD 1.98% VSS 2.03% against 2.4% (2.48% and 2.54% at 1.25 times); macro_mw 0.0 for the register files refused by the command, then 0.38/0.18 and 0.40/0.20 mW, check_macro_power passes; views rehearsal on 5_2_route: both libraries within 5 ps of derated flat timing at 66 figures a corner, LEF opening check passed"
 33_release_1_1_final_window,6c46215 (stage keys of dc06e5a),"final database of the run 32 rebuild; power, drop and views",,,,,0 (detailed route),,,"make flow-final resumed in run 32's build (patch stage 4736 s, threshold-voltage 574 s, final 471 s); picture equal to run 25's byte for byte; signoff --only power,ir over the steady window: 95.13 mW, drop VDD 1.97% VSS 2.00% against 2.4% (2.46% and 2.50% at 1.25 times); check_macro_power passes with both configurations; make views: both libraries of each corner equal to derated flat timing to 0.1 ps at 66 figures, LEF opening and GDS read-back passed; whole sign-off stopped twice by the out-of-memory killer beside the ECO runs"
 34_release_1_2_eco,6c46215 with eco/ patches (scripts of f10ce15),"ECO stage on release 1.1's final database, sign-off",9.6,,0.56,0 (global route),0 (detailed route),18092,128907,"make eco-flow on 8 threads in 63.9 min (12 min of it a route attempt stopped by DRT-1231 at an untouched flop); 173 cells added (163 gates, 6 flops, 4 delay cells), 47 removed, 9 resized, 0 moved, 429 nets rerouted; SIGNOFF FAIL on electrical only: slew 551.1 and 507.6 ps at two new gates on a start net 263 and 218 um from its driver; 95.07 mW, drop VDD 1.96% VSS 2.00%; scan shift, BIST, four-state, macro power, floorplan, keep-out and views passed"
-35_release_1_2_signoff,6c46215 with eco/ patches (scripts of a141515),"ECO stage on release 1.1's final database, sign-off, release run",10.0,,0.556,0 (global route),0 (detailed route),18093,128909,"make eco-flow on 8 threads in 67.9 min (about 14 min of it a route attempt stopped by DRT-1231); kept buffers behind mgc_keep_buffer and the kit-cell lint check; 175 cells added (163 gates, 6 flops, 2 buffers at start-net drivers, 2 repeaters, 2 delay cells), 47 removed, 9 resized, 0 moved, 427 nets rerouted; make eco-signoff: every check and own check passed, electrical failing only on its emptied pending row (removed); no pin over the slew limit (worst 303.9 ps at SS); 95.07 mW, drop VDD 1.96% VSS 2.00%; views read back at both corners; release run: SIGNOFF PASS mgc-eco, 29 checks"
+35_release_1_2_signoff,6c46215 with eco/ patches (scripts of a141515),"ECO stage on release 1.1's final database, sign-off, release run",10.0,,0.556,0 (global route),0 (detailed route),18093,128909,"make eco-flow on 8 threads in 67.9 min (about 14 min of it a route attempt stopped by DRT-1231); kept buffers behind mgc_keep_buffer and the kit-cell lint check; 175 cells added (163 gates, 6 flops, 2 buffers at start-net drivers, 2 repeaters, 2 delay cells), 47 removed, 9 resized, 0 moved, 427 nets rerouted; make eco-signoff: every check and own check passed, electrical failing only on its emptied pending row (removed); no pin over the slew limit (worst 303.9 ps at SS); 95.07 mW, drop VDD 1.96% VSS 2.00%; views read back at both corners; release run: SIGNOFF PASS mgc-eco, 29 checks; release 1.1 whole sign-off with the steady window on run 33's database: SIGNOFF PASS mgc, 27 checks, 95.13 mW recorded"

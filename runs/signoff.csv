@@ -10,7 +10,7 @@ mgc,exceptions,23
 mgc,hold_slack_ns,0.000556
 mgc,max_delays_ns,0.888
 mgc,period_ns,0.888
-mgc,power_mw,77.6126
+mgc,power_mw,95.1329
 mgc,setup_slack_ns,0.010035
 mgc,synth_cells,104906
 mgc,timed_endpoints,178846
